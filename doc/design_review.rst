@@ -1,0 +1,75 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had only the requirements and the plan. Each finding was shown with a concrete failing case, and each fix is now part of the specification. The table names the test or run that covers each finding. A run named ``lane:NAME`` or ``top:NAME`` is the ``+test=NAME`` run of that level's testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Firmware rewrites a carrier's sections while its message is being built, so the header and the PRB loop can disagree or read another carrier's rows. A one-cycle event pulse is seen by an ``apb_pclk`` flop only about 9% of the time.
+     - serious
+     - All configuration that core logic reads lives on ``core_clk`` behind ``cfg_bridge``. Section tables are double-banked, and a commit swaps the banks when the carrier's next message starts. Counters count on ``core_clk``.
+     - ``top:sections``, and the ``crossings`` check of the sign-off run
+   * - R2
+     - With a read-to-write-back distance of 12 cycles, pair 0's write meets pair 3's read in the same single-port bank (4,953 collisions a window), and stalling for them takes two windows past 30,000 cycles.
+     - serious
+     - Read-to-write-back is fixed at 11 cycles, reads in phase 0, write-backs in phase 3, sample writes in phase 1 or 2, and pass gaps of 12 cycles.
+     - the bank assertion in the engine (every lane run), and ``FIGURE bin_latency_cycles`` of ``lane:workload`` with both windows ending together
+   * - R3
+     - A window starting at buffer position 1 shares a word between two butterfly groups, and the second write-back restores a stale sample.
+     - serious
+     - The sample writer skips up to three positions so that every window starts on a word boundary.
+     - ``lane:align`` (all four start alignments and the buffer wrap, bins checked)
+   * - R4
+     - A 100 by 160 um lane cannot hold two stacked 256x128 macros (168 um) or six in a row (100.3 um), and leaves 320 um2 for halos at 53%.
+     - serious
+     - The lane is sized from its macros, as two mirrored macro columns facing a central engine column, chosen by a placement study.
+     - the floorplan study in ``runs/``, and the utilization check of the CI floorplan script
+   * - R5
+     - About 150 westward wires from each of lanes 4 to 7 need some 600 tracks in the channel under the MAC's quarter, where about 360 exist.
+     - serious
+     - Channels are 12 um or less and the lane's top-edge ports are narrowed to about 50 wires: bins without an index, a header beat for the tag, a byte-wide register bus, and core scan chains joined lane to lane.
+     - the top's global route with no overflow in that channel, and the channel-width script (both open until the top is routed)
+   * - R6
+     - The trunk to lane 7's clock pin, about 834 um from the entry, needs 317 ps, and a near lane padded to match drifts about 40 ps from a far one between corners.
+     - serious
+     - A short lane row, a trunk to the middle of the row, and branches of equal wire and buffer count to every lane. The split of the 600 ps insertion budget follows from measured figures.
+     - the insertion-delay and skew scripts at every corner on flat timing (open until the clock tree is built)
+   * - R7
+     - With ``cpri5_clk`` stopped, a pulse on ``cpri5_rst_n`` clears the core side's read pointer but not the write pointer, and the Gray pointer jumps when the clock returns.
+     - serious
+     - Each side of a crossing stays in reset until the other side reports through a synchronizer that it has been reset on clock edges. The core side times out a stopped write pointer. The PCS is required to keep its clock running.
+     - ``lane:clock_stop``, ``lane:cpri_reset``, ``lane:both_reset``
+   * - R8
+     - Four hyperframes of lost sync leave a window built from both sides of the gap, and later tags 3.7 symbols wrong until the next frame boundary.
+     - serious
+     - Link-valid and discontinuity marks travel through ``cpri_fifo``. A discontinuity drops the open window, unlocks the loops, and holds bins until relock after a new frame boundary.
+     - ``lane:los``
+   * - R9
+     - ``mac_rst_n`` alone at beat 120 of a 355-beat frame clears ``axis_tx`` without ``tlast``, and beats 121 to 355 then leave as a frame of their own.
+     - serious
+     - A start-of-frame mark travels in ``egress_fifo`` and ``axis_tx`` discards until one after its reset. The core side drops and counts the rest of the cut frame. The MAC's transmit path is reset by ``mac_rst_n`` as well.
+     - ``top:mac_reset``
+   * - R10
+     - A back-off change 10,000 cycles after a window ends is used by that window's readout and removes the wrong phase ramp.
+     - minor
+     - Back-off and gain are copied into the window's tag when it is placed.
+     - ``lane:regs``
+   * - R11
+     - A carrier transformed second in one symbol and first in the next leaves only about 65,000 cycles to read its rows, so a 79,000-cycle timer would send an overwritten symbol.
+     - minor
+     - The drop is by event: the carrier's next header beat ends the reading of its previous symbol, which is counted and aborted.
+     - ``top:backpressure``
+   * - R12
+     - The kit's fakeram simulation model ORs each write into the old word, so an in-place FFT simulated with it is wrong.
+     - minor
+     - The project's simulations use behavioural models with plain write semantics, named as the macros' models in the sign-off configuration.
+     - every bench run on RTL and netlists
