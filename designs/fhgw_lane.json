@@ -22,6 +22,9 @@
     "rtl/fft_sequencer.sv",
     "rtl/fft_twiddle_rom.sv",
     "rtl/fft_twiddle.sv",
+    "rtl/fft_compress.sv",
+    "rtl/fft_booth_rows.sv",
+    "rtl/fft_booth_encode.sv",
     "rtl/fft_butterfly.sv",
     "rtl/fft_readout.sv",
     "rtl/fft_engine.sv",
