@@ -70,7 +70,9 @@ Every clock-domain crossing (the CPRI FIFO of each lane, the egress FIFO and the
 2. Once its domain reset is released, it waits until the other side's acknowledge (``ACK``, synchronized) is low, then raises ``REQ`` (state ``WAIT_HIGH``).
 3. When the synchronized ``ACK`` is high, it lowers ``REQ`` and starts to run (state ``RUN``).
 
-Each side's ``ACK`` is a flip-flop in that side's domain that copies the other side's synchronized ``REQ`` on every edge, and is cleared by that side's own domain reset. A side's crossing logic is held in reset when its state is not ``RUN`` or when the other side's synchronized ``REQ`` is high. Waiting for ``ACK`` low before raising ``REQ`` keeps a stale acknowledge from an earlier handshake from releasing a side early.
+Each side's ``ACK`` is a flip-flop in that side's domain that copies the other side's synchronized ``REQ`` on every edge, and is cleared by that side's own domain reset. A side's crossing logic is held in reset while its own domain reset is active, while its state is not ``RUN``, and while the other side's synchronized ``REQ`` is high. Waiting for ``ACK`` low before raising ``REQ`` keeps a stale acknowledge from an earlier handshake from releasing a side early.
+
+A held side keeps its FIFO pointer. It clears it only while the other side is held as well (the other side's synchronized ``REQ`` is high, or its own ``REQ`` has been acknowledged), so a pointer never jumps under a side that is still running. A held read side discards one entry a cycle, so a long reset of the reading domain cannot fill the FIFO.
 
 So a reset of either domain resets both sides of the crossing, and a side whose partner's clock is stopped stays in reset until that clock runs again. A port of a crossing accepts no transfer while either side is held.
 
@@ -109,7 +111,7 @@ Synchronization uses the K28.5 character (``8'hBC`` with its flag set), which is
 
 The word check: word 0 of basic frame 0 must have ``cpri_k == 4'b0001`` and byte 0 equal to ``8'hBC``. Every other word must have ``cpri_k == 4'b0000``.
 
-Only words received in ``SYNC`` give samples. The 15 IQ words of a basic frame form a 480-bit block ``{word 1, word 2, ..., word 15}`` with word 1 in the most significant bits. Sample slot ``s`` (0 to 15) is ``block[479-30*s -: 30]``. Slots 0 to 7 are samples 0 to 7 of carrier 0 in time order and slots 8 to 15 are samples 0 to 7 of carrier 1 (packed position, one 240-bit AxC container a carrier). In a slot, I is bits [29:15] and Q is bits [14:0], both 15-bit two's complement. Samples are passed on as pairs: pair ``j`` of a basic frame holds sample ``j`` of both carriers.
+Only words received in ``SYNC`` give samples, and a basic frame gives samples only if all 15 of its IQ words were received in ``SYNC``. A failed word check in ``SYNC`` returns the receiver to ``HUNT`` without taking that word as a candidate. The 15 IQ words of a basic frame form a 480-bit block ``{word 1, word 2, ..., word 15}`` with word 1 in the most significant bits. Sample slot ``s`` (0 to 15) is ``block[479-30*s -: 30]``. Slots 0 to 7 are samples 0 to 7 of carrier 0 in time order and slots 8 to 15 are samples 0 to 7 of carrier 1 (packed position, one 240-bit AxC container a carrier). In a slot, I is bits [29:15] and Q is bits [14:0], both 15-bit two's complement. Samples are passed on as pairs: pair ``j`` of a basic frame holds sample ``j`` of both carriers.
 
 The hyperframe number ``HFN`` is ``Z.64.0``. The node B frame number ``BFN`` is ``{Z.192.0[3:0], Z.128.0}``. A hyperframe is *whole* if the receiver was in ``SYNC`` at each of its words. The first sample pair of a hyperframe in ``SYNC`` whose preceding hyperframe was whole and had ``HFN == 149`` is a radio frame boundary, and it carries ``BFN + 1`` (modulo 4,096) of that preceding hyperframe.
 
@@ -122,7 +124,7 @@ The core side also declares a link loss when no entry has arrived for 1,024 core
 
 At a discontinuity, both carriers of the lane restart: the correlator's sample count and sums clear, the loop becomes unlocked and its frame count invalid, and an open window (placed but not yet complete) is dropped and counted in ``DROP_COUNT``. Windows whose last sample arrived before the discontinuity are transformed and sent as usual. No bins of a carrier are sent again until its loop has locked after a radio frame boundary.
 
-Each carrier also keeps a sample-in-frame index ``idx`` (0 to 307,199) and an 8-bit frame number ``fid``. A boundary entry sets ``idx`` to 0 and ``fid`` to the low 8 bits of its BFN, and makes the frame count valid. Otherwise ``idx`` counts samples and wraps at 307,200, with ``fid`` incremented at the wrap.
+The lane keeps one sample-in-frame index ``idx`` (0 to 307,199) and an 8-bit frame number ``fid`` for both carriers. A boundary entry sets ``idx`` to 0 and ``fid`` to the low 8 bits of its BFN, and makes the frame count valid. Otherwise ``idx`` counts samples and wraps at 307,200, with ``fid`` incremented at the wrap. Only a discontinuity makes the frame count invalid again, so disabling a carrier keeps it. ``DISC_COUNT`` counts every discontinuity mark and every link loss, so an outage that the timeout detects counts twice.
 
 Cyclic prefix correlator
 ------------------------
@@ -235,7 +237,7 @@ Readout
   ``BACKOFF`` and ``GAIN`` are the values in the window's tag.
 
 Schedule
-  A pass reads a word pair in the first cycle of every four-cycle slot (phase 0) and writes the pair back 11 cycles later, in phase 3, counted from the address at the macro pins to the write of the result. For strides of four samples or more the pair is ``(j, j + s/4)`` and gives four butterflies, one for each lane. For strides of two and one the pair is two adjacent words, each of which gives two butterflies. So each bank sees at most one read and one write in every four cycles. A pass takes 256 slots (1,024 cycles) and the next one starts 12 cycles after its last slot, when every write of the pass has landed, so a window takes 11 * 1,036 = 11,396 cycles of passes. Readout reads one word a cycle. The next window starts 12 cycles after the last readout read. The sample writer writes in phase 1 or 2 during passes, and during readout in the first cycle in which the engine does not read the writer's bank. The engine's own accesses always have priority.
+  A pass reads a word pair in the first cycle of every four-cycle slot (phase 0) and writes the pair back 11 cycles later, in phase 3, counted from the address at the macro pins to the write of the result. For strides of four samples or more the pair is ``(j, j + s/4)`` and gives four butterflies, one for each lane. For strides of two and one the pair is two adjacent words, each of which gives two butterflies. So each bank sees at most one read and one write in every four cycles. A pass takes 256 slots (1,024 cycles) and the next one starts 12 cycles after its last slot, when every write of the pass has landed, so a window takes 11 * 1,036 = 11,396 cycles of passes. Readout reads one word a cycle. The next window's first read comes 13 cycles after the last readout read (12 idle cycles). The sample writer writes in phase 1 or 2 during passes, and during readout in the first cycle in which the engine does not read the writer's bank. The engine's own accesses always have priority.
 
 Latency
   With both carriers' windows complete in the same cycle, the second window's last bin leaves about 2 * (11,396 + 1,215) = 25,222 cycles later, against the limit of 30,000 and the buffer's 36,864. The engine is busy about 32% of the time, and its clock is gated while no window is waiting.
@@ -280,14 +282,14 @@ Top
 Configuration path
 ------------------
 
-``apb_regs`` is an APB4 slave on ``apb_pclk``. It holds an access (address, data, direction) stable, passes it to ``cfg_bridge`` by toggling a request that is synchronized into ``core_clk``, and keeps ``apb_pready`` low until the acknowledge toggle returns with the read data and the error flag. Only one access is in flight. The core side decodes the address: top registers live in ``top_regs`` and lane registers are reached over the lane's register bus. All configuration that core logic uses therefore lives on ``core_clk``.
+``apb_regs`` is an APB4 slave on ``apb_pclk``. It holds an access (address, data, direction) stable, raises a request level that is synchronized into ``core_clk``, and keeps ``apb_pready`` low until the acknowledge level returns with the read data and the error flag. The request is then lowered and the acknowledge falls in turn (a four-phase handshake), so a reset, which can only lower a level, never produces a false answer. Only one access is in flight. ``cfg_bridge`` also sends a ready level, synchronized into ``apb_pclk``, that is high while the core side is out of reset and has finished its handshake. An access made while it is low completes with ``apb_pslverr``. After ``apb_presetn`` an access waits until the APB side's own handshake has finished, and fails instead if the core side has not answered within 31 cycles. The core side decodes the address: top registers live in ``top_regs`` and lane registers are reached over the lane's register bus. All configuration that core logic uses therefore lives on ``core_clk``.
 
 An access ends with ``apb_pslverr`` high, and changes nothing, when the address is unused, when a write has ``apb_pstrb`` other than ``4'hF``, when it writes a read-only register, when it writes a section of a carrier whose commit is pending, when it writes a section with ``start > 99`` or ``start + count > 100``, or when the core side is held in reset. ``apb_pprot`` is ignored.
 
 Sections and commit
 -------------------
 
-Each carrier has two section entries in each of two banks. An entry holds a 12-bit section ID, a start PRB and a PRB count (0 disables the entry). Firmware writes the shadow bank and then sets the carrier's bit in ``COMMIT``. The bit stays set until the next message of that carrier starts. At that moment the banks swap and the bit clears, so a message always uses one whole bank. Messages of a carrier started before the commit use the old bank.
+Each carrier has two section entries in each of two banks. An entry holds a 12-bit section ID, a start PRB and a PRB count (0 disables the entry). Firmware writes the shadow bank and then sets the carrier's bit in ``COMMIT``. The bit stays set until ``uplane_tx`` next takes a completed symbol of that carrier, whether or not it is then sent. At that moment the banks swap and the bit clears, so a message always uses one whole bank, and a carrier with no enabled section can be switched on by a commit. Messages of a carrier started before the commit use the old bank.
 
 Bin writer and bin buffer
 -------------------------
@@ -319,7 +321,7 @@ For each completed symbol of a carrier, in order of completion, ``uplane_tx`` se
    * - 18 to 19
      - PC_ID, the carrier's ``EAXC``
    * - 20 to 21
-     - SEQ_ID: the carrier's 8-bit sequence number (incremented after every message started), then 0x80
+     - SEQ_ID: the carrier's 8-bit sequence number (0 after reset, incremented after every message started), then 0x80
    * - 22
      - data direction 1 (downlink), payload version 1, filter index 0 (0x90)
    * - 23
@@ -340,6 +342,8 @@ Egress
 
 Byte ``b`` of a frame travels in beat ``b / 8`` on ``m_axis_tdata[8*(b mod 8)+7 : 8*(b mod 8)]``. ``m_axis_tkeep`` is ``8'hFF`` except on the last beat, where it has one bit set for each byte present, from bit 0. ``m_axis_tlast`` marks the last beat and ``m_axis_tuser`` is 0 except on an abort beat. An abort beat has ``tdata`` zero, ``tkeep`` ``8'hFF``, ``tlast`` and ``tuser`` high, and ends a frame that must be discarded.
 
+A message starts when ``uplane_tx`` decides to send it, which is when ``FRAME_COUNT`` and the sequence number advance. Every started message gives exactly one frame on the stream, whole or ended by an abort beat, except where a reset of either side cuts it.
+
 ``egress_fifo`` carries beats from ``core_clk`` to ``mac_clk`` in 8 entries of 75 bits (data, keep, last, user and a start-of-frame mark). ``axis_tx`` registers the stream outputs and holds a beat until ``m_axis_tready`` is high. After its own reset it discards beats until a start of frame. When the core side is reset in the middle of a frame that ``axis_tx`` has started, it ends the frame with an abort beat. When ``mac_rst_n`` cuts a frame, the core side learns of it through the reset handshake, drops the rest of that frame and counts it in ``CUT_COUNT``.
 
 Clock-domain crossings
@@ -357,7 +361,9 @@ Clock-domain crossings
    * - egress FIFO pointers
      - as the CPRI FIFO
    * - configuration request and acknowledge
-     - toggle through a two-stage ``sync_bit``; address, data and direction held stable while the request is open
+     - four-phase levels through two-stage ``sync_bit``; address, data and direction held stable while the request is open, read data and error flag held while the acknowledge is high
+   * - configuration ready (core side out of reset)
+     - two-stage ``sync_bit`` on a level
    * - reset handshakes
      - ``REQ`` and ``ACK`` levels through two-stage ``sync_bit``
    * - reset inputs
