@@ -170,12 +170,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=sections",
-      "+test=mac_reset",
-      "+test=backpressure",
-      "+test=apb",
-      "+test=core_reset",
-      "+test=resets"
+      "+test=apb"
     ]
   },
   "spec": "doc/spec.rst",

@@ -141,8 +141,10 @@ module sample_buf #(
         complete <= pending_last;
       end
       if (held && !pending) begin
-        if (!skip) begin
-          assembly[32 * lane +: 32] <= held_sample;
+        for (int n = 0; n < 4; n++) begin
+          if (!skip && lane == n[1:0]) begin
+            assembly[32 * n +: 32] <= held_sample;
+          end
         end
         if (skip || lane == 2'd3) begin
           pending <= 1'b1;

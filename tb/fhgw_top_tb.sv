@@ -1,0 +1,1676 @@
+`timescale 1ns/1ps
+
+module fhgw_top_tb;
+
+  typedef byte unsigned bytes_t [$];
+
+  localparam int LANES = 8;
+  localparam int CARRIERS = 16;
+  localparam int BINS = 1200;
+  localparam int CPRI_WORDS_MAX = 1 << 17;
+  localparam int BIN_LINES_MAX = 1 << 16;
+  localparam int MODEL_LINES_MAX = 1 << 15;
+  localparam int WINDOWS_TIMED = 16;
+
+  localparam real CPRI_HALF_NS = 8.138;
+  localparam real MAC_HALF_NS = 1.28;
+  localparam real APB_HALF_NS = 5.0;
+
+  localparam logic [15:0] TOP_ID = 16'h0000;
+  localparam logic [15:0] TOP_CTRL = 16'h0004;
+  localparam logic [15:0] TOP_COMMIT = 16'h0008;
+  localparam logic [15:0] TOP_DROP_COUNT = 16'h000C;
+  localparam logic [15:0] TOP_CUT_COUNT = 16'h0010;
+  localparam logic [15:0] TOP_FRAME_COUNT = 16'h0014;
+  localparam logic [15:0] DST_MAC_LO = 16'h0020;
+  localparam logic [15:0] DST_MAC_HI = 16'h0024;
+  localparam logic [15:0] SRC_MAC_LO = 16'h0028;
+  localparam logic [15:0] SRC_MAC_HI = 16'h002C;
+  localparam logic [15:0] ETHERTYPE = 16'h0030;
+
+  localparam int LANE_CTRL = 0;
+  localparam int LANE_LOOP = 1;
+  localparam int LANE_DETECT = 2;
+  localparam int LANE_BACKOFF = 3;
+  localparam int LANE_GAIN = 4;
+  localparam int LANE_STATUS = 5;
+  localparam int LANE_LOS_COUNT = 6;
+  localparam int LANE_DISC_COUNT = 7;
+  localparam int LANE_WIN_COUNT = 8;
+  localparam int LANE_DROP_COUNT = 9;
+  localparam int LANE_ID = 10;
+
+  localparam logic [31:0] TOP_ID_VALUE = 32'h4648_0001;
+  localparam logic [31:0] LANE_ID_VALUE = 32'h4C4E_0001;
+
+  function automatic logic [15:0] eaxc_address(int carrier);
+    return 16'h0040 + 16'(4 * carrier);
+  endfunction
+
+  function automatic logic [15:0] section_address(int carrier, int entry);
+    return 16'h0100 + 16'(8 * carrier + 4 * entry);
+  endfunction
+
+  function automatic logic [15:0] active_address(int carrier, int entry);
+    return 16'h0200 + 16'(8 * carrier + 4 * entry);
+  endfunction
+
+  function automatic logic [15:0] lane_address(int lane, int register);
+    return 16'h1000 + 16'(256 * lane + 4 * register);
+  endfunction
+
+  function automatic logic [31:0] section_value(int id, int start, int count);
+    return {12'(id), 5'd0, 7'(start), 1'b0, 7'(count)};
+  endfunction
+
+  // clocks
+
+  real core_half_ns = 0.452;
+  logic core_clk = 0;
+  logic mac_clk = 0;
+  logic apb_pclk = 0;
+  wire [LANES-1:0] cpri_clk;
+  logic [LANES-1:0] cpri_clock_on = '1;
+
+  always #(core_half_ns) core_clk = ~core_clk;
+
+  initial begin
+    #0.37;
+    forever #(MAC_HALF_NS) mac_clk = ~mac_clk;
+  end
+
+  initial begin
+    #1.13;
+    forever #(APB_HALF_NS) apb_pclk = ~apb_pclk;
+  end
+
+  // resets and test inputs
+
+  logic core_rst_n = 0;
+  wire [LANES-1:0] cpri_rst_n;
+  logic [LANES-1:0] cpri_reset_hold = '1;
+  int cpri_reset_pulses [LANES] = '{default: 0};
+  logic mac_rst_n = 0;
+  logic apb_presetn = 0;
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [17:0] scan_in = '0;
+  wire [17:0] scan_out;
+
+  // cpri streams
+
+  logic [35:0] cpri_stream_a [CPRI_WORDS_MAX];
+  logic [35:0] cpri_stream_b [CPRI_WORDS_MAX];
+  int cpri_length [2] = '{default: 0};
+  logic [LANES-1:0] cpri_playing = '0;
+  int cpri_restarts [LANES] = '{default: 0};
+  wire [31:0] cpri_data [LANES];
+  wire [3:0] cpri_k [LANES];
+  bit [LANES-1:0] cpri_ended;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_link
+    logic clock = 0;
+    logic [31:0] data = '0;
+    logic [3:0] k = '0;
+    int position = 0;
+    int restarts_seen = 0;
+    logic pulse_low = 0;
+    int pulses_seen = 0;
+    int pulse_edges = 0;
+
+    assign cpri_clk[lane] = clock;
+    assign cpri_rst_n[lane] = !cpri_reset_hold[lane] && !pulse_low;
+    assign cpri_data[lane] = data;
+    assign cpri_k[lane] = k;
+    assign cpri_ended[lane] = position >= cpri_length[lane % 2];
+
+    initial begin
+      #(0.61 + 2.093 * lane);
+      forever begin
+        #(CPRI_HALF_NS);
+        if (cpri_clock_on[lane] || clock)
+          clock = ~clock;
+      end
+    end
+
+    always @(posedge clock) begin
+      if (pulse_low) begin
+        pulse_edges = pulse_edges + 1;
+        if (pulse_edges == 4)
+          pulse_low <= 0;
+      end else if (pulses_seen != cpri_reset_pulses[lane]) begin
+        pulses_seen = cpri_reset_pulses[lane];
+        pulse_edges = 0;
+        pulse_low <= 1;
+      end
+    end
+
+    always @(posedge clock) begin
+      logic [35:0] word;
+      if (restarts_seen != cpri_restarts[lane]) begin
+        restarts_seen = cpri_restarts[lane];
+        position = 0;
+      end
+      if (cpri_playing[lane] && position < cpri_length[lane % 2]) begin
+        word = (lane % 2 == 0) ? cpri_stream_a[position] : cpri_stream_b[position];
+        data <= word[31:0];
+        k <= word[35:32];
+        position = position + 1;
+      end else if (cpri_playing[lane]) begin
+        // words with every K flag set break sync at once, so a window left open by the end of a stream is dropped
+        data <= 32'hF7F7_F7F7;
+        k <= 4'hF;
+      end else begin
+        data <= '0;
+        k <= '0;
+      end
+    end
+  end
+
+  // apb master signals
+
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [15:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [3:0] apb_pstrb = '0;
+  logic [2:0] apb_pprot = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+
+  // stream
+
+  wire [63:0] m_axis_tdata;
+  wire [7:0] m_axis_tkeep;
+  wire m_axis_tlast;
+  wire m_axis_tuser;
+  wire m_axis_tvalid;
+  logic m_axis_tready = 1;
+
+  fhgw_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .cpri0_clk(cpri_clk[0]),
+    .cpri0_rst_n(cpri_rst_n[0]),
+    .cpri0_data(cpri_data[0]),
+    .cpri0_k(cpri_k[0]),
+    .cpri1_clk(cpri_clk[1]),
+    .cpri1_rst_n(cpri_rst_n[1]),
+    .cpri1_data(cpri_data[1]),
+    .cpri1_k(cpri_k[1]),
+    .cpri2_clk(cpri_clk[2]),
+    .cpri2_rst_n(cpri_rst_n[2]),
+    .cpri2_data(cpri_data[2]),
+    .cpri2_k(cpri_k[2]),
+    .cpri3_clk(cpri_clk[3]),
+    .cpri3_rst_n(cpri_rst_n[3]),
+    .cpri3_data(cpri_data[3]),
+    .cpri3_k(cpri_k[3]),
+    .cpri4_clk(cpri_clk[4]),
+    .cpri4_rst_n(cpri_rst_n[4]),
+    .cpri4_data(cpri_data[4]),
+    .cpri4_k(cpri_k[4]),
+    .cpri5_clk(cpri_clk[5]),
+    .cpri5_rst_n(cpri_rst_n[5]),
+    .cpri5_data(cpri_data[5]),
+    .cpri5_k(cpri_k[5]),
+    .cpri6_clk(cpri_clk[6]),
+    .cpri6_rst_n(cpri_rst_n[6]),
+    .cpri6_data(cpri_data[6]),
+    .cpri6_k(cpri_k[6]),
+    .cpri7_clk(cpri_clk[7]),
+    .cpri7_rst_n(cpri_rst_n[7]),
+    .cpri7_data(cpri_data[7]),
+    .cpri7_k(cpri_k[7]),
+    .mac_clk(mac_clk),
+    .mac_rst_n(mac_rst_n),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tkeep(m_axis_tkeep),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tuser(m_axis_tuser),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .apb_pclk(apb_pclk),
+    .apb_presetn(apb_presetn),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_pstrb(apb_pstrb),
+    .apb_pprot(apb_pprot),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // failure and watchdog
+
+  string test_name = "";
+  longint core_cycles = 0;
+  bit finished = 0;
+
+  always @(posedge core_clk)
+    core_cycles <= core_cycles + 1;
+
+  event never;
+
+  // the caller stops here, so nothing runs on into a later check
+  task automatic fail(input string reason);
+    if (!finished) begin
+      finished = 1;
+      $display("BENCH FAIL %s: %s (at %0.3f us)", test_name, reason, $realtime / 1000.0);
+      $finish;
+    end
+    @(never);
+  endtask
+
+  task automatic pass();
+    if (finished)
+      @(never);
+    finished = 1;
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // expected windows
+
+  logic [27:0] bins_a [BIN_LINES_MAX];
+  logic [27:0] bins_b [BIN_LINES_MAX];
+  int window_line [4][$];
+  int window_by_key [int];
+
+  function automatic logic [27:0] bin_word(int stream, int line);
+    return (stream == 0) ? bins_a[line] : bins_b[line];
+  endfunction
+
+  function automatic int window_key(int stream, int carrier, int frame_id, int subframe, int symbol);
+    return (stream << 20) | (carrier << 19) | (frame_id << 8) | (subframe << 4) | symbol;
+  endfunction
+
+  function automatic int stream_of_lane(int lane);
+    return lane % 2;
+  endfunction
+
+  task automatic load_cases();
+    for (int i = 0; i < CPRI_WORDS_MAX; i++) begin
+      cpri_stream_a[i] = '1;
+      cpri_stream_b[i] = '1;
+    end
+    for (int i = 0; i < BIN_LINES_MAX; i++) begin
+      bins_a[i] = '1;
+      bins_b[i] = '1;
+    end
+    $readmemh("tests/cases/top/cpri_a.hex", cpri_stream_a);
+    $readmemh("tests/cases/top/cpri_b.hex", cpri_stream_b);
+    $readmemh("tests/cases/top/bins_a.hex", bins_a);
+    $readmemh("tests/cases/top/bins_b.hex", bins_b);
+    for (int i = 0; i < MODEL_LINES_MAX; i++)
+      model_frames[i] = '1;
+    $readmemh("tests/cases/top/frames.hex", model_frames);
+
+    for (int stream = 0; stream < 2; stream++) begin
+      int length = 0;
+      while (length < CPRI_WORDS_MAX && ((stream == 0) ? cpri_stream_a[length] : cpri_stream_b[length]) != '1)
+        length++;
+      if (length < 16384)
+        fail($sformatf("cpri stream %0d holds only %0d words", stream, length));
+      cpri_length[stream] = length;
+    end
+
+    for (int stream = 0; stream < 2; stream++) begin
+      int line = 0;
+      forever begin
+        logic [27:0] head;
+        int carrier;
+        head = bin_word(stream, line);
+        if (head == 28'hFFFFFFF)
+          break;
+        if (line + BINS >= BIN_LINES_MAX)
+          fail($sformatf("bins file %0d has no end mark", stream));
+        if (head[27:26] != 2'b10)
+          fail($sformatf("bins file %0d line %0d is not a header", stream, line));
+        carrier = head[25];
+        for (int m = 1; m <= BINS; m++) begin
+          logic [27:0] word;
+          word = bin_word(stream, line + m);
+          if (word[27] || word[26] != (m == BINS) || word[25] != head[25])
+            fail($sformatf("bins file %0d line %0d does not continue its window", stream, line + m));
+        end
+        window_by_key[window_key(stream, carrier, head[23:16], head[15:12], head[11:8])] = window_line[2 * stream + carrier].size();
+        window_line[2 * stream + carrier].push_back(line);
+        line += BINS + 1;
+      end
+      for (int carrier = 0; carrier < 2; carrier++)
+        if (window_line[2 * stream + carrier].size() < 3)
+          fail($sformatf("bins file %0d carrier %0d holds %0d windows", stream, carrier, window_line[2 * stream + carrier].size()));
+    end
+  endtask
+
+  function automatic int windows_of(int carrier);
+    return window_line[2 * stream_of_lane(carrier / 2) + carrier % 2].size();
+  endfunction
+
+  // messages of the reference model, carriers in turn, each in symbol order
+
+  logic [63:0] model_frames [MODEL_LINES_MAX];
+  int model_frame_line [CARRIERS][$];
+
+  task automatic index_model_frames();
+    int line = 0;
+    for (int c = 0; c < CARRIERS; c++)
+      for (int w = 0; w < window_line[2 * stream_of_lane(c / 2) + c % 2].size(); w++) begin
+        if (line >= MODEL_LINES_MAX || model_frames[line] == 64'hFFFF_FFFF || model_frames[line] == '1)
+          fail($sformatf("frames.hex ends before carrier %0d window %0d", c, w));
+        model_frame_line[c].push_back(line);
+        line += 1 + (int'(model_frames[line]) + 7) / 8;
+      end
+    if (model_frames[line] != 64'hFFFF_FFFF)
+      fail("frames.hex holds more messages than the bins files have windows");
+  endtask
+
+  function automatic int model_difference(int carrier, int window, bytes_t received);
+    int line = model_frame_line[carrier][window];
+    int length = int'(model_frames[line]);
+    if (received.size() != length)
+      return (received.size() < length) ? received.size() : length;
+    for (int b = 0; b < length; b++)
+      if (received[b] != model_frames[line + 1 + b / 8][8 * (b % 8) +: 8])
+        return b;
+    return -1;
+  endfunction
+
+  // configuration as written
+
+  logic [47:0] cfg_dst_mac;
+  logic [47:0] cfg_src_mac;
+  logic [15:0] cfg_ethertype;
+  logic [15:0] cfg_eaxc [CARRIERS];
+
+  logic [31:0] bank_now [CARRIERS][2];
+  logic [31:0] bank_next [CARRIERS][2];
+  bit bank_next_valid [CARRIERS] = '{default: 0};
+  realtime bank_switch_time [CARRIERS] = '{default: 0.0};
+
+  function automatic int carrier_of_pc_id(logic [15:0] pc_id);
+    for (int c = 0; c < CARRIERS; c++)
+      if (cfg_eaxc[c] == pc_id)
+        return c;
+    return -1;
+  endfunction
+
+  // expected message
+
+  function automatic int sections_size(logic [31:0] entry0, logic [31:0] entry1);
+    int size = 0;
+    if (entry0[6:0] != 0)
+      size += 6 + 28 * entry0[6:0];
+    if (entry1[6:0] != 0)
+      size += 6 + 28 * entry1[6:0];
+    return size;
+  endfunction
+
+  function automatic bytes_t build_frame(int carrier, int window, logic [31:0] entry0, logic [31:0] entry1, logic [7:0] seq_id);
+    bytes_t frame;
+    int stream = stream_of_lane(carrier / 2);
+    int line = window_line[2 * stream + carrier % 2][window];
+    logic [27:0] head = bin_word(stream, line);
+    logic [31:0] entries [2];
+    int payload = 8 + sections_size(entry0, entry1);
+
+    for (int b = 0; b < 6; b++)
+      frame.push_back(cfg_dst_mac[47 - 8 * b -: 8]);
+    for (int b = 0; b < 6; b++)
+      frame.push_back(cfg_src_mac[47 - 8 * b -: 8]);
+    frame.push_back(cfg_ethertype[15:8]);
+    frame.push_back(cfg_ethertype[7:0]);
+
+    frame.push_back(8'h10);
+    frame.push_back(8'h00);
+    frame.push_back(8'(payload >> 8));
+    frame.push_back(8'(payload));
+    frame.push_back(cfg_eaxc[carrier][15:8]);
+    frame.push_back(cfg_eaxc[carrier][7:0]);
+    frame.push_back(seq_id);
+    frame.push_back(8'h80);
+
+    frame.push_back(8'h90);
+    frame.push_back(head[23:16]);
+    frame.push_back({head[15:12], 4'h0});
+    frame.push_back({4'h0, head[11:8]});
+
+    entries[0] = entry0;
+    entries[1] = entry1;
+    for (int e = 0; e < 2; e++) begin
+      logic [11:0] id = entries[e][31:20];
+      logic [9:0] start = 10'(entries[e][14:8]);
+      logic [7:0] count = 8'(entries[e][6:0]);
+      if (count == 0)
+        continue;
+      frame.push_back(id[11:4]);
+      frame.push_back({id[3:0], 2'b00, start[9:8]});
+      frame.push_back(start[7:0]);
+      frame.push_back(count);
+      frame.push_back(8'h91);
+      frame.push_back(8'h00);
+
+      for (int prb = int'(start); prb < int'(start) + int'(count); prb++) begin
+        int value [24];
+        int exponent = 0;
+        logic [215:0] packed_prb;
+        for (int sc = 0; sc < 12; sc++) begin
+          logic [27:0] word = bin_word(stream, line + 1 + 12 * prb + sc);
+          value[2 * sc] = int'($signed(word[23:12]));
+          value[2 * sc + 1] = int'($signed(word[11:0]));
+        end
+        for (int v = 0; v < 24; v++)
+          while (exponent < 3 && ((value[v] >>> exponent) < -256 || (value[v] >>> exponent) > 255))
+            exponent++;
+        for (int v = 0; v < 24; v++) begin
+          int mantissa = value[v] >>> exponent;
+          packed_prb[215 - 9 * v -: 9] = 9'(mantissa);
+        end
+        frame.push_back(8'(exponent));
+        for (int b = 0; b < 27; b++)
+          frame.push_back(packed_prb[215 - 8 * b -: 8]);
+      end
+    end
+    return frame;
+  endfunction
+
+  function automatic string field_name(int offset);
+    if (offset < 6) return "destination MAC";
+    if (offset < 12) return "source MAC";
+    if (offset < 14) return "EtherType";
+    if (offset < 16) return "eCPRI revision or type";
+    if (offset < 18) return "eCPRI payload size";
+    if (offset < 20) return "PC_ID";
+    if (offset < 22) return "SEQ_ID";
+    if (offset < 26) return "application header";
+    return "section or PRB data";
+  endfunction
+
+  function automatic int first_difference(bytes_t received, bytes_t expected, bit prefix);
+    int length = (received.size() < expected.size()) ? received.size() : expected.size();
+    for (int i = 0; i < length; i++)
+      if (received[i] != expected[i])
+        return i;
+    if (received.size() > expected.size() || (!prefix && received.size() != expected.size()))
+      return length;
+    return -1;
+  endfunction
+
+  // stream monitor state
+
+  bytes_t rx_bytes;
+  int rx_beats = 0;
+  int rx_carrier = -1;
+  int rx_window = -1;
+  int rx_key = 0;
+  realtime rx_start_time = 0;
+  bit rx_stalled = 0;
+  logic [73:0] rx_stalled_beat = '0;
+  int mac_reset_edges = 0;
+  bit abort_required = 0;
+  bit seq_strict = 1;
+  bit check_model_frames = 0;
+
+  int next_window [CARRIERS] = '{default: 0};
+  int last_seq [CARRIERS] = '{default: 255};
+  int last_seq_window [CARRIERS] = '{default: -1};
+  int frames_good [CARRIERS] = '{default: 0};
+  int frames_good_total = 0;
+  int frames_aborted = 0;
+  int frames_aborted_short = 0;
+  int rx_expected_beats = 0;
+  int windows_skipped = 0;
+  realtime first_frame_time = -1;
+  realtime carrier_window_time [CARRIERS][WINDOWS_TIMED] = '{default: '{default: 0.0}};
+  int carrier_window_bytes [CARRIERS][WINDOWS_TIMED] = '{default: '{default: 0}};
+  int last_good_window [CARRIERS] = '{default: -1};
+
+  task automatic forget_carrier_state();
+    for (int c = 0; c < CARRIERS; c++) begin
+      next_window[c] = 0;
+      last_seq[c] = 255;
+      last_seq_window[c] = -1;
+      last_good_window[c] = -1;
+    end
+  endtask
+
+  task automatic reset_config_model();
+    cfg_dst_mac = '0;
+    cfg_src_mac = '0;
+    cfg_ethertype = 16'hAEFE;
+    for (int c = 0; c < CARRIERS; c++) begin
+      cfg_eaxc[c] = 16'(c);
+      bank_now[c][0] = '0;
+      bank_now[c][1] = '0;
+      bank_next_valid[c] = 0;
+    end
+    forget_carrier_state();
+  endtask
+
+  task automatic account_window(int carrier, int window, logic [7:0] seq_id);
+    int window_step;
+    int seq_step;
+    if (window < next_window[carrier])
+      fail($sformatf("carrier %0d sent window %0d after window %0d", carrier, window, next_window[carrier] - 1));
+    windows_skipped += window - next_window[carrier];
+    next_window[carrier] = window + 1;
+
+    window_step = window - last_seq_window[carrier];
+    seq_step = (int'(seq_id) - last_seq[carrier]) & 255;
+    if (seq_strict ? (seq_step != (window_step & 255)) : (seq_step < 1 || seq_step > window_step))
+      fail($sformatf("carrier %0d window %0d has SEQ_ID %0d after %0d at window %0d", carrier, window, seq_id, last_seq[carrier], last_seq_window[carrier]));
+    last_seq[carrier] = int'(seq_id);
+    last_seq_window[carrier] = window;
+  endtask
+
+  task automatic frame_done(input bit aborted);
+    int length = rx_bytes.size();
+    int carrier;
+    int stream;
+    int key;
+    int window;
+    int difference_now;
+    int difference_next = -1;
+    bytes_t expected_now;
+    bytes_t expected_next;
+    bit used_next = 0;
+
+    if (abort_required && !aborted)
+      fail("the frame in flight at the core reset was not ended with an abort beat");
+    abort_required = 0;
+
+    if (length < 26) begin
+      if (!aborted)
+        fail($sformatf("accepted frame of %0d bytes", length));
+      frames_aborted_short++;
+      for (int i = 0; i < length && i < 14; i++) begin
+        logic [7:0] expected;
+        expected = (i < 6) ? cfg_dst_mac[47 - 8 * i -: 8] : (i < 12) ? cfg_src_mac[47 - 8 * (i - 6) -: 8] : (i == 12) ? cfg_ethertype[15:8] : cfg_ethertype[7:0];
+        if (rx_bytes[i] != expected)
+          fail($sformatf("aborted frame byte %0d is %02h, expected %02h", i, rx_bytes[i], expected));
+      end
+      return;
+    end
+
+    carrier = carrier_of_pc_id({rx_bytes[18], rx_bytes[19]});
+    if (carrier < 0)
+      fail($sformatf("frame with unknown PC_ID %02h%02h", rx_bytes[18], rx_bytes[19]));
+    stream = stream_of_lane(carrier / 2);
+    key = window_key(stream, carrier % 2, rx_bytes[23], rx_bytes[24] >> 4, rx_bytes[25] & 8'h0F);
+    if (!window_by_key.exists(key) || rx_bytes[25] > 13 || rx_bytes[24][3:0] != 0)
+      fail($sformatf("carrier %0d frame for frame %0d subframe %0d symbol %0d (bytes %02h %02h) matches no expected window", carrier, rx_bytes[23], rx_bytes[24] >> 4, rx_bytes[25], rx_bytes[24], rx_bytes[25]));
+    window = window_by_key[key];
+
+    expected_now = build_frame(carrier, window, bank_now[carrier][0], bank_now[carrier][1], rx_bytes[20]);
+    difference_now = first_difference(rx_bytes, expected_now, aborted);
+    if (difference_now >= 0 && bank_next_valid[carrier]) begin
+      expected_next = build_frame(carrier, window, bank_next[carrier][0], bank_next[carrier][1], rx_bytes[20]);
+      difference_next = first_difference(rx_bytes, expected_next, aborted);
+      used_next = difference_next < 0;
+    end
+    if (difference_now >= 0 && !used_next) begin
+      int offset = difference_now;
+      fail($sformatf("carrier %0d window %0d (frame %0d subframe %0d symbol %0d, aborted %0d): %0d bytes against %0d expected, first difference at byte %0d (%s) got %02h expected %02h",
+        carrier, window, rx_bytes[23], rx_bytes[24] >> 4, rx_bytes[25], aborted, length, expected_now.size(),
+        offset, field_name(offset), (offset < length) ? rx_bytes[offset] : 8'h00, (offset < expected_now.size()) ? expected_now[offset] : 8'h00));
+    end
+    if (used_next) begin
+      bank_now[carrier] = bank_next[carrier];
+      bank_next_valid[carrier] = 0;
+      bank_switch_time[carrier] = rx_start_time;
+    end
+
+    if (check_model_frames && !aborted) begin
+      int offset = model_difference(carrier, window, rx_bytes);
+      if (offset >= 0)
+        fail($sformatf("carrier %0d window %0d differs from the reference model's message at byte %0d (%s)", carrier, window, offset, field_name(offset)));
+    end
+
+    account_window(carrier, window, rx_bytes[20]);
+    if (aborted)
+      frames_aborted++;
+    else begin
+      frames_good[carrier]++;
+      frames_good_total++;
+      last_good_window[carrier] = window;
+      if (first_frame_time < 0)
+        first_frame_time = rx_start_time;
+      if (window < WINDOWS_TIMED) begin
+        carrier_window_time[carrier][window] = rx_start_time;
+        carrier_window_bytes[carrier][window] = length;
+      end
+    end
+  endtask
+
+  // tests wait on seen_beat, which carries the beat the monitor has just taken
+  event seen_beat;
+  int seen_index = 0;
+  int seen_carrier = -1;
+  int seen_window = -1;
+  int seen_length = 0;
+  bit seen_last = 0;
+
+  always @(posedge mac_clk) begin
+    if (!mac_rst_n) begin
+      mac_reset_edges++;
+      if (mac_reset_edges >= 3 && m_axis_tvalid)
+        fail("m_axis_tvalid high during mac_rst_n");
+      rx_bytes.delete();
+      rx_beats = 0;
+      rx_carrier = -1;
+      rx_window = -1;
+      rx_stalled = 0;
+    end else if (!finished) begin
+      mac_reset_edges = 0;
+      if (rx_stalled && (!m_axis_tvalid || {m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser} != rx_stalled_beat))
+        fail($sformatf("stream beat changed or withdrawn while m_axis_tready was low (tvalid %0d, tdata %016h after %016h)",
+          m_axis_tvalid, m_axis_tdata, rx_stalled_beat[73:10]));
+      rx_stalled = m_axis_tvalid && !m_axis_tready;
+      rx_stalled_beat = {m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser};
+
+      if (m_axis_tvalid && m_axis_tready) begin
+        if (rx_beats == 0)
+          rx_start_time = $realtime;
+        rx_beats++;
+        if (m_axis_tuser && !m_axis_tlast)
+          fail("m_axis_tuser high on a beat that is not the last");
+        if (!m_axis_tlast && m_axis_tkeep != 8'hFF)
+          fail($sformatf("m_axis_tkeep %02h on a beat that is not the last", m_axis_tkeep));
+        if (m_axis_tlast && m_axis_tuser) begin
+          if (m_axis_tdata != '0 || m_axis_tkeep != 8'hFF)
+            fail($sformatf("abort beat with tdata %016h tkeep %02h", m_axis_tdata, m_axis_tkeep));
+        end else begin
+          if (m_axis_tlast && !(m_axis_tkeep inside {8'h01, 8'h03, 8'h07, 8'h0F, 8'h1F, 8'h3F, 8'h7F, 8'hFF}))
+            fail($sformatf("m_axis_tkeep %02h on the last beat", m_axis_tkeep));
+          for (int b = 0; b < 8; b++)
+            if (m_axis_tkeep[b])
+              rx_bytes.push_back(m_axis_tdata[8 * b +: 8]);
+          if (rx_beats == 3) begin
+            rx_carrier = carrier_of_pc_id({rx_bytes[18], rx_bytes[19]});
+            rx_expected_beats = (18 + {rx_bytes[16], rx_bytes[17]} + 7) / 8;
+          end
+          if (rx_beats == 4 && rx_carrier >= 0) begin
+            rx_key = window_key(stream_of_lane(rx_carrier / 2), rx_carrier % 2, rx_bytes[23], rx_bytes[24] >> 4, rx_bytes[25] & 8'h0F);
+            rx_window = window_by_key.exists(rx_key) ? window_by_key[rx_key] : -1;
+          end
+        end
+
+        seen_index = rx_beats;
+        seen_carrier = rx_carrier;
+        seen_window = rx_window;
+        seen_length = (rx_beats >= 3) ? rx_expected_beats : 0;
+        seen_last = m_axis_tlast;
+        -> seen_beat;
+
+        if (m_axis_tlast) begin
+          frame_done(m_axis_tuser);
+          rx_bytes.delete();
+          rx_beats = 0;
+          rx_carrier = -1;
+          rx_window = -1;
+        end
+      end
+    end
+  end
+
+  // apb master
+
+  // one process drives the bus and checks each answer, so the access code is built once
+  localparam int CHECK_NONE = 0;
+  localparam int CHECK_DONE = 1;
+  localparam int CHECK_REJECTED = 2;
+  localparam int CHECK_VALUE = 3;
+
+  int apb_wait_limit = 4000;
+  int requests_posted = 0;
+  int requests_served = 0;
+  bit request_write;
+  logic [15:0] request_address;
+  logic [31:0] request_data;
+  logic [3:0] request_strobe;
+  bit request_aligned;
+  int request_check;
+  logic [31:0] answer_data;
+  bit answer_error;
+  bit answer_lost;
+
+  initial forever begin
+    int waited;
+    wait (requests_posted != requests_served);
+    waited = 0;
+    answer_lost = 0;
+    answer_error = 0;
+    answer_data = '0;
+    if (!request_aligned)
+      @(posedge apb_pclk);
+    apb_psel <= 1;
+    apb_penable <= 0;
+    apb_pwrite <= request_write;
+    apb_paddr <= request_address;
+    apb_pwdata <= request_write ? request_data : 32'h0BAD_F00D;
+    apb_pstrb <= request_write ? request_strobe : 4'h0;
+    apb_pprot <= 3'(request_address >> 2);
+    @(posedge apb_pclk);
+    if (!apb_presetn)
+      answer_lost = 1;
+    else begin
+      apb_penable <= 1;
+      forever begin
+        @(posedge apb_pclk);
+        if (!apb_presetn) begin
+          answer_lost = 1;
+          break;
+        end
+        if (apb_pready)
+          break;
+        waited++;
+        if (waited > apb_wait_limit)
+          fail($sformatf("APB %s of %04h not answered in %0d cycles", access_kind(request_write), request_address, waited));
+      end
+    end
+    apb_psel <= 0;
+    apb_penable <= 0;
+
+    if (!answer_lost) begin
+      answer_data = apb_prdata;
+      answer_error = apb_pslverr;
+      if ((request_write || answer_error) && answer_data != '0)
+        fail($sformatf("apb_prdata %08h on a failed access or write (%s of %04h)", answer_data, access_kind(request_write), request_address));
+    end
+    if (request_check != CHECK_NONE && answer_lost)
+      fail($sformatf("APB access to %04h lost", request_address));
+    if ((request_check == CHECK_DONE || request_check == CHECK_VALUE) && answer_error)
+      fail($sformatf("APB %s of %04h failed with apb_pslverr", access_kind(request_write), request_address));
+    if (request_check == CHECK_REJECTED && !answer_error)
+      fail($sformatf("APB %s of %04h with strobes %h completed without apb_pslverr", access_kind(request_write), request_address, request_strobe));
+    if (request_check == CHECK_VALUE && answer_data != request_data)
+      fail($sformatf("register %04h reads %08h, expected %08h", request_address, answer_data, request_data));
+    requests_served++;
+  end
+
+  function automatic string access_kind(bit write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
+
+  task automatic apb_request(input bit write, input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                             input bit aligned, input int check);
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    request_strobe = strobe;
+    request_aligned = aligned;
+    request_check = check;
+    requests_posted++;
+    wait (requests_served == requests_posted);
+  endtask
+
+  task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                            input bit aligned, output logic [31:0] read_data, output bit error, output bit lost);
+    apb_request(write, address, data, strobe, aligned, CHECK_NONE);
+    read_data = answer_data;
+    error = answer_error;
+    lost = answer_lost;
+  endtask
+
+  task automatic apb_write(input logic [15:0] address, input logic [31:0] data);
+    apb_request(1, address, data, 4'hF, 0, CHECK_DONE);
+  endtask
+
+  task automatic apb_write_rejected(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe);
+    apb_request(1, address, data, strobe, 0, CHECK_REJECTED);
+  endtask
+
+  task automatic apb_read(input logic [15:0] address, output logic [31:0] data);
+    apb_request(0, address, '0, 4'h0, 0, CHECK_DONE);
+    data = answer_data;
+  endtask
+
+  task automatic apb_expect(input logic [15:0] address, input logic [31:0] expected);
+    apb_request(0, address, expected, 4'h0, 0, CHECK_VALUE);
+  endtask
+
+  task automatic apb_read_rejected(input logic [15:0] address);
+    apb_request(0, address, '0, 4'h0, 0, CHECK_REJECTED);
+  endtask
+
+  task automatic apb_wait_ready(input string after);
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      apb_request(0, TOP_ID, '0, 4'h0, 0, CHECK_NONE);
+      if (!answer_error && !answer_lost) begin
+        if (answer_data != TOP_ID_VALUE)
+          fail($sformatf("ID reads %08h after %s", answer_data, after));
+        return;
+      end
+    end
+    fail($sformatf("APB accesses still fail long after %s", after));
+  endtask
+
+  // reset pulses at minimum length
+
+  task automatic pulse_core_reset(input int cycles);
+    @(posedge core_clk);
+    core_rst_n <= 0;
+    repeat (cycles) @(posedge core_clk);
+    core_rst_n <= 1;
+  endtask
+
+  task automatic pulse_mac_reset(input int cycles);
+    @(posedge mac_clk);
+    mac_rst_n <= 0;
+    repeat (cycles) @(posedge mac_clk);
+    mac_rst_n <= 1;
+  endtask
+
+  task automatic pulse_apb_reset(input int cycles);
+    @(posedge apb_pclk);
+    apb_presetn <= 0;
+    apb_psel <= 0;
+    apb_penable <= 0;
+    repeat (cycles) @(posedge apb_pclk);
+    apb_presetn <= 1;
+  endtask
+
+  // traffic configuration
+
+  bit case_configuration = 0;
+
+  function automatic logic [31:0] planned_section(int carrier, int entry);
+    if (case_configuration) begin
+      if (carrier % 2 == 0)
+        return entry == 0 ? section_value('h101, 0, 100) : 32'h0;
+      return entry == 0 ? section_value('h202, 10, 20) : section_value('h203, 64, 36);
+    end
+    case (carrier)
+      0: return entry == 0 ? section_value('h001, 0, 100) : 32'h0;
+      1: return entry == 0 ? section_value('h002, 0, 50) : section_value('h003, 50, 50);
+      2: return entry == 0 ? section_value('hABC, 60, 40) : section_value('h123, 0, 60);
+      3: return entry == 0 ? section_value('h555, 7, 0) : section_value('hFFF, 0, 100);
+      5: return entry == 0 ? section_value('h7FF, 99, 1) : section_value('h7FE, 0, 99);
+      6: return entry == 0 ? section_value('h010, 0, 70) : section_value('h011, 40, 60);
+      9: return entry == 0 ? section_value('h0F0, 0, 100) : section_value('h0F1, 25, 1);
+      default: return entry == 0 ? section_value('h100 + carrier, 0, 100) : 32'h0;
+    endcase
+  endfunction
+
+  function automatic logic [15:0] planned_pc_id(int carrier);
+    return case_configuration ? 16'h0800 + 16'(carrier) : 16'hC000 | 16'(carrier * 'h111);
+  endfunction
+
+  // the expected bins were made with these lane gains
+  function automatic logic [31:0] lane_gain(int lane);
+    return (stream_of_lane(lane) == 0) ? 32'd1024 : 32'd4000;
+  endfunction
+
+  task automatic configure_traffic();
+    logic [47:0] dst_mac = case_configuration ? 48'h02_00_00_00_0A_01 : 48'h02_A0_B1_C2_D3_E4;
+    logic [47:0] src_mac = case_configuration ? 48'h02_00_00_00_0B_01 : 48'h06_15_24_33_42_51;
+    apb_write(DST_MAC_HI, {16'h0, dst_mac[47:32]});
+    apb_write(DST_MAC_LO, dst_mac[31:0]);
+    apb_write(SRC_MAC_HI, {16'h0, src_mac[47:32]});
+    apb_write(SRC_MAC_LO, src_mac[31:0]);
+    cfg_dst_mac = dst_mac;
+    cfg_src_mac = src_mac;
+    for (int c = 0; c < CARRIERS; c++) begin
+      apb_write(eaxc_address(c), {16'h0, planned_pc_id(c)});
+      cfg_eaxc[c] = planned_pc_id(c);
+      for (int e = 0; e < 2; e++)
+        apb_write(section_address(c, e), planned_section(c, e));
+    end
+    for (int c = 0; c < CARRIERS; c++) begin
+      bank_next[c][0] = planned_section(c, 0);
+      bank_next[c][1] = planned_section(c, 1);
+      bank_next_valid[c] = 1;
+    end
+    apb_write(TOP_COMMIT, 32'h0000_FFFF);
+    for (int lane = 0; lane < LANES; lane++)
+      apb_write(lane_address(lane, LANE_GAIN), lane_gain(lane));
+    apb_write(TOP_CTRL, 32'h1);
+  endtask
+
+  // links play their stream from its first word
+
+  task automatic start_links();
+    for (int lane = 0; lane < LANES; lane++)
+      cpri_restarts[lane]++;
+    cpri_playing = '1;
+  endtask
+
+  task automatic restart_links(input bit stopped_clock);
+    for (int lane = 0; lane < LANES; lane++)
+      if (!(stopped_clock && lane == 3))
+        cpri_reset_pulses[lane]++;
+    if (stopped_clock) begin
+      cpri_clock_on[3] = 0;
+      #(3.0 * CPRI_HALF_NS);
+      cpri_reset_hold[3] = 1;
+      #10.0;
+      cpri_reset_hold[3] = 0;
+      #(5.0 * CPRI_HALF_NS);
+      cpri_clock_on[3] = 1;
+    end
+    #(40.0 * CPRI_HALF_NS);
+    start_links();
+  endtask
+
+  task automatic power_on_reset();
+    reset_config_model();
+    core_rst_n = 0;
+    cpri_reset_hold = '1;
+    mac_rst_n = 0;
+    apb_presetn = 0;
+    repeat (6) @(posedge apb_pclk);
+    @(posedge core_clk);
+    core_rst_n <= 1;
+    @(posedge mac_clk);
+    mac_rst_n <= 1;
+    cpri_reset_hold = '0;
+    @(posedge apb_pclk);
+    apb_presetn <= 1;
+  endtask
+
+  task automatic bring_up();
+    power_on_reset();
+    apb_wait_ready("power-on reset");
+    configure_traffic();
+    #(40.0 * CPRI_HALF_NS);
+    start_links();
+  endtask
+
+  // waiting on the stream
+
+  string waiting_for = "reset";
+  realtime streams_end_time = 0;
+  bit streams_end_seen = 0;
+
+  // every stream ends a little after its last window, so only a wait far past that fails here
+  task automatic check_streams_running(input string what);
+    waiting_for = what;
+    if (cpri_ended != '1)
+      streams_end_seen = 0;
+    else if (!streams_end_seen) begin
+      streams_end_seen = 1;
+      streams_end_time = $realtime;
+    end else if ($realtime - streams_end_time > 150_000.0)
+      fail($sformatf("the CPRI streams ended long before %s", what));
+  endtask
+
+  task automatic wait_frames(input int count, input string what);
+    for (int c = 0; c < CARRIERS; c++)
+      while (frames_good[c] < count) begin
+        @(posedge mac_clk);
+        check_streams_running(what);
+      end
+  endtask
+
+  task automatic wait_more_frames(input int count, input string what);
+    int target [CARRIERS];
+    for (int c = 0; c < CARRIERS; c++)
+      target[c] = frames_good[c] + count;
+    for (int c = 0; c < CARRIERS; c++)
+      while (frames_good[c] < target[c]) begin
+        @(posedge mac_clk);
+        check_streams_running(what);
+      end
+  endtask
+
+  // carrier -1 takes a frame of any carrier, avoid excludes one carrier
+  task automatic wait_beat(input int carrier, input int avoid, input int beat, input string what);
+    waiting_for = what;
+    forever begin
+      @(seen_beat);
+      if (seen_index == beat && (carrier < 0 || seen_carrier == carrier) && seen_carrier != avoid)
+        return;
+    end
+  endtask
+
+  // found stays 0 once a frame of a later round than window shows up
+  task automatic wait_round_beat(input int window, input int avoid, input int beats_left, input bit last, output bit found);
+    waiting_for = "a frame of the first round";
+    found = 0;
+    forever begin
+      @(seen_beat);
+      if (seen_index >= 4 && seen_window > window)
+        return;
+      if (seen_index >= 4 && seen_window == window && seen_carrier != avoid)
+        if (last ? seen_last : (seen_index == seen_length - beats_left)) begin
+          found = 1;
+          return;
+        end
+    end
+  endtask
+
+  task automatic wait_all_windows(input string what);
+    for (int c = 0; c < CARRIERS; c++)
+      while (next_window[c] < windows_of(c)) begin
+        @(posedge mac_clk);
+        check_streams_running(what);
+      end
+  endtask
+
+  task automatic wait_quiet();
+    int idle = 0;
+    while (idle < 2000) begin
+      @(posedge mac_clk);
+      idle = (m_axis_tvalid || rx_beats != 0) ? 0 : idle + 1;
+    end
+  endtask
+
+  // register checks
+
+  logic [15:0] unused_addresses [14] = '{16'h0018, 16'h001C, 16'h0034, 16'h003C, 16'h0080, 16'h00FC, 16'h0180,
+                                         16'h01FC, 16'h0280, 16'h0400, 16'h0FFC, 16'h1800, 16'h4000, 16'hFFFC};
+
+  task automatic check_lane_reset_values(input int lane);
+    apb_expect(lane_address(lane, LANE_CTRL), 32'h3);
+    apb_expect(lane_address(lane, LANE_LOOP), 32'h61);
+    apb_expect(lane_address(lane, LANE_DETECT), 32'hA18);
+    apb_expect(lane_address(lane, LANE_BACKOFF), 32'd36);
+    apb_expect(lane_address(lane, LANE_GAIN), 32'd16);
+    apb_expect(lane_address(lane, LANE_LOS_COUNT), 32'h0);
+    apb_expect(lane_address(lane, LANE_DISC_COUNT), 32'h0);
+    apb_expect(lane_address(lane, LANE_WIN_COUNT), 32'h0);
+    apb_expect(lane_address(lane, LANE_DROP_COUNT), 32'h0);
+    apb_expect(lane_address(lane, LANE_ID), LANE_ID_VALUE);
+  endtask
+
+  task automatic check_top_config_reset();
+    apb_expect(TOP_CTRL, 32'h0);
+    apb_expect(TOP_COMMIT, 32'h0);
+    apb_expect(DST_MAC_LO, 32'h0);
+    apb_expect(DST_MAC_HI, 32'h0);
+    apb_expect(SRC_MAC_LO, 32'h0);
+    apb_expect(SRC_MAC_HI, 32'h0);
+    apb_expect(ETHERTYPE, 32'hAEFE);
+    for (int c = 0; c < CARRIERS; c++) begin
+      apb_expect(eaxc_address(c), 32'(c));
+      for (int e = 0; e < 2; e++) begin
+        apb_expect(section_address(c, e), 32'h0);
+        apb_expect(active_address(c, e), 32'h0);
+      end
+    end
+  endtask
+
+  // lanes in sync, locked and dropping nothing, read while the streams still run
+  task automatic check_lanes_running();
+    for (int lane = 0; lane < LANES; lane++) begin
+      apb_expect(lane_address(lane, LANE_STATUS), 32'h3F);
+      apb_expect(lane_address(lane, LANE_DROP_COUNT), 32'h0);
+      apb_expect(lane_address(lane, LANE_GAIN), lane_gain(lane));
+    end
+  endtask
+
+  // traffic events
+
+  logic [31:0] old_entry [2];
+  logic [31:0] new_entry [2];
+
+  // shadow writes and a commit land while carrier 0 is being sent
+  task automatic commit_in_flight();
+    bit pending;
+    old_entry[0] = planned_section(0, 0);
+    old_entry[1] = planned_section(0, 1);
+    new_entry[0] = section_value('h321, 50, 50);
+    new_entry[1] = 32'h0;
+    wait_beat(0, -1, 40, "the first carrier 0 message");
+    apb_write(section_address(0, 0), new_entry[0]);
+    apb_write(section_address(0, 1), new_entry[1]);
+    apb_expect(active_address(0, 0), old_entry[0]);
+    if (bank_next_valid[0])
+      bank_now[0] = bank_next[0];
+    bank_next[0] = new_entry;
+    bank_next_valid[0] = 1;
+    apb_write(TOP_COMMIT, 32'h0000_0001);
+    read_commit(pending);
+    if (!pending)
+      fail("COMMIT does not read pending right after carrier 0 was committed");
+    apb_write_rejected(section_address(0, 1), section_value('h999, 0, 10), 4'hF);
+    apb_write_rejected(section_address(0, 0), section_value('h999, 0, 10), 4'hF);
+  endtask
+
+  // a read that still shows the commit pending after a message with the new sections has left is wrong
+  int pending_reads = 0;
+
+  task automatic read_commit(output bit pending);
+    logic [31:0] data;
+    realtime issued = $realtime;
+    apb_read(TOP_COMMIT, data);
+    pending = data[0];
+    if (pending) begin
+      pending_reads++;
+      if (!bank_next_valid[0] && bank_switch_time[0] < issued)
+        fail("COMMIT still reads pending after a message with the new sections was sent");
+    end
+  endtask
+
+  task automatic commit_switch();
+    bit pending = 1;
+    for (int poll = 0; pending; poll++) begin
+      if (poll > 100)
+        fail("COMMIT of carrier 0 never cleared");
+      #2000.0;
+      read_commit(pending);
+    end
+    apb_expect(active_address(0, 0), new_entry[0]);
+    apb_expect(active_address(0, 1), new_entry[1]);
+    apb_expect(section_address(0, 0), old_entry[0]);
+    apb_expect(section_address(0, 1), old_entry[1]);
+    while (bank_next_valid[0]) begin
+      @(posedge mac_clk);
+      check_streams_running("the first message with the new sections");
+    end
+    $display("sections: %0d pending reads, new sections from carrier 0 window %0d", pending_reads, last_good_window[0]);
+  endtask
+
+  // mac_rst_n at minimum length in mid-frame, then swept across the start and the end of frames of the first round
+  task automatic mac_resets(output int cuts);
+    logic [31:0] cut_before;
+    logic [31:0] cut_after;
+    bit pending;
+    bit found;
+    int steps = 0;
+    cuts = 0;
+    for (int step = 0; step < 9; step++) begin
+      read_commit(pending);
+      apb_read(TOP_CUT_COUNT, cut_before);
+      if (step == 0) begin
+        wait_beat(-1, 0, 120, "a frame at beat 120");
+        found = 1;
+      end else if (step < 5) begin
+        wait_round_beat(0, 0, 0, 1, found);
+        repeat (step - 1) @(posedge mac_clk);
+      end else
+        wait_round_beat(0, 0, step - 5, 0, found);
+      if (!found)
+        break;
+      pulse_mac_reset(4);
+      repeat (100) @(posedge mac_clk);
+      apb_read(TOP_CUT_COUNT, cut_after);
+      if (step == 0 && cut_after != cut_before + 1)
+        fail($sformatf("CUT_COUNT moved from %0d to %0d on a reset at beat 120", cut_before, cut_after));
+      if (cut_after - cut_before > 1)
+        fail($sformatf("CUT_COUNT moved from %0d to %0d on one reset", cut_before, cut_after));
+      cuts += cut_after - cut_before;
+      steps++;
+    end
+    if (steps < 6)
+      fail($sformatf("only %0d mac_rst_n steps found a frame of the first round", steps));
+    $display("mac resets: %0d steps, %0d frames cut", steps, cuts);
+  endtask
+
+  // the stream stalls past the bin buffer deadline, so queued symbols are dropped
+  task automatic stall(input real length_ns);
+    realtime start;
+    wait_beat(-1, -1, 50, "a frame to stall");
+    @(negedge mac_clk);
+    m_axis_tready <= 0;
+    start = $realtime;
+    check_lanes_running();
+    #(length_ns - ($realtime - start));
+    @(negedge mac_clk);
+    m_axis_tready <= 1;
+  endtask
+
+  // every window of the streams has been sent or lost, so the counters add up
+  task automatic check_counts(input int cuts);
+    logic [31:0] started;
+    logic [31:0] dropped;
+    int total = 0;
+    int lost_started;
+    wait_all_windows("the last windows");
+    wait_quiet();
+    for (int c = 0; c < CARRIERS; c++)
+      total += windows_of(c);
+    apb_read(TOP_FRAME_COUNT, started);
+    apb_read(TOP_DROP_COUNT, dropped);
+    lost_started = int'(started) - frames_good_total - frames_aborted - frames_aborted_short;
+    if (lost_started < cuts)
+      fail($sformatf("FRAME_COUNT %0d leaves %0d messages lost to mac_rst_n, CUT_COUNT counts %0d", started, lost_started, cuts));
+    if (int'(dropped) + int'(started) != total + frames_aborted + frames_aborted_short)
+      fail($sformatf("DROP_COUNT %0d and FRAME_COUNT %0d do not account for %0d windows with %0d aborted messages",
+        dropped, started, total, frames_aborted + frames_aborted_short));
+    if (frames_aborted + frames_aborted_short == 0 || dropped == 0)
+      fail($sformatf("the stall gave %0d aborted messages and %0d drops", frames_aborted + frames_aborted_short, dropped));
+    apb_expect(TOP_CUT_COUNT, 32'(cuts));
+    apb_expect(TOP_COMMIT, 32'h0);
+    for (int lane = 0; lane < LANES; lane++)
+      apb_expect(lane_address(lane, LANE_WIN_COUNT), {16'(windows_of(2 * lane + 1)), 16'(windows_of(2 * lane))});
+    $display("events: %0d messages started, %0d cut by mac_rst_n, %0d symbols dropped, %0d aborted", started, cuts, dropped,
+      frames_aborted + frames_aborted_short);
+  endtask
+
+  // apb_presetn swept across a write and across a lane register read, while no message is sent
+  task automatic apb_resets();
+    logic [31:0] read_data;
+    bit error;
+    bit lost;
+    int good_before = frames_good_total;
+    for (int step = 0; step < 10; step++) begin
+      logic [31:0] earlier;
+      logic [31:0] written = 32'h5A00_0000 | 32'(step * 'h1111);
+      logic [31:0] read_back;
+      apb_read(DST_MAC_LO, earlier);
+      fork
+        if (step % 2 == 0)
+          apb_access(1, DST_MAC_LO, written, 4'hF, 0, read_data, error, lost);
+        else
+          apb_access(0, lane_address(7, LANE_ID), '0, 4'h0, 0, read_data, error, lost);
+        begin
+          @(posedge apb_pclk);
+          repeat (step / 2) @(posedge apb_pclk);
+          apb_presetn <= 0;
+        end
+      join
+      repeat (3) @(posedge apb_pclk);
+      apb_presetn <= 1;
+      apb_access(0, DST_MAC_LO, '0, 4'h0, 1, read_back, error, lost);
+      if (error || lost)
+        fail($sformatf("first access after apb_presetn at step %0d failed", step));
+      if (read_back != earlier && !(step % 2 == 0 && read_back == written))
+        fail($sformatf("DST_MAC_LO reads %08h after apb_presetn at step %0d, %08h earlier", read_back, step, earlier));
+      apb_expect(lane_address(7, LANE_ID), LANE_ID_VALUE);
+    end
+    if (frames_good_total != good_before)
+      fail("messages were sent during the apb_presetn steps");
+    apb_write(DST_MAC_LO, cfg_dst_mac[31:0]);
+  endtask
+
+  // core_rst_n swept across a lane register read
+  task automatic core_resets();
+    logic [31:0] read_data;
+    bit error;
+    bit lost;
+    for (int step = 0; step < 16; step++) begin
+      fork
+        apb_access(0, lane_address(step % 8, LANE_DETECT), '0, 4'h0, 0, read_data, error, lost);
+        begin
+          @(posedge apb_pclk);
+          repeat (1 + 3 * step) @(posedge core_clk);
+          core_rst_n <= 0;
+          repeat (8) @(posedge core_clk);
+          core_rst_n <= 1;
+        end
+      join
+      if (!error && read_data != 32'hA18)
+        fail($sformatf("lane DETECT reads %08h across a core reset at step %0d", read_data, step));
+      @(posedge apb_pclk);
+      apb_access(0, TOP_ID, '0, 4'h0, 1, read_data, error, lost);
+      if (!error && read_data != TOP_ID_VALUE)
+        fail($sformatf("ID reads %08h after a core reset at step %0d", read_data, step));
+      apb_wait_ready("a core reset step");
+      apb_expect(lane_address(step % 8, LANE_GAIN), 32'd16);
+    end
+    reset_config_model();
+  endtask
+
+  // core_rst_n alone at minimum length while a frame is on the stream
+  task automatic core_reset_in_frame();
+    logic [31:0] read_data;
+    bit error;
+    bit lost;
+    wait_beat(-1, -1, 120, "a frame at beat 120");
+    abort_required = 1;
+    @(posedge core_clk);
+    core_rst_n <= 0;
+    repeat (8) @(posedge core_clk);
+    core_rst_n <= 1;
+    @(posedge apb_pclk);
+    apb_access(0, TOP_ID, '0, 4'h0, 1, read_data, error, lost);
+    if (!error && read_data != TOP_ID_VALUE)
+      fail($sformatf("first access after core reset reads %08h", read_data));
+    apb_wait_ready("core reset in mid-frame");
+    wait_quiet();
+    if (abort_required)
+      fail("no abort beat ended the frame cut by the core reset");
+    reset_config_model();
+    apb_expect(TOP_FRAME_COUNT, 32'h0);
+    apb_expect(TOP_DROP_COUNT, 32'h0);
+    check_top_config_reset();
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [31:0] status;
+      apb_read(lane_address(lane, LANE_STATUS), status);
+      if ((!status[0] && !cpri_ended[lane]) || status[5:2] != 0)
+        fail($sformatf("lane %0d STATUS reads %08h after the core reset, expected sync kept and loops cleared", lane, status));
+      apb_expect(lane_address(lane, LANE_WIN_COUNT), 32'h0);
+      apb_expect(lane_address(lane, LANE_GAIN), 32'd16);
+    end
+    if (cpri_ended == '1)
+      fail("every stream ended before the core reset, so no lane shows its sync kept");
+  endtask
+
+  // every reset together at minimum length
+  task automatic all_resets();
+    logic [31:0] read_data;
+    bit error;
+    bit lost;
+    for (int lane = 0; lane < LANES; lane++)
+      cpri_reset_pulses[lane]++;
+    fork
+      pulse_core_reset(8);
+      pulse_mac_reset(4);
+      pulse_apb_reset(4);
+    join
+    apb_access(0, TOP_ID, '0, 4'h0, 1, read_data, error, lost);
+    if (!error && read_data != TOP_ID_VALUE)
+      fail($sformatf("first access after every reset reads %08h", read_data));
+    apb_wait_ready("every reset");
+    reset_config_model();
+    check_top_config_reset();
+    frames_good_total = 0;
+    frames_aborted = 0;
+    frames_aborted_short = 0;
+    windows_skipped = 0;
+    for (int c = 0; c < CARRIERS; c++)
+      frames_good[c] = 0;
+  endtask
+
+  // runs
+
+  bit tready_random = 0;
+
+  // drive the stream handshake away from the clock edge so that design and monitor see one value
+  initial forever begin
+    @(negedge mac_clk);
+    if (tready_random)
+      m_axis_tready <= ($urandom_range(0, 99) >= 8);
+  end
+
+  // two clean rounds of every carrier give the figures and the activity for power, the third round and a relock carry the events
+  task automatic run_workload();
+    real stated_mbps;
+    real measured_mbps = 0.0;
+    longint bytes_per_round = 0;
+    int cuts;
+
+    case_configuration = 1;
+    check_model_frames = 1;
+    tready_random = 1;
+    bring_up();
+    wait_frames(1, "the first window of every carrier");
+    check_lanes_running();
+    for (int lane = 0; lane < LANES; lane++) begin
+      apb_expect(lane_address(lane, LANE_LOS_COUNT), 32'h0);
+      apb_expect(lane_address(lane, LANE_DISC_COUNT), 32'h1);
+    end
+    wait_frames(2, "the second window of every carrier");
+    wait_quiet();
+    for (int c = 0; c < CARRIERS; c++)
+      if (frames_good[c] != 2)
+        fail($sformatf("carrier %0d sent %0d frames by the end of the second round", c, frames_good[c]));
+    apb_expect(TOP_FRAME_COUNT, 32'(frames_good_total));
+    apb_expect(TOP_DROP_COUNT, 32'h0);
+    apb_expect(TOP_CUT_COUNT, 32'h0);
+    apb_expect(TOP_COMMIT, 32'h0);
+    for (int c = 0; c < CARRIERS; c++)
+      for (int e = 0; e < 2; e++)
+        apb_expect(active_address(c, e), planned_section(c, e));
+    for (int lane = 0; lane < LANES; lane++)
+      apb_expect(lane_address(lane, LANE_WIN_COUNT), 32'h0002_0002);
+
+    // rate over one symbol period of each carrier
+    for (int c = 0; c < CARRIERS; c++) begin
+      measured_mbps += real'(carrier_window_bytes[c][0]) * 8.0e3 / (carrier_window_time[c][1] - carrier_window_time[c][0]);
+      bytes_per_round += 26 + sections_size(planned_section(c, 0), planned_section(c, 1));
+    end
+    stated_mbps = real'(bytes_per_round) * 8.0 * 14000.0 / 1.0e6;
+    if (measured_mbps < 0.97 * stated_mbps)
+      fail($sformatf("the stream carried %0.0f Mb/s against %0.0f Mb/s at 14 symbols a millisecond", measured_mbps, stated_mbps));
+
+    $display("FIGURE frames %0d", frames_good_total);
+    $display("FIGURE stream_mbps %0.0f", measured_mbps);
+    $display("FIGURE stated_mbps %0.0f", stated_mbps);
+    $display("FIGURE traffic_start_ns %0.0f", first_frame_time);
+    $display("FIGURE workload_ns %0.0f", $realtime);
+    $display("FIGURE cycles %0d", core_cycles);
+
+    // resets from the third round on
+    tready_random = 0;
+    m_axis_tready <= 1;
+    core_reset_in_frame();
+    apb_resets();
+    core_resets();
+    all_resets();
+
+    // relock with the varied sections, then the events of its rounds
+    case_configuration = 0;
+    check_model_frames = 0;
+    configure_traffic();
+    restart_links(1);
+    commit_in_flight();
+    mac_resets(cuts);
+    commit_switch();
+    seq_strict = 0;
+    stall(120_000.0);
+    check_counts(cuts);
+  endtask
+
+  task automatic run_apb();
+    logic [31:0] read_data;
+    bit error;
+    bit lost;
+
+    // an access in the first cycle after apb_presetn
+    cpri_reset_hold = '0;
+    repeat (4) @(posedge apb_pclk);
+    @(posedge core_clk);
+    core_rst_n <= 1;
+    @(posedge mac_clk);
+    mac_rst_n <= 1;
+    repeat (30) @(posedge apb_pclk);
+    apb_presetn <= 1;
+    apb_access(0, TOP_ID, '0, 4'h0, 1, read_data, error, lost);
+    if (error || lost || read_data != TOP_ID_VALUE)
+      fail($sformatf("first access after apb_presetn reads %08h with error %0d", read_data, error));
+
+    // reset values
+    apb_expect(TOP_ID | 16'h3, TOP_ID_VALUE);
+    apb_expect(TOP_DROP_COUNT, 32'h0);
+    apb_expect(TOP_CUT_COUNT, 32'h0);
+    apb_expect(TOP_FRAME_COUNT, 32'h0);
+    check_top_config_reset();
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_lane_reset_values(lane);
+      apb_expect(lane_address(lane, LANE_STATUS), 32'h0);
+    end
+
+    // read-write registers
+    apb_write(TOP_CTRL, 32'hFFFF_FFFE);
+    apb_expect(TOP_CTRL, 32'h0);
+    apb_write(TOP_CTRL, 32'hFFFF_FFFF);
+    apb_expect(TOP_CTRL, 32'h1);
+    apb_write(TOP_CTRL, 32'h0);
+    apb_write(DST_MAC_LO, 32'hA5C3_0F96);
+    apb_write(DST_MAC_HI, 32'hFFFF_5AC3);
+    apb_write(SRC_MAC_LO, 32'h5A3C_F069);
+    apb_write(SRC_MAC_HI, 32'h1234_A53C);
+    apb_write(ETHERTYPE, 32'h9876_88B5);
+    apb_expect(DST_MAC_LO, 32'hA5C3_0F96);
+    apb_expect(DST_MAC_HI, 32'h0000_5AC3);
+    apb_expect(SRC_MAC_LO, 32'h5A3C_F069);
+    apb_expect(SRC_MAC_HI, 32'h0000_A53C);
+    apb_expect(ETHERTYPE, 32'h0000_88B5);
+    for (int c = 0; c < CARRIERS; c++)
+      apb_write(eaxc_address(c), 32'hABCD_0000 | 32'(16'h8001 + 16'(c * 'h0403)));
+    for (int c = 0; c < CARRIERS; c++)
+      apb_expect(eaxc_address(c), 32'(16'h8001 + 16'(c * 'h0403)));
+
+    // sections and their range rule
+    apb_write(section_address(3, 0), 32'hFEDF_8AB2);
+    apb_expect(section_address(3, 0), section_value('hFED, 10, 50));
+    apb_write(section_address(4, 0), section_value('h001, 99, 1));
+    apb_expect(section_address(4, 0), section_value('h001, 99, 1));
+    apb_write(section_address(4, 1), section_value('h002, 0, 0));
+    apb_write_rejected(section_address(4, 1), section_value('h003, 100, 0), 4'hF);
+    apb_write_rejected(section_address(4, 1), section_value('h003, 99, 2), 4'hF);
+    apb_write_rejected(section_address(4, 1), section_value('h003, 0, 101), 4'hF);
+    apb_write_rejected(section_address(4, 1), section_value('h003, 127, 127), 4'hF);
+    apb_write_rejected(section_address(4, 1), section_value('h003, 51, 50), 4'hF);
+    apb_expect(section_address(4, 1), section_value('h002, 0, 0));
+    for (int c = 0; c < CARRIERS; c++)
+      for (int e = 0; e < 2; e++)
+        if (c != 4 && !(c == 3 && e == 0))
+          apb_write(section_address(c, e), section_value(c * 37 + e, c * 3 + e, 100 - c * 3 - e));
+    for (int c = 0; c < CARRIERS; c++)
+      for (int e = 0; e < 2; e++)
+        if (c != 4 && !(c == 3 && e == 0))
+          apb_expect(section_address(c, e), section_value(c * 37 + e, c * 3 + e, 100 - c * 3 - e));
+
+    // commit sets bits and stays pending while no message starts
+    apb_write(TOP_COMMIT, 32'hFFFF_0005);
+    apb_expect(TOP_COMMIT, 32'h0000_0005);
+    apb_write(TOP_COMMIT, 32'h0000_0010);
+    apb_expect(TOP_COMMIT, 32'h0000_0015);
+    apb_write(TOP_COMMIT, 32'h0);
+    apb_expect(TOP_COMMIT, 32'h0000_0015);
+    apb_write_rejected(section_address(0, 0), section_value('h777, 1, 1), 4'hF);
+    apb_write_rejected(section_address(4, 1), section_value('h777, 1, 1), 4'hF);
+    apb_expect(section_address(0, 0), section_value('h000, 0, 100));
+    apb_write(section_address(1, 0), section_value('h777, 1, 1));
+    apb_expect(section_address(1, 0), section_value('h777, 1, 1));
+    for (int c = 0; c < CARRIERS; c++)
+      apb_expect(active_address(c, c % 2), 32'h0);
+
+    // partial strobes and read-only registers change nothing
+    apb_write_rejected(TOP_CTRL, 32'h1, 4'h1);
+    apb_write_rejected(TOP_CTRL, 32'h1, 4'h7);
+    apb_write_rejected(DST_MAC_LO, 32'h1111_1111, 4'hE);
+    apb_write_rejected(ETHERTYPE, 32'h0000_0800, 4'h3);
+    apb_write_rejected(section_address(5, 0), section_value('h222, 2, 2), 4'h8);
+    apb_write_rejected(lane_address(5, LANE_GAIN), 32'h0000_0123, 4'h1);
+    apb_write_rejected(TOP_COMMIT, 32'h0000_0100, 4'h0);
+    apb_expect(TOP_CTRL, 32'h0);
+    apb_expect(DST_MAC_LO, 32'hA5C3_0F96);
+    apb_expect(ETHERTYPE, 32'h0000_88B5);
+    apb_expect(section_address(5, 0), section_value(5 * 37, 15, 85));
+    apb_expect(lane_address(5, LANE_GAIN), 32'd16);
+    apb_expect(TOP_COMMIT, 32'h0000_0015);
+    apb_write_rejected(TOP_ID, 32'h0, 4'hF);
+    apb_write_rejected(TOP_DROP_COUNT, 32'h5, 4'hF);
+    apb_write_rejected(TOP_CUT_COUNT, 32'h5, 4'hF);
+    apb_write_rejected(TOP_FRAME_COUNT, 32'h5, 4'hF);
+    apb_write_rejected(active_address(7, 1), section_value('h1, 1, 1), 4'hF);
+    apb_expect(TOP_ID, TOP_ID_VALUE);
+    apb_expect(TOP_DROP_COUNT, 32'h0);
+    apb_expect(TOP_CUT_COUNT, 32'h0);
+    apb_expect(TOP_FRAME_COUNT, 32'h0);
+    apb_expect(active_address(7, 1), 32'h0);
+
+    // unused addresses
+    for (int i = 0; i < 14; i++) begin
+      apb_read_rejected(unused_addresses[i]);
+      apb_write_rejected(unused_addresses[i], 32'hFFFF_FFFF, 4'hF);
+    end
+
+    // lane registers of every lane
+    for (int lane = 0; lane < LANES; lane++) begin
+      apb_write(lane_address(lane, LANE_CTRL), 32'hFFFF_FFFC | 32'(lane & 3));
+      apb_write(lane_address(lane, LANE_LOOP), 32'hFFFF_FF08 | 32'(lane << 4) | 32'(7 - lane));
+      apb_write(lane_address(lane, LANE_DETECT), 32'hFFFF_F080 | 32'(lane << 8) | 32'(lane * 13));
+      apb_write(lane_address(lane, LANE_BACKOFF), 32'(60 + 2 * lane));
+      apb_write(lane_address(lane, LANE_GAIN), 32'hFFFF_F000 | 32'(lane * 300 + 7));
+      for (int number = LANE_STATUS; number <= LANE_ID; number++)
+        apb_write_rejected(lane_address(lane, number), 32'hFFFF_FFFF, 4'hF);
+      apb_read_rejected(lane_address(lane, 11));
+      apb_read_rejected(lane_address(lane, 63));
+      apb_write_rejected(lane_address(lane, 11), 32'h1, 4'hF);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      apb_expect(lane_address(lane, LANE_ID), LANE_ID_VALUE);
+      apb_expect(lane_address(lane, LANE_CTRL), 32'(lane & 3));
+      apb_expect(lane_address(lane, LANE_LOOP), 32'(lane << 4) | 32'(7 - lane));
+      apb_expect(lane_address(lane, LANE_DETECT), 32'(lane << 8) | 32'(lane * 13));
+      apb_expect(lane_address(lane, LANE_BACKOFF), (60 + 2 * lane > 72) ? 32'd72 : 32'(60 + 2 * lane));
+      apb_expect(lane_address(lane, LANE_GAIN), 32'(lane * 300 + 7));
+      apb_expect(lane_address(lane, LANE_STATUS), 32'h0);
+      apb_expect(lane_address(lane, LANE_WIN_COUNT), 32'h0);
+    end
+    apb_write(lane_address(2, LANE_BACKOFF), 32'd127);
+    apb_expect(lane_address(2, LANE_BACKOFF), 32'd72);
+    apb_write(lane_address(2, LANE_BACKOFF), 32'd73);
+    apb_expect(lane_address(2, LANE_BACKOFF), 32'd72);
+    apb_write(lane_address(2, LANE_BACKOFF), 32'd0);
+    apb_expect(lane_address(2, LANE_BACKOFF), 32'd0);
+
+    // core held in reset
+    @(posedge core_clk);
+    core_rst_n <= 0;
+    repeat (4) @(posedge apb_pclk);
+    apb_access(0, TOP_ID, '0, 4'h0, 0, read_data, error, lost);
+    if (!error)
+      fail($sformatf("read of ID with the core in reset completed without apb_pslverr, data %08h", read_data));
+    apb_access(0, lane_address(6, LANE_ID), '0, 4'h0, 0, read_data, error, lost);
+    if (!error)
+      fail("lane read with the core in reset completed without apb_pslverr");
+    apb_access(1, TOP_CTRL, 32'h1, 4'hF, 0, read_data, error, lost);
+    if (!error)
+      fail("write of CTRL with the core in reset completed without apb_pslverr");
+    @(posedge core_clk);
+    core_rst_n <= 1;
+    @(posedge apb_pclk);
+    apb_access(0, TOP_ID, '0, 4'h0, 1, read_data, error, lost);
+    if (!error && read_data != TOP_ID_VALUE)
+      fail($sformatf("first access after core reset reads %08h", read_data));
+    apb_wait_ready("core reset");
+
+    // the core reset restores every configuration register
+    check_top_config_reset();
+    for (int lane = 0; lane < LANES; lane++)
+      check_lane_reset_values(lane);
+
+    // apb reset in the middle of a write, then an access in its first cycle
+    apb_write(DST_MAC_LO, 32'h1357_9BDF);
+    fork
+      apb_access(1, DST_MAC_LO, 32'h2468_ACE0, 4'hF, 0, read_data, error, lost);
+      begin
+        @(posedge apb_pclk);
+        @(posedge apb_pclk);
+        apb_presetn <= 0;
+      end
+    join
+    repeat (3) @(posedge apb_pclk);
+    apb_presetn <= 1;
+    apb_access(0, DST_MAC_LO, '0, 4'h0, 1, read_data, error, lost);
+    if (error || lost || !(read_data inside {32'h1357_9BDF, 32'h2468_ACE0}))
+      fail($sformatf("first access after apb_presetn in a write reads %08h with error %0d", read_data, error));
+    apb_expect(TOP_ID, TOP_ID_VALUE);
+  endtask
+
+  // main
+
+  initial begin
+    automatic real period_ns = 0.904;
+    automatic real watchdog_us = 2000.0;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      core_half_ns = period_ns / 2.0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog after %0.0f us waiting for %s", watchdog_us, waiting_for));
+      end
+    join_none
+
+    load_cases();
+    index_model_frames();
+    reset_config_model();
+    case (test_name)
+      "workload": run_workload();
+      "apb": run_apb();
+      default: fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    pass();
+  end
+
+endmodule
