@@ -28,3 +28,49 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_core_in*", "scan_core_out*", "scan_cpri_in", "scan_cpri_out"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement; the RTL drives the scan outputs low"
+
+# lane budgets: every lane port is registered at the pin, so the top gets its wire and one flop
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["core_rst_n", "reg_valid", "reg_wdata", "scan_core_in"]
+modes = ["func"]
+input_ns = [0.02, 0.63]
+
+[[timing.port]]
+name = ["reg_rvalid", "reg_rdata", "bin_valid", "bin_carrier", "bin_first", "bin_last", "bin_i", "bin_q", "scan_core_out"]
+modes = ["func"]
+output_ns = [0.0, 0.63]
+
+[[timing.port]]
+name = ["cpri_data", "cpri_k"]
+modes = ["func"]
+input_ns = [1.0, 6.6]
+against = "pin"
+
+[[timing.port]]
+name = ["scan_cpri_in"]
+input_ns = [0.02, 0.6]
+
+[[timing.port]]
+name = ["scan_cpri_out"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["core_rst_n", "reg_valid", "reg_wdata", "scan_core_in", "scan_en", "test_mode"]
+modes = ["shift"]
+input_ns = [0.02, 2.0]
+
+[[timing.port]]
+name = ["reg_rvalid", "reg_rdata", "bin_valid", "bin_carrier", "bin_first", "bin_last", "bin_i", "bin_q", "scan_core_out"]
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["cpri_data", "cpri_k"]
+modes = ["shift"]
+input_ns = [1.0, 2.0]
+against = "pin"
