@@ -9,7 +9,7 @@ import numpy as np
 
 from . import lte
 from .cpri import BASIC_FRAME_WORDS, HYPERFRAME_WORDS, StreamBuilder, receive
-from .lane import BACKOFF, GAIN, Lane, bin_beats
+from .lane import BACKOFF, DETECT, GAIN, Lane, bin_beats
 from .stimulus import CarrierSignal, settle_peaks
 from .uplane import TopConfig, beats, carrier_frames, frame_size
 
@@ -18,6 +18,7 @@ CPRI_RESET = 0x02
 CORE_RESET = 0x03
 CLOCK_STOP = 0x04
 BOTH_RESETS = 0x05
+FIFO_RESTART = 0x06
 EVENT_MARGIN = 200
 START_HFN = 148
 WIDTH = 16
@@ -33,17 +34,20 @@ class Scenario:
         self.summary = []
         self.notes = []
         self.segments = []
+        self.restarts = []
 
-    def segment(self, frame, hyperframes):
-        self.segments.append((self.builder.words, frame, START_HFN))
-        self.builder.hyperframes(frame, START_HFN, hyperframes)
+    def segment(self, frame, hyperframes, hfn=START_HFN):
+        self.segments.append((self.builder.words, frame, hfn))
+        self.builder.hyperframes(frame, hfn, hyperframes)
 
     def writes(self):
         return [(word, reg, data) for word, kind, reg, data in self.events if kind == REGISTER_WRITE]
 
-    def simulate(self, restarts=(), bins=False):
+    def simulate(self, restarts=None, bins=False):
         k, data = self.builder.arrays()
         entries = receive(k, data)
+        if restarts is None:
+            restarts = self.restarts
         return Lane(WIDTH).run(entries, self.writes(), restarts, bins=bins)
 
     def event(self, word, kind, reg=0, data=0):
@@ -184,21 +188,35 @@ def regs():
     frame = 77
     empty0 = {(frame + 1, 0, 5)}
     empty1 = {(frame + 1, 0, 7), (frame + 1, 0, 8)}
-    carriers = [CarrierSignal("qpsk", 4096, 300, seed=401, empty=empty0),
-                CarrierSignal("16qam", 4096, 300, seed=402, empty=empty1)]
+    carriers = [CarrierSignal("qpsk", 4096, -19, seed=414, empty=empty0),
+                CarrierSignal("16qam", 4096, -19, seed=415, empty=empty1)]
     for carrier in carriers:
         settle(carrier, stream_time(frame), stream_time(frame) + 32768)
     s = Scenario("regs", carriers)
     s.summary = [
-        "Both carriers at offset 300, rms 4096 in I and Q, no noise. Carrier 0 (QPSK) has",
-        "symbol 5 of subframe 0 empty and carrier 1 (16-QAM) symbols 7 and 8. GAIN is 1024",
-        "from the first word. BACKOFF and GAIN are then written in mid-symbol three times:",
+        "Both carriers at offset -19, rms 4096 in I and Q, no noise. Carrier 0 (QPSK) has",
+        "symbol 5 of subframe 0 empty and carrier 1 (16-QAM) symbols 7 and 8. The stream",
+        "starts at HFN 147, so that the correlator history is full when a core reset ends",
+        "while the receiver sends the pairs of the last basic frame before the radio frame",
+        "boundary. The CPRI FIFO then restarts with pair 5 of that frame and both carriers",
+        "restart 3 samples before the boundary. GAIN 1024 and THR 32 are written after it.",
+        "With these the acquisition span starts on the last sample of symbol 0 and the loops",
+        "acquire on the first sample of their second span, whereas a restart one sample",
+        "later, or history from before the restart in the sums, acquires a span earlier and",
+        "sends one window more. BACKOFF and GAIN are then written in mid-symbol three times:",
         "37 and 1100 about 10,000 core cycles after the first windows end, so before their",
-        "readout; 100 (stored as 72) and 4095, which saturates 16-QAM bins; 0 and 300.",
-        "Every window carries the values in force when it was placed.",
+        "readout; 100 (stored as 72) and 4095, which saturates 16-QAM bins; 0 and 300. Every",
+        "window carries the values in force when it was placed.",
     ]
-    s.event(0, REGISTER_WRITE, GAIN, 1024)
-    s.segment(frame, 14)
+    s.segment(frame, 15, hfn=START_HFN - 1)
+    run = s.simulate()
+    boundary = int(np.flatnonzero(run.entries.boundary)[0])
+    restart = boundary - 3
+    s.restarts = [restart]
+    s.event(first_word(run.entries, restart), FIFO_RESTART, 0, int(run.entries.pair[restart]))
+    settings = first_word(run.entries, boundary + 32 * 8)
+    s.event(settings, REGISTER_WRITE, GAIN, 1024)
+    s.event(settings + BASIC_FRAME_WORDS, REGISTER_WRITE, DETECT, 0xA20)
     run = s.simulate()
     first = sent_of(run, 0)[0]
     entry = quiet_entry(run, first.end + 278)
@@ -300,6 +318,22 @@ def check_reset(scenario, run):
     return lines
 
 
+def check_restart(scenario, run):
+    """An earlier FIFO restart gives the same windows, one entry later does not."""
+    def placed(other):
+        return [(w.carrier, w.tag, w.start, w.end, w.backoff, w.gain) for w in other.sent]
+
+    restart = scenario.restarts[0]
+    reference = placed(run)
+    for shift in (1, 2, 3):
+        assert placed(scenario.simulate(restarts=[restart - shift])) == reference, \
+            f"a restart {shift} entries earlier changes the windows"
+    assert placed(scenario.simulate(restarts=[restart + 1])) != reference, \
+        "a restart one entry later gives the same windows"
+    return [f"restart at entry {restart}: a restart up to 3 entries earlier gives the same windows, "
+            f"one entry later does not"]
+
+
 def check_events(run, scenario):
     updates = update_entries(run)
     for word, kind, reg, data in scenario.events:
@@ -346,6 +380,7 @@ EVENT_NAMES = {
     CORE_RESET: "core_rst_n pulse (core_clk cycles)",
     CLOCK_STOP: "cpri_clk stopped (units of 100 ns)",
     BOTH_RESETS: "both resets (core_clk cycles)",
+    FIFO_RESTART: "core_rst_n pulse, CPRI FIFO restarting with this basic frame's pair",
 }
 REGISTER_NAMES = {0: "CTRL", 1: "LOOP", 2: "DETECT", 3: "BACKOFF", 4: "GAIN"}
 
@@ -421,6 +456,8 @@ def write_lane_case(root, scenario):
         extra = check_align(run)
     if scenario.name == "reset":
         extra = check_reset(scenario, run)
+    if scenario.restarts:
+        extra = check_restart(scenario, run)
     folder = root / "lane" / scenario.name
     folder.mkdir(parents=True, exist_ok=True)
     write_lines(folder / "cpri.hex", cpri_lines(scenario.builder))

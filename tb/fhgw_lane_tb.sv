@@ -346,6 +346,8 @@ module fhgw_lane_tb;
       while (event_next < event_count && int'(event_list[event_next][63:32]) <= word) begin
         if (event_list[event_next][31:24] == 8'h01)
           start_write(event_list[event_next]);
+        if (event_list[event_next][31:24] == 8'h06)
+          start_fifo_restart(event_list[event_next]);
         event_next++;
       end
       while (planned_next < planned_count && planned_start[planned_next] <= word) begin
@@ -371,6 +373,12 @@ module fhgw_lane_tb;
   task automatic start_write(input logic [63:0] item);
     fork
       reg_write(int'(item[23:16]), {16'h0000, item[15:0]});
+    join_none
+  endtask
+
+  task automatic start_fifo_restart(input logic [63:0] item);
+    fork
+      fifo_restart(int'(item[63:32]), int'(item[2:0]));
     join_none
   endtask
 
@@ -443,6 +451,18 @@ module fhgw_lane_tb;
   // register bus
   semaphore bus = new(1);
   bit read_open = 1'b0;
+
+  // core reset after which the CPRI FIFO write side resumes with a given pair of the basic frame at frame_word;
+  // the 13 words cover this design's input register, receiver and handshake latencies, and the release falls
+  // mid-way through a cpri_clk cycle, four core cycles from either edge that would move the handshake
+  task automatic fifo_restart(input int frame_word, input int pair_index);
+    wait_word(frame_word + 13 + pair_index);
+    bus.get(1);
+    @(posedge cpri_clk);
+    repeat (4) @(negedge core_clk);
+    pulse_core_reset(8);
+    bus.put(1);
+  endtask
 
   // send tasks start at a falling edge of core_clk and end at one with the bus idle
   task automatic send_write(input int number, input logic [31:0] value);
@@ -544,6 +564,7 @@ module fhgw_lane_tb;
   int received [2] = '{0, 0};
   int received_total = 0;
   int first_resumed [2] = '{-1, -1};
+  int disabled_from [2] = '{-1, -1};
   longint unsigned latency_max = 0;
   bit all_received = 1'b0;
   event window_done;
@@ -645,6 +666,9 @@ module fhgw_lane_tb;
     c = window_carrier[w];
     if (window_seen[w])
       fail($sformatf("window %0d sent twice (%s)", w, tag_text(seen)));
+    if (disabled_from[c] >= 0 && int'(window_end[w]) > disabled_from[c])
+      fail($sformatf("window %0d (%s) of carrier %0d, which is disabled from word %0d", w, tag_text(seen), c,
+                     disabled_from[c]));
     for (int d = 0; d < disruption_count; d++)
       if (int'(window_end[w]) >= disruption_start[d] &&
           int'(window_end[w]) - WINDOW_WORDS <= disruption_end[d])
@@ -763,6 +787,18 @@ module fhgw_lane_tb;
     return {16'(received[1]), 16'(received[0])};
   endfunction
 
+  // in sync with entries arriving, but no frame count before the first radio frame boundary after a word
+  task automatic expect_link_without_frame(input int from, input string context_text);
+    int boundary;
+    boundary = next_boundary(from);
+    if (boundary < 0)
+      fail($sformatf("no radio frame boundary after word %0d to read STATUS before", from));
+    wait_word(boundary - HYPERFRAME / 2);
+    expect_reg(STATUS, 32'h3, 32'hFFFF_FFFF, context_text);
+    if (word >= boundary)
+      fail($sformatf("STATUS read reached the radio frame boundary at word %0d", boundary));
+  endtask
+
   // status bits that hold for the carrier of the last window received
   function automatic logic [31:0] locked_bits(input int c);
     return 32'h3 | (32'h4 << c) | (32'h10 << c);
@@ -781,7 +817,7 @@ module fhgw_lane_tb;
     int boundary;
     boundary = next_boundary(disruption_end[disruption_count - 1] + HYPERFRAME);
     for (int c = 0; c < 2; c++)
-      if (boundary < 0 || int'(window_end[first_resumed[c]]) - WINDOW_WORDS < boundary)
+      if (resume_needed[c] > 0 && (boundary < 0 || int'(window_end[first_resumed[c]]) - WINDOW_WORDS < boundary))
         fail($sformatf("carrier %0d resumed with window %0d before a radio frame boundary (at word %0d)", c,
                        first_resumed[c], boundary));
   endtask
@@ -798,6 +834,7 @@ module fhgw_lane_tb;
     int c;
     int checkpoint;
     start_stream(0);
+    expect_link_without_frame(origin, "last hyperframe before the first radio frame boundary");
     while (received_total == 0)
       @(window_done);
     c = current_carrier;
@@ -936,6 +973,7 @@ module fhgw_lane_tb;
     if (word >= planned_end[0])
       fail("loss of sync too short to read STATUS inside it");
     expect_reg(STATUS, 32'h0, 32'h3F, "during the loss of sync");
+    expect_link_without_frame(planned_end[0], "in sync again, before the next radio frame boundary");
 
     // counters after relock, at the end of the first resumed window while the stream still runs
     wait_word(int'(window_end[first_after(0, planned_end[0])]));
@@ -946,11 +984,40 @@ module fhgw_lane_tb;
     finish_by_tag();
   endtask
 
+  // reset_sync releases on the second cpri_clk edge after cpri_rst_n rises and the lane registers cpri_data,
+  // so a K28.5 at the pins on the first edge reaches a receiver still in reset and the hunt starts at the
+  // next K28.5, a hyperframe later
+  task automatic check_cpri_release(input int edge_number);
+    int start;
+    start = origin + HYPERFRAME;
+    @(negedge cpri_clk);
+    cpri_rst_n = 1'b0;
+    repeat (4) @(posedge cpri_clk);
+    jump(start - 4);
+    repeat (5 - edge_number) @(negedge cpri_clk);
+    cpri_rst_n = 1'b1;
+    wait_word(start + HYPERFRAME + 64);
+    expect_reg(STATUS, edge_number == 2 ? 32'h1 : 32'h0, 32'h1,
+               $sformatf("CPRI reset released with a K28.5 on cpri_clk edge %0d after it", edge_number));
+  endtask
+
   task automatic run_cpri_reset();
     int at;
     int cycles;
     at = find_event(8'h02, cycles);
-    start_stream(0);
+    start_stream(3 * HYPERFRAME);
+    check_cpri_release(1);
+    check_cpri_release(2);
+
+    // the stream again from its start, as after power-up
+    @(negedge cpri_clk);
+    cpri_rst_n = 1'b0;
+    repeat (4) @(posedge cpri_clk);
+    @(negedge cpri_clk);
+    cpri_rst_n = 1'b1;
+    repeat (2) @(posedge cpri_clk);
+    jump(0);
+
     wait_word(at - 8);
     reg_write(LOOP, 32'h35);
     bus.get(1);
@@ -1090,6 +1157,14 @@ module fhgw_lane_tb;
     disruption_end[disruption_count - 1] = word;
     if (planned_count == 0 || word >= planned_start[0])
       fail("the clock stops reach the end of the first part of the stream");
+
+    // carrier 1 resumes alone
+    reg_write(CTRL, 32'h2);
+    disabled_from[0] = word;
+    resume_needed[0] = 0;
+    while (after_count[1] == 0)
+      @(window_done);
+    expect_reg(STATUS, 32'h3B, 32'hFFFF_FFFF, "carrier 1 locked again with carrier 0 disabled");
     finish_by_tag();
   endtask
 
@@ -1126,7 +1201,7 @@ module fhgw_lane_tb;
         fail($sformatf("the %s stream holds no window of each carrier after its last loss of sync", scenario));
     end
     for (int e = 0; e < event_count; e++)
-      if (event_list[e][31:24] == 8'h00 || event_list[e][31:24] > 8'h05)
+      if (event_list[e][31:24] == 8'h00 || event_list[e][31:24] > 8'h06)
         fail($sformatf("events.hex holds an unknown kind %02h", event_list[e][31:24]));
     $display("%s: %0d words, %0d windows, %0d events", scenario, stream_words, window_count, event_count);
 
