@@ -15,6 +15,9 @@ module fhgw_top_tb;
   localparam real CPRI_HALF_NS = 8.138;
   localparam real MAC_HALF_NS = 1.28;
   localparam real APB_HALF_NS = 5.0;
+  localparam real SYMBOL_NS = 2192.0 / 30.72e-3;
+  localparam real ORDER_SLACK_NS = 6000.0;
+  localparam int BACKOFF_TOLERANCE = 32;
 
   localparam logic [15:0] TOP_ID = 16'h0000;
   localparam logic [15:0] TOP_CTRL = 16'h0004;
@@ -324,6 +327,11 @@ module fhgw_top_tb;
       cpri_length[stream] = length;
     end
 
+    // other gains on stream a follow from its bins only while they are exact multiples of four and unsaturated
+    for (int line = 0; line < BIN_LINES_MAX && bins_a[line] != 28'hFFFFFFF; line++)
+      if (!bins_a[line][27] && (bins_a[line][13:12] != 0 || bins_a[line][1:0] != 0 || bins_a[line][23:12] == 12'h800 || bins_a[line][11:0] == 12'h800))
+        fail($sformatf("bins file 0 line %0d holds %07h, which no other gain can be derived from", line, bins_a[line]));
+
     for (int stream = 0; stream < 2; stream++) begin
       int line = 0;
       forever begin
@@ -466,8 +474,8 @@ module fhgw_top_tb;
         logic [215:0] packed_prb;
         for (int sc = 0; sc < 12; sc++) begin
           logic [27:0] word = bin_word(stream, line + 1 + 12 * prb + sc);
-          value[2 * sc] = int'($signed(word[23:12]));
-          value[2 * sc + 1] = int'($signed(word[11:0]));
+          value[2 * sc] = lane_bin(carrier / 2, word[23:12]);
+          value[2 * sc + 1] = lane_bin(carrier / 2, word[11:0]);
         end
         for (int v = 0; v < 24; v++)
           while (exponent < 3 && ((value[v] >>> exponent) < -256 || (value[v] >>> exponent) > 255))
@@ -506,6 +514,54 @@ module fhgw_top_tb;
     return -1;
   endfunction
 
+  // PRB values of a lane whose back-off differs from the bins files' are compared within a tolerance
+  int largest_deviation = 0;
+
+  function automatic int prb_value(bytes_t frame, int start, int index);
+    int position = 8 * (start + 1) + 9 * index;
+    logic [8:0] raw;
+    for (int b = 0; b < 9; b++)
+      raw[8 - b] = frame[(position + b) / 8][7 - (position + b) % 8];
+    return int'($signed(raw)) * (1 << frame[start][3:0]);
+  endfunction
+
+  function automatic int first_difference_near(bytes_t received, bytes_t expected, bit prefix);
+    int length = (received.size() < expected.size()) ? received.size() : expected.size();
+    int position = 26;
+    for (int i = 0; i < length && i < 26; i++)
+      if (received[i] != expected[i])
+        return i;
+    while (position < length) begin
+      int count = expected[position + 3];
+      for (int i = position; i < position + 6 && i < length; i++)
+        if (received[i] != expected[i])
+          return i;
+      position += 6;
+      for (int prb = 0; prb < count && position + 28 <= length; prb++) begin
+        for (int v = 0; v < 24; v++) begin
+          int deviation = prb_value(received, position, v) - prb_value(expected, position, v);
+          deviation = (deviation < 0) ? -deviation : deviation;
+          if (deviation > largest_deviation)
+            largest_deviation = deviation;
+          if (deviation > BACKOFF_TOLERANCE)
+            return position;
+        end
+        position += 28;
+      end
+      if (position + 28 > length && position < length && count > 0)
+        break;
+    end
+    if (received.size() > expected.size() || (!prefix && received.size() != expected.size()))
+      return length;
+    return -1;
+  endfunction
+
+  function automatic int frame_difference(bytes_t received, bytes_t expected, bit prefix, int carrier);
+    if (lane_backoff(carrier / 2) != 32'd36)
+      return first_difference_near(received, expected, prefix);
+    return first_difference(received, expected, prefix);
+  endfunction
+
   // stream monitor state
 
   bytes_t rx_bytes;
@@ -535,6 +591,37 @@ module fhgw_top_tb;
   int carrier_window_bytes [CARRIERS][WINDOWS_TIMED] = '{default: '{default: 0}};
   int last_good_window [CARRIERS] = '{default: -1};
 
+  // symbols of the relock are dated from window 0 of the same carrier in the first round
+  realtime links_started = 0;
+  realtime window_offset [CARRIERS];
+  bit order_check = 0;
+  realtime order_last = 0;
+  int order_carrier = -1;
+  int order_window = -1;
+
+  // stretches of an idle stream with m_axis_tready high
+  localparam real IDLE_NS = 2000.0;
+  realtime idle_since = -1.0;
+  realtime idle_start [$];
+  realtime idle_end [$];
+  realtime last_mac_reset = 0;
+
+  function automatic realtime expected_completion(int carrier, int window);
+    return links_started + window_offset[carrier] + real'(window) * SYMBOL_NS;
+  endfunction
+
+  // a symbol is dropped only when its carrier's next header arrives first, which an idle stream never allows
+  task automatic check_drop(int carrier, int window);
+    realtime done = expected_completion(carrier, window) + ORDER_SLACK_NS;
+    realtime next_header = done + SYMBOL_NS - 2.0 * ORDER_SLACK_NS;
+    if (last_mac_reset > done - 2.0 * ORDER_SLACK_NS)
+      return;
+    for (int i = 0; i < idle_start.size(); i++)
+      if (idle_end[i] > done && idle_start[i] < next_header)
+        fail($sformatf("carrier %0d window %0d was dropped, yet the stream idled from %0.1f to %0.1f us after it completed",
+          carrier, window, idle_start[i] / 1000.0, idle_end[i] / 1000.0));
+  endtask
+
   task automatic forget_carrier_state();
     for (int c = 0; c < CARRIERS; c++) begin
       next_window[c] = 0;
@@ -563,6 +650,9 @@ module fhgw_top_tb;
     if (window < next_window[carrier])
       fail($sformatf("carrier %0d sent window %0d after window %0d", carrier, window, next_window[carrier] - 1));
     windows_skipped += window - next_window[carrier];
+    if (order_check)
+      for (int skipped = next_window[carrier]; skipped < window; skipped++)
+        check_drop(carrier, skipped);
     next_window[carrier] = window + 1;
 
     window_step = window - last_seq_window[carrier];
@@ -611,15 +701,29 @@ module fhgw_top_tb;
       fail($sformatf("carrier %0d frame for frame %0d subframe %0d symbol %0d (bytes %02h %02h) matches no expected window", carrier, rx_bytes[23], rx_bytes[24] >> 4, rx_bytes[25], rx_bytes[24], rx_bytes[25]));
     window = window_by_key[key];
 
+    if (order_check) begin
+      realtime expected_done = expected_completion(carrier, window);
+      if (expected_done < order_last - ORDER_SLACK_NS)
+        fail($sformatf("carrier %0d window %0d was sent after carrier %0d window %0d, which completed about %0.1f us later",
+          carrier, window, order_carrier, order_window, (order_last - expected_done) / 1000.0));
+      order_last = expected_done;
+      order_carrier = carrier;
+      order_window = window;
+    end
+
     expected_now = build_frame(carrier, window, bank_now[carrier][0], bank_now[carrier][1], rx_bytes[20]);
-    difference_now = first_difference(rx_bytes, expected_now, aborted);
+    difference_now = frame_difference(rx_bytes, expected_now, aborted, carrier);
     if (difference_now >= 0 && bank_next_valid[carrier]) begin
       expected_next = build_frame(carrier, window, bank_next[carrier][0], bank_next[carrier][1], rx_bytes[20]);
-      difference_next = first_difference(rx_bytes, expected_next, aborted);
+      difference_next = frame_difference(rx_bytes, expected_next, aborted, carrier);
       used_next = difference_next < 0;
     end
     if (difference_now >= 0 && !used_next) begin
       int offset = difference_now;
+      if (difference_next > difference_now) begin
+        offset = difference_next;
+        expected_now = expected_next;
+      end
       fail($sformatf("carrier %0d window %0d (frame %0d subframe %0d symbol %0d, aborted %0d): %0d bytes against %0d expected, first difference at byte %0d (%s) got %02h expected %02h",
         carrier, window, rx_bytes[23], rx_bytes[24] >> 4, rx_bytes[25], aborted, length, expected_now.size(),
         offset, field_name(offset), (offset < length) ? rx_bytes[offset] : 8'h00, (offset < expected_now.size()) ? expected_now[offset] : 8'h00));
@@ -670,8 +774,18 @@ module fhgw_top_tb;
       rx_carrier = -1;
       rx_window = -1;
       rx_stalled = 0;
+      idle_since = -1.0;
+      last_mac_reset = $realtime;
     end else if (!finished) begin
       mac_reset_edges = 0;
+      if (m_axis_tvalid || !m_axis_tready || rx_beats != 0) begin
+        if (idle_since >= 0.0 && $realtime - idle_since > IDLE_NS) begin
+          idle_start.push_back(idle_since);
+          idle_end.push_back($realtime);
+        end
+        idle_since = -1.0;
+      end else if (idle_since < 0.0)
+        idle_since = $realtime;
       if (rx_stalled && (!m_axis_tvalid || {m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser} != rx_stalled_beat))
         fail($sformatf("stream beat changed or withdrawn while m_axis_tready was low (tvalid %0d, tdata %016h after %016h)",
           m_axis_tvalid, m_axis_tdata, rx_stalled_beat[73:10]));
@@ -798,6 +912,15 @@ module fhgw_top_tb;
     requests_served++;
   end
 
+  // apb_pslverr only ever rises together with apb_pready
+  int apb_edges = 0;
+
+  always @(posedge apb_pclk) begin
+    apb_edges <= apb_edges + 1;
+    if (apb_edges >= 2 && apb_pslverr && !apb_pready)
+      fail("apb_pslverr high without apb_pready");
+  end
+
   function automatic string access_kind(bit write);
     if (write)
       return "write";
@@ -909,8 +1032,31 @@ module fhgw_top_tb;
   endfunction
 
   // the expected bins were made with these lane gains
-  function automatic logic [31:0] lane_gain(int lane);
+  function automatic logic [31:0] case_gain(int lane);
     return (stream_of_lane(lane) == 0) ? 32'd1024 : 32'd4000;
+  endfunction
+
+  // after the relock lane 0 runs low enough for exponent 0 and odd mantissas, lane 2 at an even gain above 1024
+  function automatic logic [31:0] lane_gain(int lane);
+    if (!case_configuration && lane == 0)
+      return 32'd800;
+    if (!case_configuration && lane == 2)
+      return 32'd3000;
+    return case_gain(lane);
+  endfunction
+
+  // after the relock lane 6 places its windows 8 samples earlier, still inside the prefix, so its bins change by rounding only
+  function automatic logic [31:0] lane_backoff(int lane);
+    return (!case_configuration && lane == 6) ? 32'd44 : 32'd36;
+  endfunction
+
+  // at GAIN 1024 and ENGINE_WIDTH 16 a bin of stream a is Z = 4 * Y, so other gains give round(Y * GAIN, 8)
+  function automatic int lane_bin(int lane, logic [11:0] field);
+    int value = int'($signed(field));
+    if (lane_gain(lane) == case_gain(lane))
+      return value;
+    value = (value / 4 * int'(lane_gain(lane)) + 128) >>> 8;
+    return (value > 2047) ? 2047 : (value < -2048) ? -2048 : value;
   endfunction
 
   task automatic configure_traffic();
@@ -934,14 +1080,18 @@ module fhgw_top_tb;
       bank_next_valid[c] = 1;
     end
     apb_write(TOP_COMMIT, 32'h0000_FFFF);
-    for (int lane = 0; lane < LANES; lane++)
+    for (int lane = 0; lane < LANES; lane++) begin
       apb_write(lane_address(lane, LANE_GAIN), lane_gain(lane));
+      if (lane_backoff(lane) != 32'd36)
+        apb_write(lane_address(lane, LANE_BACKOFF), lane_backoff(lane));
+    end
     apb_write(TOP_CTRL, 32'h1);
   endtask
 
   // links play their stream from its first word
 
   task automatic start_links();
+    links_started = $realtime;
     for (int lane = 0; lane < LANES; lane++)
       cpri_restarts[lane]++;
     cpri_playing = '1;
@@ -1108,6 +1258,7 @@ module fhgw_top_tb;
       apb_expect(lane_address(lane, LANE_STATUS), 32'h3F);
       apb_expect(lane_address(lane, LANE_DROP_COUNT), 32'h0);
       apb_expect(lane_address(lane, LANE_GAIN), lane_gain(lane));
+      apb_expect(lane_address(lane, LANE_BACKOFF), lane_backoff(lane));
     end
   endtask
 
@@ -1210,14 +1361,14 @@ module fhgw_top_tb;
   endtask
 
   // the stream stalls past the bin buffer deadline, so queued symbols are dropped
-  task automatic stall(input real length_ns);
-    realtime start;
+  task automatic stall(input realtime end_time);
     wait_beat(-1, -1, 50, "a frame to stall");
     @(negedge mac_clk);
     m_axis_tready <= 0;
-    start = $realtime;
     check_lanes_running();
-    #(length_ns - ($realtime - start));
+    if ($realtime >= end_time)
+      fail($sformatf("the stall started at %0.1f us, after its planned end", $realtime / 1000.0));
+    #(end_time - $realtime);
     @(negedge mac_clk);
     m_axis_tready <= 1;
   endtask
@@ -1246,6 +1397,7 @@ module fhgw_top_tb;
     apb_expect(TOP_COMMIT, 32'h0);
     for (int lane = 0; lane < LANES; lane++)
       apb_expect(lane_address(lane, LANE_WIN_COUNT), {16'(windows_of(2 * lane + 1)), 16'(windows_of(2 * lane))});
+    $display("back-off: largest PRB deviation %0d", largest_deviation);
     $display("events: %0d messages started, %0d cut by mac_rst_n, %0d symbols dropped, %0d aborted", started, cuts, dropped,
       frames_aborted + frames_aborted_short);
   endtask
@@ -1345,6 +1497,14 @@ module fhgw_top_tb;
       apb_expect(lane_address(lane, LANE_WIN_COUNT), 32'h0);
       apb_expect(lane_address(lane, LANE_GAIN), 32'd16);
     end
+
+    // the reset handshake of every CPRI FIFO marks its first entry
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [31:0] count;
+      apb_read(lane_address(lane, LANE_DISC_COUNT), count);
+      if (!cpri_ended[lane] && count != 32'h1)
+        fail($sformatf("lane %0d DISC_COUNT reads %0d after the core reset, expected the one mark of the FIFO handshake", lane, count));
+    end
     if (cpri_ended == '1)
       fail("every stream ended before the core reset, so no lane shows its sync kept");
   endtask
@@ -1442,21 +1602,32 @@ module fhgw_top_tb;
     core_resets();
     all_resets();
 
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (carrier_window_time[c][0] == 0.0)
+        fail($sformatf("carrier %0d sent no window 0 in the first round", c));
+      window_offset[c] = carrier_window_time[c][0] - links_started;
+    end
+
     // relock with the varied sections, then the events of its rounds
     case_configuration = 0;
     check_model_frames = 0;
     configure_traffic();
     restart_links(1);
+    order_check = 1;
     commit_in_flight();
     mac_resets(cuts);
     commit_switch();
     seq_strict = 0;
-    stall(120_000.0);
+
+    // the stall ends just after stream a's carrier 1 symbols of the last round complete, while stream b's
+    // carrier 1 symbols of the round before still wait, so the oldest symbols are not the lowest carriers
+    stall(links_started + window_offset[9] + 2.0 * SYMBOL_NS + 8000.0);
     check_counts(cuts);
   endtask
 
   task automatic run_apb();
     logic [31:0] read_data;
+    logic [31:0] kept;
     bit error;
     bit lost;
 
@@ -1644,6 +1815,18 @@ module fhgw_top_tb;
     if (error || lost || !(read_data inside {32'h1357_9BDF, 32'h2468_ACE0}))
       fail($sformatf("first access after apb_presetn in a write reads %08h with error %0d", read_data, error));
     apb_expect(TOP_ID, TOP_ID_VALUE);
+
+    // a write with partial strobes from the first cycle after apb_presetn fails at once
+    apb_read(DST_MAC_LO, kept);
+    @(posedge apb_pclk);
+    apb_presetn <= 0;
+    repeat (4) @(posedge apb_pclk);
+    @(negedge apb_pclk);
+    apb_presetn <= 1;
+    apb_access(1, DST_MAC_LO, 32'h0F0F_0F0F, 4'h3, 1, read_data, error, lost);
+    if (!error || lost)
+      fail($sformatf("write with strobes 3 right after apb_presetn completed with error %0d, lost %0d", error, lost));
+    apb_expect(DST_MAC_LO, kept);
   endtask
 
   // main
