@@ -1,0 +1,2 @@
+set sdc_mode shift
+source constraints/fhgw_top/top.sdc

@@ -1,0 +1,120 @@
+set channel 8.64
+set rail_margin 1.08
+set pin_channel 10.8
+set lane_x_grid 1.728
+
+# lane row along the bottom, lane N above CPRI port N
+set lanes [instances_of fhgw_lane]
+if {[llength $lanes] != 8} {
+  fail "expected 8 lanes, found [llength $lanes]"
+}
+lassign [master_size fhgw_lane] lane_width lane_height
+set lane_x {}
+set x $channel
+foreach lane $lanes {
+  set x [snap_up $x $lane_x_grid]
+  lappend lane_x $x
+  set x [expr {$x + $lane_width + $channel}]
+}
+set die_width [snap_up $x $lane_x_grid]
+set lane_y $channel
+set lane_top [expr {$lane_y + $lane_height}]
+
+# The MAC takes the top-right quarter. Its lower edge stands one channel
+# above the lane row, so the die is twice that height.
+set half_height [snap_up [expr {$lane_top + $channel}] 1.08]
+set die_height [expr {2 * $half_height}]
+set notch_x [expr {$die_width / 2.0}]
+puts [format "top: %.2f x %.2f um bounding box, notch at (%.2f, %.2f)" $die_width $die_height $notch_x $half_height]
+
+# OpenROAD takes the L as a polygon and cuts the rows to it
+set outline [list 0 0 $die_width 0 $die_width $half_height $notch_x $half_height $notch_x $die_height 0 $die_height]
+set core_outline [list 0 $rail_margin $die_width $rail_margin $die_width [expr {$half_height - $rail_margin}] \
+  $notch_x [expr {$half_height - $rail_margin}] $notch_x [expr {$die_height - $rail_margin}] 0 [expr {$die_height - $rail_margin}]]
+initialize_floorplan -die_area $outline -core_area $core_outline -site $site_name
+source $kit_dir/openRoad/make_tracks.tcl
+
+foreach lane $lanes x $lane_x {
+  place_instance $lane $x $lane_y R0
+}
+
+# Bin buffers in two rows of two facing pairs at the inner corner of the L,
+# pins facing across a channel, above the room left for uplane_tx and the stream pins.
+set buffers [instances_of fakeram7_256x256]
+lassign [master_size fakeram7_256x256] buffer_width buffer_height
+set block_right [expr {$notch_x - $channel}]
+set pair_width [expr {2 * $buffer_width + $pin_channel}]
+set row_top [snap_down [expr {$die_height - $channel - $buffer_height}] 2.16]
+set row_bottom [snap_down [expr {$row_top - $channel - $buffer_height}] 2.16]
+set index 0
+foreach row_y [list $row_bottom $row_top] {
+  for {set pair 0} {$pair < 2} {incr pair} {
+    set pair_left [expr {$block_right - (2 - $pair) * $pair_width - (1 - $pair) * $channel}]
+    place_instance [lindex $buffers $index] [snap_down $pair_left 0.054] $row_y MY
+    incr index
+    set right_x [snap_up [expr {$pair_left + $buffer_width + $pin_channel}] 0.054]
+    place_instance [lindex $buffers $index] $right_x $row_y R0
+    incr index
+  }
+}
+
+set halo 1.08
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x $halo -halo_width_y $halo
+foreach inst [concat $lanes $buffers] {
+  set box [$inst getBBox]
+  create_blockage -region [list [expr {[microns [$box xMin]] - $halo}] [expr {[microns [$box yMin]] - $halo}] \
+    [expr {[microns [$box xMax]] + $halo}] [expr {[microns [$box yMax]] + $halo}]]
+}
+
+# CPRI pins straight below the lane pins that they feed
+set block [ord::get_db_block]
+foreach lane $lanes {
+  set bottom [[$lane getBBox] yMin]
+  foreach iterm [$lane getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    if {[$box yMin] != $bottom} continue
+    foreach bterm [$net getBTerms] {
+      if {![string match cpri* [$bterm getName]]} continue
+      place_pin -pin_name [$bterm getName] -layer M5 -location [list [microns [$box xCenter]] 0] \
+        -force_to_die_boundary -placed_status
+    }
+  }
+}
+
+# stream pins on the notch by the inner corner, clocks, APB and test on the left
+set stream_ports [concat [bus_bits m_axis_tdata*] [bus_bits m_axis_tkeep*] m_axis_tlast m_axis_tuser m_axis_tvalid m_axis_tready]
+set stream_bottom [expr {$half_height + 2.0}]
+place_pin_column $stream_ports $notch_x M4 $stream_bottom [expr {$stream_bottom + 0.48 * [llength $stream_ports]}]
+set left_ports [concat core_clk core_rst_n mac_clk mac_rst_n apb_pclk apb_presetn apb_psel apb_penable apb_pwrite \
+  [bus_bits apb_paddr*] [bus_bits apb_pwdata*] [bus_bits apb_pstrb*] [bus_bits apb_pprot*] \
+  [bus_bits apb_prdata*] apb_pready apb_pslverr scan_en test_mode [bus_bits scan_in*] [bus_bits scan_out*]]
+place_pin_column $left_ports 0 M4 [expr {$half_height + 2.0}] [expr {$die_height - 4.0}]
+
+# power: M8 and M9 mesh, M7 straps down to the lanes' M6 pins, M5 and M6 over the top's own rows
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# the stock via arrays break V6 and V8 spacing
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+define_pdn_grid -name lanes -macro -cells fhgw_lane -halo {0 0 0 0}
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+define_pdn_grid -name buffers -macro -cells $macros -halo [list $halo $halo $halo $halo]
+add_pdn_connect -grid buffers -layers {M4 M5}
+pdngen
+keep_supply_pins $supply_pin_layer

@@ -1,0 +1,49 @@
+=====================
+Lane mutant survivors
+=====================
+
+The first mutant run on the lane (``signoff run signoff/fhgw_lane.toml --only bench,mutants``) caught 23 of 30 mutants over all modules and 17 of 20 in control logic, against bars of 26 and 14. The reference run had failed before that, because the word-level netlist that the check simulates printed a variable part-select write in ``sample_buf`` as a negative-offset select, which Verilator evaluates wrongly. The write was rewritten as a loop over the four lanes, with the same function.
+
+Checks were then added to the lane bench for the survivors that change a port value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - check added
+     - failing line under the mutant
+   * - ``link_monitor.sv:69``, boundary flag inverted
+     - ``STATUS`` read half a hyperframe before the first radio frame boundary must be 0x3
+     - ``register 5 read 0x00000033, expected 0x00000003``
+   * - ``reset_sync.sv:10``, first stage of the CPRI reset never reset
+     - a K28.5 on the first ``cpri_clk`` edge after release must not be taken, one on the second must
+     - ``register 5 read 0x00000003, expected 0x00000000 under mask 0x00000001``
+   * - ``fft_sequencer.sv:102``, ``start`` inverted
+     - carrier 0 disabled after a clock stop, carrier 1's windows must carry their own tags
+     - ``window 1 sent twice (carrier 1 frame 255 subframe 0 symbol 3)``
+   * - ``sync_bit.sv:11``, read pointer bit 3 stuck at 1
+     - a core reset that restarts the CPRI FIFO on one exact sample pair (``regs`` stimulus)
+     - ``window 0 header: got ... symbol 4, model ... symbol 5``
+   * - ``cp_corr.sv:102``, sample count bit 5 inverted
+     - the same run, where history from before the restart would enter the sums
+     - as above
+
+The rerun caught 26 of 30 and 19 of 20, which passes both bars. The five survivors change no port value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no output changes
+   * - ``cp_corr.sv:197``, ``q_b[4]`` inverted
+     - the register is loaded on one pipeline step and read exactly one toggle later, so every reader sees the loaded value
+   * - ``fft_booth_encode.sv:22``, stuck at 1
+     - it only changes the sign of a zero Booth digit, and a negative zero row equals a positive one
+   * - ``fft_divide_by_three.sv:18``, bit 0 stuck at 1
+     - adding 1 to 683v changes the quotient only for v congruent to 2045 modulo 2048, and v stays below 512 (checked for every v)
+   * - ``clock_gate.sv:8``, enable stuck at 1
+     - the engine clock then runs while idle, with flushed pipelines and zero outputs, so only power changes
+   * - ``fft_butterfly.sv:295``, readout write of ``slot_im``
+     - every slot register is refilled before each write-back, so no readout value reaches a buffer write
+
+The restart check of the ``regs`` run depends on the input register, receiver and handshake latencies of this design. A change of those latencies makes that run fail with a window mismatch, not pass silently. The bench takes about 38 s over its eight runs, close to the 40 s aim.
