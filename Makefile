@@ -146,7 +146,7 @@ ci-flow: $(LANE)/global_place.odb
 	$(LANE_ENV) FLOW_STAGE=global_place $(OPENROAD) scripts/check_floorplan.tcl
 
 # the check must fail on a database with one macro turned the wrong way
-check-floorplan-fault: $(LANE)/place.odb
+check-floorplan-fault: $(LANE)/global_place.odb
 	$(LANE_ENV) $(OPENROAD) flow/lib/make_fault.tcl > $(LANE)/fault.log 2>&1
 	if $(LANE_ENV) FLOW_STAGE=fault $(OPENROAD) scripts/check_floorplan.tcl > $(LANE)/fault_check.log 2>&1; then \
 	  echo "check_floorplan passed a wrong database"; exit 1; fi

@@ -2,9 +2,11 @@
 source flow/lib/open.tcl
 
 load_stage place
-set report $out_dir/reports/congestion.txt
-tee -file $out_dir/reports/global_route.txt global_route -allow_congestion -congestion_iterations 30 \
-  -congestion_report_file $out_dir/reports/congestion.rpt
+proc route {} {
+  global out_dir
+  global_route -verbose -allow_congestion -congestion_iterations 30 -congestion_report_file $out_dir/reports/congestion.rpt
+}
+tee -file $out_dir/reports/global_route.txt route
 set channel [open $out_dir/reports/global_route.txt]
 set text [read $channel]
 close $channel

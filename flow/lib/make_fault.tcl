@@ -2,7 +2,7 @@
 # turned to R0, so that its pins face the die edge instead of the engine.
 source flow/lib/open.tcl
 read_views
-read_db $out_dir/place.odb
+read_db $out_dir/global_place.odb
 set block [ord::get_db_block]
 foreach inst [lsort -command compare_names [$block getInsts]] {
   if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "MY"} {

@@ -1,0 +1,45 @@
+=========
+Lane size
+=========
+
+``ENGINE_WIDTH`` is the engine's internal sample width, 16 bits as planned and 14 to 16 allowed. The lane was synthesized at each width by ``make size-lane``, which sets the parameter at elaboration (``read_slang -G``, the slang counterpart of ``chparam``) and leaves the RTL as it is. The flow's synthesis settings were used: units kept as modules, no adder map, ABC's speed script on LVT and RVT against the 904 ps core clock, and ``DFFHQx4`` barred so that every flop has a scan twin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ENGINE_WIDTH``
+     - cells
+     - flops
+     - standard-cell area (um2)
+     - with scan flops (um2)
+     - butterfly cells
+     - lane width at 53% (um)
+   * - 14
+     - 40,345
+     - 5,797
+     - 5,180
+     - 5,602
+     - 7,548
+     - 66.5
+   * - 15
+     - 41,746
+     - 5,909
+     - 5,351
+     - 5,782
+     - 8,469
+     - 67.6
+   * - 16
+     - 42,387
+     - 6,013
+     - 5,442
+     - 5,880
+     - 8,974
+     - 68.2
+
+Cells and areas are those of the synthesized netlist, macros excluded. The flops include the two asynchronous-reset flops of the CPRI reset synchronizer, which have no scan twin. The scan-flop swap adds 0.073 um2 a flop (``SDFHx1`` for ``DFFHQNx1``). The lane width is the outline width that gives a starting utilization of 53% with the ``plan`` shape, whose core is 306.72 um tall and holds 9,831 um2 of macros.
+
+The width moves the lane by 5% in cells and 5% in area, almost all of it in the butterfly's multiplier and the readout. At 16 bits the placed lane has 41,661 cells. Port and hold buffers are added, and timing repair removes more of the synthesis buffers than that.
+
+Against the plan's estimate of 25,000 cells and 3,100 um2 a lane, the RTL is 1.7 times larger in cells and 1.9 times in area, so the lane outline is 68 um wide rather than 55 um and the row of eight lanes 631 um rather than about 530 um. The lane stays under the 50,000 cells of its sign-off limits.
+
+The counts were taken on the RTL of the time and will move as it changes. Nothing here was placed except at 16 bits.
