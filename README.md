@@ -37,8 +37,10 @@ Open, each also in `signoff/pending` where it is a sign-off item:
 - Scan stitching, the scan shift simulation and the four-state reset simulation are not written yet. The scan flops are in the netlist.
 - Clock trees, the skew schedule, routing, GDS, hand-off views and `make signoff` are not written yet.
 - Coverage is not yet held in CI. Its first run on the lane reached the bars.
-- Both levels are larger than the requirements' estimates (`runs/size.rst`).
+- Both levels are larger than the requirements' estimates (`runs/size.rst`). `ENGINE_WIDTH` stays at 16: 14 comes nearest the estimate but saves only 2,000 cells (5%) and costs 12 dB of bin EVM in the model's self-test (-26 against -38 dB), so the choice is open.
 - A loop that acquires a wrong peak and never locks does not acquire again, because only a locked loop counts lost measurements. This is a gap in the specification and the RTL.
+
+Every run that decided something is in `runs/runs.csv`, with a record beside it.
 
 ## Using it
 
