@@ -313,10 +313,15 @@ module cp_corr (
 
   assign result_valid = valid[STAGES-1];
 
+  // The checks hold from the first reset on. A simulation that starts from a
+  // random state, as a gate-level run of the top does, has no valid state before it.
+  bit checks_armed = 1'b0;
+  always_ff @(posedge clk) if (rst) checks_armed <= 1'b1;
+
   // the loop reads the frame count of a sample while its result is out, so
   // samples must be further apart than the pipeline is long
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert (!(sample_valid && valid != '0));
     end
   end

@@ -69,8 +69,13 @@ module cpri_fifo (
     .rd_data  (rd_data)
   );
 
+  // The checks hold from the first reset on. A simulation that starts from a
+  // random state, as a gate-level run of the top does, has no valid state before it.
+  bit checks_armed = 1'b0;
+  always_ff @(posedge cpri_clk) if (wr_hold) checks_armed <= 1'b1;
+
   always_ff @(posedge cpri_clk) begin
-    if (!wr_hold) begin
+    if (checks_armed && !wr_hold) begin
       assert (!(wr_valid && wr_full));
     end
   end

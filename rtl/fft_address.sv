@@ -130,8 +130,13 @@ module fft_address (
     buffer_y_row <= y_row;
   end
 
+  // The checks hold from the first reset on. A simulation that starts from a
+  // random state, as a gate-level run of the top does, has no valid state before it.
+  bit checks_armed = 1'b0;
+  always_ff @(posedge clk) if (rst) checks_armed <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert ((buffer_x_select & buffer_y_select) == 6'd0);
       assert (((buffer_x_select | buffer_y_select) & ~bank_busy) == 6'd0);
     end

@@ -121,8 +121,13 @@ module fft_engine #(
 
   assign taken = take ? {head, !head} : 2'b00;
 
+  // The checks hold from the first reset on. A simulation that starts from a
+  // random state, as a gate-level run of the top does, has no valid state before it.
+  bit checks_armed = 1'b0;
+  always_ff @(posedge clk) if (rst) checks_armed <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert ((window_valid & pending & ~taken) == 2'd0);
     end
   end

@@ -191,8 +191,13 @@ module sample_buf #(
     );
   end
 
+  // The checks hold from the first reset on. A simulation that starts from a
+  // random state, as a gate-level run of the top does, has no valid state before it.
+  bit checks_armed = 1'b0;
+  always_ff @(posedge clk) if (rst) checks_armed <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert (!(sample_valid && held && (pending || skip)));
       assert (!(place_valid && (armed || open)));
       assert (!(write_now && (engine_x_select[pending_bank] || engine_y_select[pending_bank])));

@@ -336,9 +336,14 @@ module sym_loop (
     end
   end
 
+  // The checks hold from the first reset on. A simulation that starts from a
+  // random state, as a gate-level run of the top does, has no valid state before it.
+  bit checks_armed = 1'b0;
+  always_ff @(posedge clk) if (rst) checks_armed <= 1'b1;
+
   // results of a carrier are further apart than the longest step sequence
   always_ff @(posedge clk) begin
-    if (!rst && result_valid) begin
+    if (checks_armed && !rst && result_valid) begin
       assert (step == IDLE);
     end
   end

@@ -63,8 +63,13 @@ module win_queue (
     end
   end
 
+  // The checks hold from the first reset on. A simulation that starts from a
+  // random state, as a gate-level run of the top does, has no valid state before it.
+  bit checks_armed = 1'b0;
+  always_ff @(posedge clk) if (rst) checks_armed <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert (!(end_valid[0] && queued[0] && !release_now[0]));
       assert (!(end_valid[1] && queued[1] && !release_now[1]));
     end

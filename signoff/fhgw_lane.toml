@@ -2,10 +2,14 @@ include = "signoff/fhgw_lane.limits.toml"
 design = "designs/fhgw_lane.json"
 patience = 4
 
+# the build that is judged; a development build is named with -D
+[vars]
+lane_dir = "build/flow/fhgw_lane"
+
 [files]
-synth = "build/flow/fhgw_lane/synth.v"
-odb = "build/flow/fhgw_lane/final.odb"
-gds = "build/flow/fhgw_lane/final.gds"
+synth = "$lane_dir/synth.v"
+odb = "$lane_dir/final.odb"
+gds = "$lane_dir/final.gds"
 
 [[mode]]
 name = "func"

@@ -158,3 +158,99 @@ proc report_clock_tree {{scheduled {}}} {
     }
   }
 }
+
+# register and macro clock pins below a clock gate, through the tree's buffers
+proc gated_branch_sinks {gate} {
+  set sinks {}
+  foreach net [tree_nets [[$gate findITerm GCLK] getNet]] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [is_clock_buffer [$iterm getInst]]} continue
+      lappend sinks [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $sinks
+}
+
+# mean arrival of the other sinks of the clock less the branch's mean, at one corner
+proc branch_gap {clock branch scheduled corner} {
+  set arrivals [sink_arrivals $corner]
+  set inside {}
+  set outside {}
+  set names {}
+  foreach name $branch {
+    dict set names $name 1
+  }
+  foreach sink [clock_sinks $clock] {
+    set name [get_full_name $sink]
+    if {![dict exists $arrivals $name] || $name in $scheduled} continue
+    if {[dict exists $names $name]} {
+      lappend inside [dict get $arrivals $name]
+    } else {
+      lappend outside [dict get $arrivals $name]
+    }
+  }
+  if {[llength $inside] == 0 || [llength $outside] == 0} {
+    fail "clock gate branch: [llength $inside] sinks inside and [llength $outside] outside were timed"
+  }
+  expr {[tcl::mathop::+ {*}$outside] / [llength $outside] - [tcl::mathop::+ {*}$inside] / [llength $inside]}
+}
+
+# The tree builder gives a clock gate's branch a tree of its own, which in
+# the lane arrived about 60 ps ahead of the ungated registers at the slow
+# corner, most of the skew limit. Delay cells ahead of the gate's clock pin,
+# one stage at a time and each sized by trial, bring the branch's mean
+# arrival within 10 ps of the other sinks' mean. Pins that the skew schedule
+# moves on purpose are left out of both means.
+proc balance_clock_gates {scheduled} {
+  global delay_cells
+  set corner [lindex $::corner_names 0]
+  set block [ord::get_db_block]
+  set index 0
+  unset_dont_use $delay_cells
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set clock_iterm [$gate findITerm CLK]
+    set clock_pin [get_pins -of_objects [get_cells [$gate getName]] -filter "lib_pin_name==CLK"]
+    set clock [get_full_name [lindex [get_property $clock_pin clocks] 0]]
+    set branch [gated_branch_sinks $gate]
+    set gap [branch_gap $clock $branch $scheduled $corner]
+    puts [format "clock gate %s: %d sinks, %.1f ps ahead of the other sinks at %s" \
+      [$gate getName] [llength $branch] $gap $corner]
+    set stages 0
+    while {$gap > 10 && $stages < 4} {
+      set buffer_name clock_balance_$index
+      set buffer [odb::dbInst_create $block [find_master [lindex $delay_cells 0]] $buffer_name]
+      set output [odb::dbNet_create $block ${buffer_name}_net]
+      $output setSigType CLOCK
+      set input_net [$clock_iterm getNet]
+      $clock_iterm disconnect
+      $clock_iterm connect $output
+      [$buffer findITerm Y] connect $output
+      [$buffer findITerm A] connect $input_net
+      $buffer setLocation {*}[$gate getLocation]
+      $buffer setPlacementStatus PLACED
+      set inst [get_cells -of_objects [get_pins -of_objects [get_nets ${buffer_name}_net] -filter "direction==output"]]
+      set best_cell ""
+      set best_gap $gap
+      foreach cell $delay_cells {
+        replace_cell $inst $cell
+        estimate_parasitics -placement
+        set trial [branch_gap $clock $branch $scheduled $corner]
+        if {$trial >= -10 && abs($trial) < abs($best_gap)} {
+          set best_cell $cell
+          set best_gap $trial
+        }
+      }
+      if {$best_cell eq ""} {
+        fail "clock gate [$gate getName]: no delay cell brings the branch nearer"
+      }
+      replace_cell $inst $best_cell
+      estimate_parasitics -placement
+      set gap $best_gap
+      puts [format "clock gate %s: %s %s, now %.1f ps ahead" [$gate getName] $buffer_name $best_cell $gap]
+      incr index
+      incr stages
+    }
+  }
+  set_dont_use_cells
+}

@@ -10,6 +10,7 @@ set_dont_use_cells
 estimate_parasitics -placement
 
 set schedule [read_skew_schedule flow/$design/skew_schedule.csv]
+balance_clock_gates [schedule_pins $schedule]
 apply_skew_schedule $schedule
 run_hook skew
 estimate_parasitics -placement

@@ -39,6 +39,11 @@ synth -top $design -flatten -booth -run coarse:fine \
 synth -top $design -run fine:check -noabc
 opt -purge
 
+# Flops take the name of the register they implement, so that the final
+# netlist can be matched with the RTL register by register.
+splitnets
+yosys rename -wire t:*DFF*
+
 # flops, with no adder map so that abc builds the carry chains for speed
 set seq_lib $kit_lib_dir/asap7sc7p5t_SEQ_[lindex $vt_flavors 0]_SS_nldm_220123.lib
 set dont_use_args {}
