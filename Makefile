@@ -192,7 +192,7 @@ $(TOP)/cts.odb: $(TOP)/cts.hash
 	$(TOP_ENV) $(OPENROAD) flow/lib/cts.tcl > $(TOP)/cts.log 2>&1 || (grep -E "ERROR|Error" $(TOP)/cts.log | tail -20; exit 1)
 
 $(TOP)/skew.hash: $(TOP)/cts.odb FORCE
-	$(call content_hash,$< $(FLOW_LIB) $(TOP_SDC) $(call top_hook,skew) $(TOP_VIEWS) flow/fhgw_top/lane_views.tcl flow/fhgw_top/clock_util.tcl flow/fhgw_top/clock_offsets.csv flow/lib/skew.tcl flow/lib/skew_schedule.tcl flow/lib/clock_tree.tcl flow/lib/timing_reports.tcl flow/fhgw_top/setup.tcl,)
+	$(call content_hash,$< $(FLOW_LIB) $(TOP_SDC) $(call top_hook,skew) $(TOP_VIEWS) flow/fhgw_top/lane_views.tcl flow/fhgw_top/clock_util.tcl flow/fhgw_top/skew_schedule.csv flow/lib/skew.tcl flow/lib/skew_schedule.tcl flow/lib/clock_tree.tcl flow/lib/timing_reports.tcl flow/fhgw_top/setup.tcl,)
 
 $(TOP)/skew.odb: $(TOP)/skew.hash
 	$(TOP_ENV) $(OPENROAD) flow/lib/skew.tcl > $(TOP)/skew.log 2>&1 || (grep -E "ERROR|Error" $(TOP)/skew.log | tail -20; exit 1)

@@ -165,6 +165,11 @@ checks-fault: $(LANE_DUMPS) $(FLAT_DUMPS)
 	$(call expect_fail,top_hold_buffers,$(call PLANT_ODB,hold_buffers,$(TOP_FINAL_ODB),top_hold.odb,FAIL),check-top-hold-buffers,TOP_FINAL_ODB=$(FAULT)/top_hold.odb)
 	$(call expect_fail,lane_utilization,$(call PLANT_ODB,utilization,$(LANE_FLOORPLAN_ODB),floorplan.odb,FAIL),check-lane-utilization,LANE_FLOORPLAN_ODB=$(FAULT)/floorplan.odb)
 	$(call expect_fail,top_channels,$(call PLANT_ODB,channels,$(TOP_FINAL_ODB),channels.odb,too wide),check-top-channels,TOP_FINAL_ODB=$(FAULT)/channels.odb)
+	@cp -r $(MEASURE) $(FAULT)/annotation; \
+	  says=$$($(PLANT) unannotated $(FAULT)/annotation/lane_func_SS.tsv) || says="planting failed"; \
+	  $(MAKE) --no-print-directory check-lane-skew RESULTS=$(FAULT)/results MEASURE=$(FAULT)/annotation > $(FAULT)/annotation.log 2>&1; \
+	  if grep -q "^CHECK lane_skew FAIL " $(FAULT)/results/lane_skew.log && grep -qF -- "$$says" $(FAULT)/results/lane_skew.log; \
+	  then echo "caught: parasitics missing from a dump ($$says)"; else echo "missed: annotation"; echo annotation >> $(FAULT)/missed; fi
 	@if [ -f $(FAULT)/missed ]; then echo "checks-fault: missed $$(tr '\n' ' ' < $(FAULT)/missed)"; exit 1; fi
 	@echo "checks-fault: every check failed on its planted input"
 

@@ -1,5 +1,6 @@
 # insertion delay and skew of core_clk at one corner, one corner a session
 source flow/lib/open.tcl
+source flow/lib/scan.tcl
 source flow/fhgw_top/clock_util.tcl
 set corner $::env(VIEW_CORNER)
 set stage $::env(FLOW_STAGE)
@@ -16,24 +17,13 @@ if {[file exists $out_dir/$stage.$corner.spef]} {
   estimate_parasitics -placement
 }
 
-# With a view of the placed lane (ideal clock, 1.5 pF on the pin) the pin's
-# own arrival means nothing, so the leaf buffer's input stands in for it, with
-# the planned delay of the leaf buffer.
 set lane_latency [lane_latency $corner]
 set ideal_lane [expr {$lane_latency == $planned_lane_latency}]
-set planned_leaf_delay 25.0
 set arrivals {}
 set lines {}
 for {set lane 0} {$lane < 8} {incr lane} {
-  if {$ideal_lane} {
-    set pin [get_pins clock_leaf_$lane/A]
-    set offset $planned_leaf_delay
-  } else {
-    set pin [get_pins u_lane$lane/core_clk]
-    set offset 0.0
-  }
-  set late [expr {[get_property $pin arrival_max_rise] + $offset}]
-  set early [expr {[get_property $pin arrival_min_rise] + $offset}]
+  set late [lane_pin_arrival $lane $ideal_lane max]
+  set early [lane_pin_arrival $lane $ideal_lane min]
   lappend arrivals [expr {$late + $lane_latency}] [expr {$early + $lane_latency}]
   lappend lines [format "%-18s %8.1f %8.1f %8.1f %8.1f" u_lane$lane/core_clk $early $late $lane_latency [expr {$late + $lane_latency}]]
 }
@@ -46,7 +36,7 @@ set all [lsort -real [concat $arrivals $top]]
 set mean [expr {[tcl::mathop::+ {*}$top] / [llength $top]}]
 
 report_to clock_${stage}_$corner.txt {
-  puts "core_clk at $::corner, $::stage (ps)[expr {$::ideal_lane ? ", lane pins from the leaf inputs plus $::planned_leaf_delay ps" : ""}]"
+  puts "core_clk at $::corner, $::stage (ps)[expr {$::ideal_lane ? ", lane pins from their drivers' inputs plus $::planned_driver_delay ps" : ""}]"
   puts [format "%-18s %8s %8s %8s %8s" pin early late lane registers]
   foreach line $::lines {
     puts $line

@@ -16,6 +16,21 @@ proc lane_latency {corner} {
   return $latency
 }
 
+# A lane view written before the lane's tree loads its clock pin with every
+# register of the lane (1.5 pF), so the pin's own arrival means nothing. The
+# input of the branch buffer that drives the pin then stands in, with that
+# buffer's planned delay.
+set planned_driver_delay 35.0
+proc lane_pin_arrival {lane ideal {side max}} {
+  set pin [get_pins u_lane$lane/core_clk]
+  if {!$ideal} {
+    return [get_property $pin arrival_${side}_rise]
+  }
+  set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+  set input [get_pins [plain_name [[$driver getInst] getName]]/A]
+  expr {[get_property $input arrival_${side}_rise] + $::planned_driver_delay}
+}
+
 # clock pins of the top's own core_clk registers, without lanes and SRAMs
 proc top_register_clock_pins {} {
   set pins {}
@@ -68,7 +83,7 @@ proc tap_early {name pins target} {
       fail "no tree net above [get_full_name $pin]"
     }
     set buffer [odb::dbInst_create $block [find_master BUFx12f_ASAP7_75t_L] clock_${name}_$index]
-    set output_net [odb::dbNet_create $block clock_${name}_$index]
+    set output_net [odb::dbNet_create $block clock_${name}_${index}_net]
     $output_net setSigType CLOCK
     $iterm disconnect
     $iterm connect $output_net
@@ -82,7 +97,7 @@ proc tap_early {name pins target} {
   }
 }
 
-# offsets from clock_offsets.csv against the mean arrival of the top's
+# offsets from skew_schedule.csv against the mean arrival of the top's
 # registers at the slow corner
 proc apply_clock_offsets {path} {
   package require csv

@@ -16,7 +16,7 @@ proc new_net {name} {
 proc clock_buffer {master name x y input} {
   set inst [place_cell $master $name $x $y]
   [$inst findITerm A] connect $input
-  set output [new_net $name]
+  set output [new_net ${name}_net]
   [$inst findITerm Y] connect $output
   $output setSigType CLOCK
   return $output
@@ -26,7 +26,6 @@ proc clock_buffer {master name x y input} {
 set lanes [instances_of fhgw_lane]
 set lane_top [microns [[[lindex $lanes 0] getBBox] yMax]]
 set trunk_y [expr {$lane_top + 3.5}]
-set leaf_y [expr {$lane_top + 1.4}]
 set pin_x {}
 foreach lane $lanes {
   lappend pin_x [microns [[[$lane findITerm core_clk] getBBox] xCenter]]
@@ -54,11 +53,14 @@ puts "clock: core_clk has [llength $register_pins] register pins at the top"
 # Trunk from the pin along the channel above the lanes to the middle of the
 # row, then a binary tree of equal segments and equal buffer count to every
 # lane pin. Each level halves the span, so every branch has the same wire.
-set trunk_cell BUFx24_ASAP7_75t_L
-set leaf_cell BUFx16f_ASAP7_75t_L
+# Each stage costs 30 to 45 ps at the slow corner, most of it in the cell,
+# so the last branch buffers drive two lane pins each with no leaf buffer
+# between. BUFx16f beat BUFx24, whose larger input slows the wire before it
+# (lane pins 311 and 333 ps at placement, with leaf buffers).
+set trunk_cell BUFx16f_ASAP7_75t_L
 set port_y [microns [[[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox] yCenter]]
 set net [clock_buffer $trunk_cell clock_trunk_0 1.0 $port_y $port_net]
-set trunk_nets [list $port_net $net]
+set trunk_nets [list $net]
 set trunk_cells [list clock_trunk_0]
 set hops 2
 for {set hop 1} {$hop <= $hops} {incr hop} {
@@ -70,12 +72,9 @@ for {set hop 1} {$hop <= $hops} {incr hop} {
 set middle_net $net
 
 proc branch {net level first last} {
-  global pin_x trunk_y leaf_y trunk_cell leaf_cell lane_pins trunk_nets trunk_cells
+  global pin_x trunk_y trunk_cell lane_pins trunk_nets trunk_cells
   if {$first == $last} {
-    set name clock_leaf_$first
-    set output [clock_buffer $leaf_cell $name [lindex $pin_x $first] $leaf_y $net]
-    [lindex $lane_pins $first] connect $output
-    lappend trunk_cells $name
+    [lindex $lane_pins $first] connect $net
     return
   }
   set split [expr {($first + $last + 1) / 2}]
@@ -137,11 +136,13 @@ foreach name [concat $trunk_cells clock_registers_root] {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
-# double width and spacing on the trunk and branches, not on the 2 um leaf stubs
+# Double width and spacing on the trunk and branches, but not on the nets
+# into the lane pins, whose gcells the lane abstract blocks up to the pin.
 create_ndr -name clock_double \
   -width {M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
   -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 foreach net $trunk_nets {
+  if {[lsearch -exact [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}] fhgw_lane] >= 0} continue
   assign_ndr -ndr clock_double -net [$net getName]
 }
 
@@ -166,25 +167,16 @@ proc register_arrival {} {
   expr {$total / [llength $pins]}
 }
 
-# A lane view written before the lane's tree loads each pin with every
-# register of the lane (1.5 pF), so its pin arrival means nothing. The leaf
-# input then stands in, with the planned delay of the leaf buffer.
-set planned_leaf_delay 25.0
 proc lane_arrival {} {
-  global lane_latency_slow ideal_lane planned_leaf_delay
+  global lane_latency_slow ideal_lane
   set total 0.0
   for {set lane 0} {$lane < 8} {incr lane} {
-    if {$ideal_lane} {
-      set arrival [expr {[get_property [get_pins clock_leaf_$lane/A] arrival_max_rise] + $planned_leaf_delay}]
-    } else {
-      set arrival [get_property [get_pins u_lane$lane/core_clk] arrival_max_rise]
-    }
-    set total [expr {$total + $arrival}]
+    set total [expr {$total + [lane_pin_arrival $lane $ideal_lane]}]
   }
   expr {$total / 8 + $lane_latency_slow}
 }
 set ideal_lane [expr {[lane_latency slow] == $planned_lane_latency}]
-foreach pin [list clock_trunk_0/A clock_trunk_$hops/A clock_registers_root/A clock_registers_root/Y clock_leaf_0/A clock_leaf_7/A u_lane0/core_clk] {
+foreach pin [list clock_trunk_0/A clock_trunk_$hops/A clock_registers_root/A clock_registers_root/Y u_lane0/core_clk u_lane7/core_clk] {
   puts [format "clock: slow arrival at %-24s %7.1f ps" $pin [get_property [get_pins $pin] arrival_max_rise]]
 }
 
@@ -210,4 +202,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
 foreach name $delay_cells {
   [$block findInst $name] setPlacementStatus FIRM
 }
+
+# supplies of the hand-placed cells, which global_connect skips once they are dont_touch
+global_connect
 set_dont_touch [get_cells [concat $trunk_cells $delay_cells]]

@@ -110,17 +110,29 @@ foreach lane $lanes {
   }
 }
 
+# Pins in a column stand on the M4 tracks (0.048 um pitch from 0.012), because
+# a pin between two tracks has no access point for the router.
+proc place_pin_column_on_tracks {ports x layer from to} {
+  set step [expr {($to - $from) / [llength $ports]}]
+  set position [expr {$from + $step / 2.0}]
+  foreach port $ports {
+    set y [expr {0.012 + round(($position - 0.012) / 0.048) * 0.048}]
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -placed_status
+    set position [expr {$position + $step}]
+  }
+}
+
 # stream pins on the notch by the inner corner, clocks, APB and test on the left
 set stream_ports [concat [bus_bits m_axis_tdata*] [bus_bits m_axis_tkeep*] m_axis_tlast m_axis_tuser m_axis_tvalid m_axis_tready]
 set stream_bottom [expr {$half_height + 2.0}]
-place_pin_column $stream_ports $notch_x M4 $stream_bottom [expr {$stream_bottom + 0.48 * [llength $stream_ports]}]
+place_pin_column_on_tracks $stream_ports $notch_x M4 $stream_bottom [expr {$stream_bottom + 0.48 * [llength $stream_ports]}]
 set left_ports [concat core_clk core_rst_n mac_clk mac_rst_n apb_pclk apb_presetn apb_psel apb_penable apb_pwrite \
   [bus_bits apb_paddr*] [bus_bits apb_pwdata*] [bus_bits apb_pstrb*] [bus_bits apb_pprot*] \
   [bus_bits apb_prdata*] apb_pready apb_pslverr scan_en test_mode]
 foreach bit {0 1 2 3 12 13 14 15 16 17} {
   lappend left_ports scan_in\[$bit\] scan_out\[$bit\]
 }
-place_pin_column $left_ports 0 M4 [expr {$half_height + 2.0}] [expr {$die_height - 4.0}]
+place_pin_column_on_tracks $left_ports 0 M4 [expr {$half_height + 2.0}] [expr {$die_height - 4.0}]
 
 # power: M8 and M9 mesh, M7 straps down to the lanes' M6 pins, M5 and M6 over the top's own rows
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -9,13 +9,11 @@ exclude_lane_paths_if_ideal
 # sparse apart from the bin buffers, so no tracks are held back here.
 set_global_routing_layer_adjustment $signal_layers 0.0
 
-# The leaf stubs run 2 um from their buffer down into a lane pin, which sits
-# in the gcell row that the lane's abstract blocks. Double width and spacing
-# there can't fit and gain nothing on so short a wire, so the rule stays on
-# the trunk and branches only.
-foreach lane_index {0 1 2 3 4 5 6 7} {
-  set leaf [[ord::get_db_block] findNet clock_leaf_$lane_index]
-  if {$leaf ne "NULL"} {
-    $leaf setNonDefaultRule NULL
+# No non-default rule reaches a lane pin, whose gcell row the lane's abstract
+# blocks, however the tree was built.
+foreach lane [instances_of fhgw_lane] {
+  set net [[$lane findITerm core_clk] getNet]
+  if {$net ne "NULL"} {
+    $net setNonDefaultRule NULL
   }
 }

@@ -82,6 +82,9 @@ def read_dump(path):
                 ended = True
     if not ended:
         raise CannotRun(f"{path} ends before its last line")
+    if dump["unannotated"]:
+        raise CannotRun(f"{path}: {len(dump['unannotated'])} loaded drivers without parasitics, "
+                        f"first {dump['unannotated'][0]}")
     return dump
 
 

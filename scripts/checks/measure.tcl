@@ -19,18 +19,8 @@ proc need {path} {
   return $path
 }
 
-# A SPEF names its own hierarchy divider, which the reader must use while
-# it reads that file.
 proc read_parasitics {path args} {
-  set channel [open [need $path]]
-  set divider /
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider] || [regexp {^\*(NAME_MAP|PORTS|D_NET)} $line]} break
-  }
-  close $channel
-  sta::set_path_divider $divider
-  read_spef {*}$args $path
-  sta::set_path_divider /
+  read_spef {*}$args [need $path]
 }
 
 # views and netlists
@@ -102,13 +92,18 @@ foreach side {max min} check {setup hold} {
 with_output_to_variable annotation {
   report_parasitic_annotation -report_unannotated
 }
+# A driver with no load (a dummy clock load, an unread SRAM output) has
+# nothing to annotate, so only loaded drivers count.
 set unannotated {}
 set partial 0
 foreach line [split $annotation \n] {
   if {[regexp {Found (\d+) partially unannotated} $line -> count]} {
     set partial $count
-  } elseif {[regexp {^\s+(\S+)$} $line -> pin]} {
-    lappend unannotated $pin
+  } elseif {[regexp {^\s*(\S+)$} $line -> pin] && ![string match Found* $line]} {
+    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $pin]] -filter "direction==input"]
+    if {[llength $loads]} {
+      lappend unannotated $pin
+    }
   }
 }
 emit annotation [llength $unannotated] $partial

@@ -67,6 +67,21 @@ def hold_slack(options):
     print("planted_endpoint")
 
 
+def unannotated(options):
+    # one loaded driver whose net the parasitics missed
+    dump = read_dump(options.dump)
+    pin = latest_core_sink(dump)["pin"]
+
+    def change(lines):
+        for index, line in enumerate(lines):
+            if line.startswith("annotation\t"):
+                return lines[:index] + ["annotation\t1\t0", f"unannotated\t{pin}"] + lines[index + 1:]
+        raise SystemExit("no annotation line to plant in")
+
+    rewrite(options.dump, change)
+    print("without parasitics")
+
+
 def schedule_row(options):
     # a row for the latest core_clk pin that the schedules leave alone,
     # in the lane schedule when that pin is inside a lane
@@ -116,6 +131,9 @@ def main():
     command = commands.add_parser("hold_slack")
     command.add_argument("dump")
     command.set_defaults(run=hold_slack)
+    command = commands.add_parser("unannotated")
+    command.add_argument("dump")
+    command.set_defaults(run=unannotated)
     command = commands.add_parser("schedule_row")
     command.add_argument("dump")
     command.add_argument("--offset", required=True)
