@@ -169,10 +169,10 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.hash
 	$(TOP_ENV) $(OPENROAD) flow/lib/floorplan.tcl > $(TOP)/floorplan.log 2>&1 || (grep -E "ERROR|Error" $(TOP)/floorplan.log | tail -20; exit 1)
 
 $(TOP)/global_place.hash: $(TOP)/floorplan.odb FORCE
-	$(call content_hash,$< $(LANE)/fhgw_lane_slow.lib $(LANE)/fhgw_lane_fast.lib $(FLOW_LIB) $(TOP_SDC) flow/lib/global_place.tcl flow/fhgw_top/setup.tcl,)
+	$(call content_hash,$< $(LANE)/fhgw_lane_slow.lib $(LANE)/fhgw_lane_fast.lib $(FLOW_LIB) $(TOP_SDC) flow/fhgw_top/global_place.tcl flow/fhgw_top/setup.tcl,)
 
 $(TOP)/global_place.odb: $(TOP)/global_place.hash
-	$(TOP_ENV) $(OPENROAD) flow/lib/global_place.tcl > $(TOP)/global_place.log 2>&1 || (grep -E "ERROR|Error" $(TOP)/global_place.log | tail -20; exit 1)
+	$(TOP_ENV) $(OPENROAD) flow/fhgw_top/global_place.tcl > $(TOP)/global_place.log 2>&1 || (grep -E "ERROR|Error" $(TOP)/global_place.log | tail -20; exit 1)
 
 $(TOP)/place.hash: $(TOP)/global_place.odb FORCE
 	$(call content_hash,$< $(FLOW_LIB) $(TOP_SDC) $(call top_hook,scan) flow/lib/place.tcl flow/lib/scan.tcl flow/lib/timing_reports.tcl flow/fhgw_top/setup.tcl,)
@@ -319,8 +319,8 @@ FORCE:
 # sign-off and gate-level simulation targets
 include $(wildcard mk/*.mk)
 
-# continuous integration: the model's self-test and its cases, function at both
-# levels (mutants at the lane), the lane through placement with its floorplan
+# continuous integration: the model's self-test and its cases, function and
+# coverage at both levels (mutants at the lane), the lane through placement with its floorplan
 # check, and early sign-off of both levels. The top's mutants take over half an
 # hour on this machine, so they run in make signoff and not here.
 SIGNOFF := signoff run
@@ -342,10 +342,10 @@ ci-model:
 	diff -r tests/cases build/cases --exclude=README.rst
 
 ci-lane:
-	$(SIGNOFF) signoff/fhgw_lane.toml --only lock,design,bench,mutants --out $(CI_OUT)/ci_lane -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) signoff/fhgw_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_lane -j $(SIGNOFF_JOBS)
 
 ci-top:
-	$(SIGNOFF) signoff/fhgw_top.toml --only lock,design,bench --out $(CI_OUT)/ci_top -j 3
+	$(SIGNOFF) signoff/fhgw_top.toml --only lock,design,bench,coverage --out $(CI_OUT)/ci_top -j 3
 
 ci-physical: ci-flow check-floorplan-fault abstract-lane synth-top
 	$(SIGNOFF) signoff/fhgw_lane.toml --early $(LANE)/global_place.odb --out $(CI_OUT)/ci_lane_early -j 2

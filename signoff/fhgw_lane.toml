@@ -93,6 +93,6 @@ reason = "asynchronous CPRI reset, asserted at once and released through the res
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cpri_fifo._*_"]
+from = ["u_cpri_fifo.u_fifo.mem*"]
 to = ["entry"]
 reason = "FIFO words written on cpri_clk are read on core_clk only behind the synchronized Gray write pointer"

@@ -46,15 +46,23 @@ set block_right [expr {$notch_x - $channel}]
 set pair_width [expr {2 * $buffer_width + $pin_channel}]
 set row_top [snap_down [expr {$die_height - $channel - $buffer_height}] 2.16]
 set row_bottom [snap_down [expr {$row_top - $channel - $buffer_height}] 2.16]
-set index 0
-foreach row_y [list $row_bottom $row_top] {
+
+# Lanes 4 to 7 send their bins west through the channel above them, so their
+# buffers take the column nearer the notch, and the lower row takes the
+# nearer lanes of each half.
+set block [ord::get_db_block]
+foreach inst $buffers {
+  regexp {g_bin.*?(\d)} [$inst getName] -> bin
+  set buffer_of($bin) $inst
+}
+set column_bins {{0 1 2 3} {4 5 6 7}}
+foreach row_y [list $row_bottom $row_top] row {0 1} {
   for {set pair 0} {$pair < 2} {incr pair} {
     set pair_left [expr {$block_right - (2 - $pair) * $pair_width - (1 - $pair) * $channel}]
-    place_instance [lindex $buffers $index] [snap_down $pair_left 0.054] $row_y MY
-    incr index
+    lassign [lrange [lindex $column_bins $pair] [expr {2 * $row}] [expr {2 * $row + 1}]] left_bin right_bin
+    place_instance $buffer_of($left_bin) [snap_down $pair_left 0.054] $row_y MY
     set right_x [snap_up [expr {$pair_left + $buffer_width + $pin_channel}] 0.054]
-    place_instance [lindex $buffers $index] $right_x $row_y R0
-    incr index
+    place_instance $buffer_of($right_bin) $right_x $row_y R0
   }
 }
 
