@@ -53,3 +53,29 @@ Draw after the timing-loop rule
 
 The rule that an unlocked loop acquires again after eight missed updates (commit d378ba2) changed ``sym_loop`` and with it the draw. The run of ``make ci`` on commit 0b501a6 caught 25 of 30 over all modules and 19 of 20 in control logic. Four survivors are those above. The new one is ``sym_loop.sv:113``, bit 1 of ``tag_sym`` stuck at 0 in ``tag_sym == 4'd13`` in carrier 1's loop. With that bit forced low the comparison also matches 15, and ``tag_sym`` only ever holds 0 to 13 (it is loaded with ``7 * half + j`` for ``j`` up to 6, or with the next symbol number, which wraps after 13), so no output changes. No test can catch any of the five, and the bar of 26 is missed by one. The miss stands in ``signoff/pending``.
 
+
+Draw with the first-reset assertion guards
+==========================================
+
+Every assertion block now waits for a first reset (commit 8ac0d73). Assertions are not part of the netlist that the check mutates, so the draw stays as it was apart from line numbers, with one change: the tool now proves ``sym_loop.sv:113`` equivalent and replaces it with ``sym_loop.sv:100``, bit 14 of the sample count ``n`` stuck at 0 in carrier 0's loop, which the ``align`` run catches. The run ``signoff run signoff/fhgw_lane.toml --only bench,mutants --out build/signoff/h_mut_lane -j 2`` gave these figures.
+
+.. code-block:: text
+
+   PASS  bench        13 of 13 items passed, 125 s
+   FAIL  mutants      2 of 3 items passed, 1007 s
+           fail pending/*: nothing fails under the pending row fhgw_lane:mutants: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - after the timing-loop rule
+     - ``h_mut_lane``
+   * - caught over all modules (bar 26)
+     - 25 of 30
+     - 26 of 30
+   * - caught in control logic (bar 14)
+     - 19 of 20
+     - 19 of 20
+
+The survivors are ``cp_corr.sv:197``, ``fft_booth_encode.sv:22``, ``fft_divide_by_three.sv:18`` and ``clock_gate.sv:8`` over all modules and ``fft_butterfly.sv:295`` in control logic, each argued in the first table above. The claim for ``fft_divide_by_three.sv:18`` was checked again by enumeration: with bit 0 of ``{value, 3'd0} + {value, 1'b0}`` forced to 1 the quotient is unchanged for all 1,024 values of the 10-bit input. No test was added, because none of the five changes a port value, and the lane bench is unchanged. Its nine runs took 27 s together in that run (sum of the runs' own wall times, two at a time on a loaded machine), and ``signoff run signoff/fhgw_lane.toml --only design,bench --out build/signoff/h_bench_lane`` passes. Both bars are met, and the one failure of the run is that the row ``fhgw_lane:mutants`` in ``signoff/pending`` no longer covers anything and must be removed.

@@ -84,3 +84,72 @@ The five survivors over all modules are the ones listed above. None is reachable
 * ``cp_corr.sv:296``, ``fft_divide_by_three.sv:16`` and ``cfg_bridge.sv:127`` are as described above.
 
 The top therefore stays one short of its bar over all modules.
+
+Fourth run
+==========
+
+With every assertion block waiting for a first reset (commit 8ac0d73), ``signoff run signoff/fhgw_top.toml --only bench,mutants --out build/signoff/h_mut_top -j 3`` drew the same 30 mutants over all modules and 20 in control logic as the third run, and caught the same 25 and 17.
+
+Two checks were then added to the top bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - check added
+     - failing line under the mutant
+   * - ``reset_handshake.sv:37``, lane 7's core side running one cycle after its ``REQ`` rises, without the CPRI side's ``ACK``
+     - six core resets in the ``workload`` run, each with ``cpri7_clk`` stopped on its second rising edge after ``core_rst_n`` rises, the release moved over the basic frame and the core phase; after 2,000 core cycles lane 7 must read ``LINK_UP`` 0 and ``DISC_COUNT`` 0, and once the clock runs again ``STATUS`` 0x3 and ``DISC_COUNT`` 1
+     - ``lane 7 reads STATUS 00000001 and DISC_COUNT 1 with its CPRI clock stopped since the core reset of step 1, expected no entry``
+   * - ``fft_engine.sv:117``, queue head (control)
+     - the messages of each lane leave in the order of its bin port, which is the order of the bins files (carrier 0 first where both windows end on the same sample, as in stream a)
+     - not caught, see below
+
+Two edges of ``cpri7_clk`` are too few for the core side's ``REQ`` to pass the two synchronizer stages on the CPRI side and come back as ``ACK``. By the reset handshake rules the core side therefore stays held and takes no entry while the clock is stopped, and with no entry there is no link timeout either. Under the mutant the core side takes a sample pair written on one of those two edges, and 1,024 cycles later the timeout counts a link loss. Steps 1 and 4 of the six catch it. The run ``signoff run signoff/fhgw_top.toml --only bench,mutants --out build/signoff/h_mut_top2 -j 3`` gave these figures.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 133 s
+   FAIL  mutants      2 of 3 items passed, 2238 s
+           fail pending/*: nothing fails under the pending row fhgw_top:mutants: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``h_mut_top``
+     - ``h_mut_top2``
+   * - caught over all modules (bar 26)
+     - 25 of 30
+     - 26 of 30
+   * - caught in control logic (bar 14)
+     - 17 of 20
+     - 17 of 20
+   * - simulated time of the ``workload`` run
+     - 1,354 us
+     - 1,374 us
+   * - time of all runs on this shared machine
+     - 61 s
+     - 60 s
+
+Both bars are met. The one failure of the run is that the row ``fhgw_top:mutants`` in ``signoff/pending`` no longer covers anything and must be removed. ``signoff run signoff/fhgw_top.toml --only design,bench --out build/signoff/h_bench_top`` passes, with runs of 43, 16 and 2 s (``workload``, ``full_rate``, ``apb``). The runs still take 60 s together, against the 40 s that sign-off advises, as before this change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - why it survives
+   * - ``fft_engine.sv:97``, ``pending_subframe[2]`` stuck at 0 (lane 3)
+     - needs a window of lane 3 in subframes 4 to 7. The subframe follows from the sample count since the radio frame boundary, so the lane must receive at least 4 * 30,720 + 1,111 samples after one, about 4 ms. At the 30 to 41 us a second that the top bench simulates here, that run alone would take about 100 to 135 s. The mutant is not equivalent and stays open.
+   * - ``cp_corr.sv:296``, ``valid[9]`` inverted in the enable of ``result_power`` (lane 4)
+     - equivalent at the ports: ``result_power`` then loads in every cycle except the one of ``valid[9]``, but ``power`` is loaded with ``valid[8]`` and holds until ``valid[8]`` of the next sample, 36 cycles later, so in the cycle of ``result_valid`` it holds the same value, and ``sym_loop`` reads it only with ``result_valid``
+   * - ``fft_divide_by_three.sv:16``, ``lower_terms[4]`` stuck at 0 (lane 1)
+     - equivalent: the quotient is unchanged for all 1,024 inputs (enumerated again)
+   * - ``cfg_bridge.sv:127``, ``state != IDLE`` inverted in the logic of ``lost``
+     - the mutant never sets ``lost``, which changes the answer only when ``hold`` rises after ``DECODE`` and falls again before ``RESPOND``. Inside an access ``hold`` can rise only with the APB side's handshake ``REQ``, which stays high until the core side's ``ACK`` has passed two ``apb_pclk`` synchronizer stages, so for at least 20 ns (22 core cycles). An access spends at most 15 core cycles from ``DECODE`` to ``RESPOND`` (a lane read answered 8 cycles after its header), so no input reaches it at the specified clocks.
+   * - ``fft_engine.sv:117``, ``pending[0]`` stuck at 0 in ``!pending[0]`` (lane 2, control)
+     - changes the choice only while windows of both carriers wait at once. ``win_queue`` releases the two windows of a tie one cycle apart, carrier 0 first, and an idle engine takes a window in the cycle it becomes pending, so a tie leaves one window waiting. A third window would have to arrive within the 12,600 cycles that one transform takes, but two of them then belong to one carrier, whose windows end a symbol (about 79,000 cycles) apart. No input reaches that state.
+   * - ``cp_corr.sv:252``, ``valid[4]`` inverted in the enable of ``pr_new`` (lane 0, control)
+     - equivalent at the ports: ``pr_new`` then loads in the cycle of ``valid[3]`` instead, from ``q_new`` and ``q_a``, which are loaded with ``valid[1]`` and hold until the next sample, so the value read with ``valid[5]`` is the same
+   * - ``sym_loop.sv:293``, unlock after eight lost measurements held off (lane 6, control)
+     - needs a locked loop to see eight measurements in a row more than 16 samples off, and the top streams keep their symbol timing

@@ -718,6 +718,11 @@ module fhgw_top_tb;
   int carrier_window_bytes [CARRIERS][WINDOWS_TIMED] = '{default: '{default: 0}};
   int last_good_window [CARRIERS] = '{default: -1};
 
+  // a lane completes its symbols in the order of its bin port, which is the order of the bins files
+  int lane_last_line [LANES] = '{default: -1};
+  int lane_last_carrier [LANES] = '{default: -1};
+  int lane_last_window [LANES] = '{default: -1};
+
   // symbols of the relock are dated from window 0 of the same carrier in the first round
   realtime links_started = 0;
   realtime window_offset [CARRIERS];
@@ -756,6 +761,8 @@ module fhgw_top_tb;
       last_seq_window[c] = -1;
       last_good_window[c] = -1;
     end
+    for (int lane = 0; lane < LANES; lane++)
+      lane_last_line[lane] = -1;
   endtask
 
   task automatic reset_config_model();
@@ -788,6 +795,18 @@ module fhgw_top_tb;
       fail($sformatf("carrier %0d window %0d has SEQ_ID %0d after %0d at window %0d", carrier, window, seq_id, last_seq[carrier], last_seq_window[carrier]));
     last_seq[carrier] = int'(seq_id);
     last_seq_window[carrier] = window;
+  endtask
+
+  // stream a ends the windows of both carriers on the same sample, where the engine takes carrier 0 first
+  task automatic check_lane_order(int carrier, int window);
+    int lane = carrier / 2;
+    int line = window_line[2 * stream_of_lane(lane) + carrier % 2][window];
+    if (line <= lane_last_line[lane])
+      fail($sformatf("carrier %0d window %0d was sent after carrier %0d window %0d, which its lane completes later",
+        carrier, window, lane_last_carrier[lane], lane_last_window[lane]));
+    lane_last_line[lane] = line;
+    lane_last_carrier[lane] = carrier;
+    lane_last_window[lane] = window;
   endtask
 
   task automatic frame_done(input bit aborted);
@@ -831,6 +850,7 @@ module fhgw_top_tb;
     if (!window_by_key.exists(key) || rx_bytes[25] > 13 || rx_bytes[24][3:0] != 0)
       fail($sformatf("carrier %0d frame for frame %0d subframe %0d symbol %0d (bytes %02h %02h) matches no expected window", carrier, rx_bytes[23], rx_bytes[24] >> 4, rx_bytes[25], rx_bytes[24], rx_bytes[25]));
     window = window_by_key[key];
+    check_lane_order(carrier, window);
 
     if (order_check) begin
       realtime expected_done = expected_completion(carrier, window);
@@ -1779,6 +1799,46 @@ module fhgw_top_tb;
       fail("every stream ended before the core reset, so no lane shows its sync kept");
   endtask
 
+  // core_rst_n with lane 7's CPRI clock stopped on the second cpri7_clk edge after the release. Two edges are
+  // too few for REQ to pass the two synchronizer stages and return as ACK, so the FIFO's core side must take
+  // no entry until the clock runs again.
+  localparam int STOPPED_LANE = 7;
+  localparam int STOPPED_STEPS = 6;
+
+  task automatic core_reset_stopped_link();
+    logic [31:0] status;
+    logic [31:0] count;
+    for (int step = 0; step < STOPPED_STEPS; step++) begin
+      if (cpri_ended[STOPPED_LANE])
+        fail($sformatf("lane %0d's stream ended before core reset %0d with its clock stopped", STOPPED_LANE, step));
+      // release at another word of the basic frame and another core phase each step
+      do
+        @(posedge cpri_clk[STOPPED_LANE]);
+      while (g_link[STOPPED_LANE].position % 16 != (5 * step) % 16);
+      repeat ((7 * step) % 18) @(posedge core_clk);
+      pulse_core_reset(8);
+      repeat (2) @(posedge cpri_clk[STOPPED_LANE]);
+      cpri_clock_on[STOPPED_LANE] = 0;
+      apb_wait_ready("a core reset with a stopped CPRI clock");
+
+      // past the link timeout of 1,024 cycles that a single entry taken would start
+      repeat (2000) @(posedge core_clk);
+      apb_read(lane_address(STOPPED_LANE, LANE_STATUS), status);
+      apb_read(lane_address(STOPPED_LANE, LANE_DISC_COUNT), count);
+      if (status[1] || count != 0)
+        fail($sformatf("lane %0d reads STATUS %08h and DISC_COUNT %0d with its CPRI clock stopped since the core reset of step %0d, expected no entry",
+          STOPPED_LANE, status, count, step));
+
+      cpri_clock_on[STOPPED_LANE] = 1;
+      repeat (64) @(posedge cpri_clk[STOPPED_LANE]);
+      apb_expect(lane_address(STOPPED_LANE, LANE_STATUS), 32'h3);
+      apb_expect(lane_address(STOPPED_LANE, LANE_DISC_COUNT), 32'h1);
+    end
+    reset_config_model();
+    $display("stopped link: %0d core resets with lane %0d's CPRI clock stopped after two edges, no entry taken until it ran again",
+      STOPPED_STEPS, STOPPED_LANE);
+  endtask
+
   // every reset together at minimum length
   task automatic all_resets();
     logic [31:0] read_data;
@@ -1868,6 +1928,7 @@ module fhgw_top_tb;
     tready_random = 0;
     m_axis_tready <= 1;
     core_reset_in_frame();
+    core_reset_stopped_link();
     apb_resets();
     core_resets();
     all_resets();

@@ -60,20 +60,37 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set_input_delay -clock cpri${lane}_clk -min 1000 $cpri_inputs
 }
 
-# stream, against mac_clk at our pins
-set stream_outputs [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser m_axis_tvalid}]
-set_input_delay -clock mac_clk -max 1000 [get_ports m_axis_tready]
-set_input_delay -clock mac_clk -min 0 [get_ports m_axis_tready]
-set_output_delay -clock mac_clk -max 1000 $stream_outputs
-set_output_delay -clock mac_clk -min 0 $stream_outputs
+# The stream and APB ports are timed against their clock at our pins in func.
+# Shift runs every clock at 5000 ps, so there they get the scan ports' 2000 ps
+# from the mean arrival at the registers instead.
+set mac_outside [at_mean_arrival mac_clk]
+set apb_outside [at_mean_arrival apb_pclk]
+if {$shift} {
+  set stream_clock $mac_outside
+  set stream_budget 2000
+  set apb_clock $apb_outside
+  set apb_budget 2000
+} else {
+  set stream_clock [list -clock mac_clk]
+  set stream_budget 1000
+  set apb_clock [list -clock apb_pclk]
+  set apb_budget 5000
+}
 
-# APB, against apb_pclk at our pins
+# stream
+set stream_outputs [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser m_axis_tvalid}]
+set_input_delay {*}$stream_clock -max $stream_budget [get_ports m_axis_tready]
+set_input_delay {*}$stream_clock -min 0 [get_ports m_axis_tready]
+set_output_delay {*}$stream_clock -max $stream_budget $stream_outputs
+set_output_delay {*}$stream_clock -min 0 $stream_outputs
+
+# APB
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set_input_delay -clock apb_pclk -max 5000 $apb_inputs
-set_input_delay -clock apb_pclk -min 0 $apb_inputs
-set_output_delay -clock apb_pclk -max 5000 $apb_outputs
-set_output_delay -clock apb_pclk -min 0 $apb_outputs
+set_input_delay {*}$apb_clock -max $apb_budget $apb_inputs
+set_input_delay {*}$apb_clock -min 0 $apb_inputs
+set_output_delay {*}$apb_clock -max $apb_budget $apb_outputs
+set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
 # Scan ports are timed against the mean arrival of their chain's clock. Chains
 # 0 to 3 run through every lane's core_clk flops, 4 to 11 through one lane's
@@ -94,12 +111,10 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set_output_delay {*}$outside -max $scan_budget [get_ports scan_out[$bit]]
   set_output_delay {*}$outside -min 0 [get_ports scan_out[$bit]]
 }
-set mac_outside [at_mean_arrival mac_clk]
 set_input_delay {*}$mac_outside -max $scan_budget [get_ports scan_in[16]]
 set_input_delay {*}$mac_outside -min 20 [get_ports scan_in[16]]
 set_output_delay {*}$mac_outside -max $scan_budget [get_ports scan_out[16]]
 set_output_delay {*}$mac_outside -min 0 [get_ports scan_out[16]]
-set apb_outside [at_mean_arrival apb_pclk]
 set_input_delay {*}$apb_outside -max $scan_budget [get_ports scan_in[17]]
 set_input_delay {*}$apb_outside -min 20 [get_ports scan_in[17]]
 set_output_delay {*}$apb_outside -max $scan_budget [get_ports scan_out[17]]
