@@ -88,7 +88,7 @@ $(LANE)/route.spef: $(LANE)/route.odb flow/lib/extract.tcl
 	$(LANE_ENV) EXTRACT_STAGE=route $(OPENROAD) flow/lib/extract.tcl > $(LANE)/extract.log 2>&1 || (grep -E "ERROR|Error" $(LANE)/extract.log | tail -20; exit 1)
 
 $(LANE)/eco.hash: $(LANE)/route.odb $(LANE)/route.spef FORCE
-	$(call content_hash,$< $(LANE)/route.spef $(FLOW_LIB) $(LANE_SDC) $(LANE_HOOKS) $(LANE_ROUTED) flow/lib/eco.tcl flow/fhgw_lane/setup.tcl,)
+	$(call content_hash,$< $(LANE)/route.spef $(FLOW_LIB) $(LANE_SDC) $(LANE_HOOKS) $(LANE_ROUTED) flow/lib/scan.tcl flow/lib/clock_tree.tcl flow/lib/clock_repair.tcl flow/lib/eco.tcl flow/fhgw_lane/setup.tcl,)
 
 $(LANE)/final.hash: $(LANE)/eco.odb FORCE
 	$(call content_hash,$< $(FLOW_LIB) $(LANE_SDC) $(LANE_HOOKS) $(LANE_CLOCK) $(LANE_ROUTED) flow/lib/skew_schedule.tcl flow/lib/final.tcl flow/fhgw_lane/setup.tcl flow/fhgw_lane/skew_schedule.csv,)
@@ -192,7 +192,7 @@ $(TOP)/cts.odb: $(TOP)/cts.hash
 	$(TOP_ENV) $(OPENROAD) flow/lib/cts.tcl > $(TOP)/cts.log 2>&1 || (grep -E "ERROR|Error" $(TOP)/cts.log | tail -20; exit 1)
 
 $(TOP)/skew.hash: $(TOP)/cts.odb FORCE
-	$(call content_hash,$< $(FLOW_LIB) $(TOP_SDC) $(call top_hook,skew) $(TOP_VIEWS) flow/fhgw_top/lane_views.tcl flow/fhgw_top/clock_util.tcl flow/fhgw_top/skew_schedule.csv flow/lib/skew.tcl flow/lib/skew_schedule.tcl flow/lib/clock_tree.tcl flow/lib/timing_reports.tcl flow/fhgw_top/setup.tcl,)
+	$(call content_hash,$< $(FLOW_LIB) $(TOP_SDC) $(call top_hook,skew) $(TOP_VIEWS) flow/fhgw_top/lane_views.tcl flow/fhgw_top/clock_util.tcl flow/fhgw_top/clock_offsets.csv flow/lib/skew.tcl flow/lib/skew_schedule.tcl flow/lib/clock_tree.tcl flow/lib/timing_reports.tcl flow/fhgw_top/setup.tcl,)
 
 $(TOP)/skew.odb: $(TOP)/skew.hash
 	$(TOP_ENV) $(OPENROAD) flow/lib/skew.tcl > $(TOP)/skew.log 2>&1 || (grep -E "ERROR|Error" $(TOP)/skew.log | tail -20; exit 1)
@@ -215,7 +215,7 @@ $(TOP)/route.spef: $(TOP)/route.odb flow/lib/extract.tcl
 	$(TOP_ENV) EXTRACT_STAGE=route $(OPENROAD) flow/lib/extract.tcl > $(TOP)/extract.log 2>&1 || (grep -E "ERROR|Error" $(TOP)/extract.log | tail -20; exit 1)
 
 $(TOP)/eco.hash: $(TOP)/route.odb $(TOP)/route.spef FORCE
-	$(call content_hash,$< $(TOP)/route.spef $(FLOW_LIB) $(TOP_SDC) $(call top_hook,eco) flow/lib/routed.tcl flow/lib/eco.tcl flow/fhgw_top/setup.tcl,)
+	$(call content_hash,$< $(TOP)/route.spef $(FLOW_LIB) $(TOP_SDC) $(call top_hook,eco) flow/lib/routed.tcl flow/lib/scan.tcl flow/lib/clock_tree.tcl flow/lib/clock_repair.tcl flow/lib/eco.tcl flow/fhgw_top/setup.tcl,)
 
 $(TOP)/eco.odb: $(TOP)/eco.hash
 	$(TOP_ENV) $(OPENROAD) flow/lib/eco.tcl > $(TOP)/eco.log 2>&1 || (grep -E "ERROR|Error" $(TOP)/eco.log | tail -20; exit 1)

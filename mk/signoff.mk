@@ -10,7 +10,7 @@ FAULT := $(CHECK_DIR)/fault
 STEPS := $(SIGNOFF_OUT)/steps
 
 LANE_SCHEDULE ?= flow/fhgw_lane/skew_schedule.csv
-TOP_SCHEDULE ?= flow/fhgw_top/skew_schedule.csv
+TOP_SCHEDULE ?= flow/fhgw_top/clock_offsets.csv
 LANE_FLOORPLAN_ODB ?= $(LANE)/floorplan.odb
 LANE_FINAL_ODB ?= $(LANE)/final.odb
 TOP_FINAL_ODB ?= $(TOP)/final.odb

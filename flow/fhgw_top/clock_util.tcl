@@ -97,7 +97,7 @@ proc tap_early {name pins target} {
   }
 }
 
-# offsets from skew_schedule.csv against the mean arrival of the top's
+# offsets from clock_offsets.csv against the mean arrival of the top's
 # registers at the slow corner
 proc apply_clock_offsets {path} {
   package require csv

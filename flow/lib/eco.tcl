@@ -1,4 +1,7 @@
 source flow/lib/open.tcl
+source flow/lib/scan.tcl
+source flow/lib/clock_tree.tcl
+source flow/lib/clock_repair.tcl
 source flow/lib/timing_reports.tcl
 source flow/lib/routed.tcl
 
@@ -9,25 +12,7 @@ foreach corner $corner_names {
   read_spef -corner $corner $out_dir/route.spef
 }
 
-set setup [setup_slack]
-set hold [hold_slack]
-set electrical [electrical_violations]
-report_to eco_before.txt {
-  report_corner_slack
-  puts "electrical violations $::electrical"
-}
-
-# Nothing to mend: the routed database goes on unchanged, copied
-# rather than written again.
-if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
-  report_to eco.txt {
-    puts "no setup, hold or electrical violation after routing, so the ECO changes nothing"
-  }
-  file copy -force $out_dir/route.odb $out_dir/eco.odb
-  exit
-}
-
-# every net's pins and places before the repair, to find the nets it touches
+# every net's pins and places before the changes, to find the nets they touch
 proc net_signature {net} {
   set items {}
   foreach iterm [$net getITerms] {
@@ -43,6 +28,26 @@ foreach net [$block getNets] {
 }
 foreach inst [$block getInsts] {
   set master_before([$inst getName]) [[$inst getMaster] getName]
+}
+
+set far_sinks [reattach_far_sinks 40.0]
+
+set setup [setup_slack]
+set hold [hold_slack]
+set electrical [electrical_violations]
+report_to eco_before.txt {
+  report_corner_slack
+  puts "electrical violations $::electrical"
+}
+
+# Nothing to mend: the routed database goes on unchanged, copied
+# rather than written again.
+if {$setup >= 0 && $hold >= 0 && $electrical == 0 && [llength $far_sinks] == 0} {
+  report_to eco.txt {
+    puts "no setup, hold or electrical violation after routing, so the ECO changes nothing"
+  }
+  file copy -force $out_dir/route.odb $out_dir/eco.odb
+  exit
 }
 
 global_route -start_incremental
@@ -85,5 +90,6 @@ check_placement -verbose
 report_to eco.txt {
   puts "setup [format %.1f $::setup] ps, hold [format %.1f $::hold] ps, $::electrical electrical violations before the ECO"
   puts "$::touched nets rerouted"
+  puts "[llength $::far_sinks] register clock pins moved to a nearer leaf"
 }
 save_stage eco
