@@ -37,12 +37,12 @@ The plan was reviewed before any design work by readers who had only the require
      - About 150 westward wires from each of lanes 4 to 7 need some 600 tracks in the channel under the MAC's quarter, where about 360 exist.
      - serious
      - Channels are 12 um or less and the lane's top-edge ports are narrowed to about 50 wires: bins without an index, a header beat for the tag, a byte-wide register bus, and core scan chains joined lane to lane.
-     - the top's global route, with no overflow and at most a third of the tracks of M2, M4 and M6 used across that channel (``make check-floorplan-top`` at global route), and the channel-width script (9.40 um between lanes, 10.87 um beside a bin buffer); the detailed route is still open
+     - the top's global route against the routed lane's views, with no overflow and 98 of 240 M2, 94 of 180 M4 and 34 of 135 M6 tracks used across that channel (``make check-floorplan-top`` at global route, commit 89c5be0), and the channel-width script (9.18 um between lanes, 10.87 um beside a bin buffer); the detailed route is still open
    * - R6
      - The trunk to lane 7's clock pin, about 834 um from the entry, needs 317 ps, and a near lane padded to match drifts about 40 ps from a far one between corners.
      - serious
      - A short lane row, a trunk to the middle of the row, and branches of equal wire and buffer count to every lane. The split of the 600 ps insertion budget follows from measured figures.
-     - the insertion-delay and skew scripts at every corner (lane: 312.6 ps and 84.6 ps on its sign-off parasitics; the lanes' pins arrive within 1.4 ps of each other at every corner in the top's placement estimate); flat timing across both levels waits for the routed top
+     - the insertion-delay and skew scripts at every corner on the rebuilt lane's sign-off parasitics (303.8 ps at SS, skew 63.9 ps at FF), and ``make clock-top`` at the top's global route (lane pins within 0.7 ps of each other at SS, lanes' registers 582 ps at SS, 472 ps at TT, 410 ps at FF); the top's own registers reach 707 ps at SS, and flat timing across both levels waits for the routed top
    * - R7
      - With ``cpri5_clk`` stopped, a pulse on ``cpri5_rst_n`` clears the core side's read pointer but not the write pointer, and the Gray pointer jumps when the clock returns.
      - serious

@@ -15,3 +15,8 @@ lane-route,0b501a6,fhgw_lane,detailed route and final,29.1,0,-0.1,0,0,5888,runs/
 lane-signoff,dc9b6d9,fhgw_lane,sign-off,29.1,0,-0.1,0,0 (drc passes),5888,"SIGNOFF FAIL: slack, electrical, rtl, record; runs/lane_signoff.txt"
 lane-eco,974d1fa,fhgw_lane,ECO and final,29.5,0,9.9,0,0,5888,"131 hold and 2 slew buffers, 263 nets rerouted to 0 markers; sign-off slack and electrical pass (runs/lane_route.rst, runs/lane_signoff_eco.txt)"
 top-route,974d1fa,fhgw_top,detailed route and final,-226.6,-2896.5,-239.7,0,3,not recorded,"routed against the lane's placement abstract, no ECO; sign-off fails grid, gatesim, macros, parasitics, electrical, slack, clocks, sdc, lvs, routing (runs/top_route.rst, runs/top_signoff.txt)"
+lane-rebuild-route,3e4e670,fhgw_lane,detailed route,34.2,0,2.9,0,0,not recorded,"rebuilt from synthesis with flops named after their registers; 28 slew misses left for the ECO (runs/lane_rebuild.rst)"
+lane-rebuild-signoff,3e4e670,fhgw_lane,sign-off,34.2,0,7.5,0,0 (drc passes),not recorded,"24 checks pass; crossings (old register names), clocks (one pin 86 ps at TT), stale mutants and record rows fail; rtl open at 174 registers (runs/lane_signoff_rebuild.txt)"
+lane-rebuild-eco,89c5be0,fhgw_lane,ECO and final,34.2,0,7.5,0,0,not recorded,"115 hold and 2 slew buffers, five clock pins moved to a nearer leaf, 241 nets rerouted to 0 markers (runs/lane_rebuild.rst)"
+top-rebuild-place,06c61e2,fhgw_top,detailed placement,11.8,0,-5.1,not judged,not routed,not recorded,"against the routed lane's views; writer cells moved into their columns after global placement, from -457.8 ps (runs/top_rebuild.rst)"
+top-rebuild-global-route,89c5be0,fhgw_top,global route,-5.9,-31.9,-1.2,0,not routed,not recorded,"2,583 hold buffers; lanes' registers at 582 ps, top registers up to 707 ps and 240 ps of skew at SS (runs/top_rebuild.rst)"
