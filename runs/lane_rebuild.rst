@@ -45,4 +45,24 @@ The first sign-off run (``runs/lane_signoff_rebuild.txt``, before the clock-pin 
 
 That register stood 88 um from its leaf buffer, where legalization had carried it after the tree. The ECO now moves every register clock pin more than 40 um from its driver to the nearest leaf of its own tree that already clocks registers (``flow/lib/clock_repair.tcl``), which moved five pins in v3.
 
-``rtl`` stays open at 174 of 6,070 registers and 48 of 984 macro inputs not shown equal, from 893 registers before the flops kept their names. The unproved points are led by the CPRI FIFO's read data (70), the correlators' power compare (28), the address dividers' quotients (16) and one write-data bit in sixteen of one sample-buffer bank (48 macro inputs). Whether synthesis merged or moved these registers, or something differs, is not settled.
+``rtl`` stays open at 174 of 6,070 registers and 48 of 984 macro inputs not shown equal, from 893 registers before the flops kept their names, with 169 unmatched, 48 undecided and 5 differing points.
+
+The groups were traced through the synthesis log and the netlists, and compared with the RTL module by module in Yosys (``equiv`` with synthesis's own renames given as aliases, ``sat`` on each merged pair in the RTL). The final netlist equals the synthesized one in functional mode (172,481 of 172,496 points proved, the rest being scan outputs). Most of the unproved points come from equal registers that synthesis merged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unproved points
+     - what synthesis did
+   * - CPRI FIFO read side (81, ``rd_data`` among them)
+     - bit 3 of each Gray pointer equals bit 3 of its binary count, so ``wr_bin[3]`` became the ``u_wr_gray_sync.d[3]`` flop and ``rd_gray[3]`` the ``rd_bin[3]`` flop; everything that the empty flag feeds follows
+   * - ``power_compare`` (28)
+     - ``power_scaled[19:6]`` and ``result_power[13:0]`` load ``power`` on the same strobe and were merged
+   * - dividers by three and what they address (60, and 2 ``remainder`` points)
+     - ``upper_terms[5]`` and ``value_low[0]`` merged into ``lower_terms[0]``, ``value_low[1]`` into ``upper_terms[6]``, and unread ``lower_terms[4:1]`` removed
+   * - ``wd_in[16n+15]`` of one bank (48 macro inputs)
+     - samples are 15-bit values sign-extended, so bit 15 of each field equals bit 14 and shares its flop
+   * - ``boundary_bfn``, ``bfn[11:8]`` and 40 undecided FIFO words
+     - bits that the kept units carry but nothing reads survive in the netlist
+
+With those merges given as aliases every such point was proved equal to the RTL. ``t_pred[23]`` in both loops was also proved equal by that comparison, and why the check reports it as differing is not explained. Listing the merged registers under ``[[retimed]]`` left the check's result unchanged (runs ``h_rtl`` with the entries and ``h_rtl/baseline`` without, 174 registers in both), so the entries were not kept. The remedy to try next is in synthesis: keep these registers apart, so that the netlist holds a flop for each RTL register.
