@@ -20,3 +20,4 @@ lane-rebuild-signoff,3e4e670,fhgw_lane,sign-off,34.2,0,7.5,0,0 (drc passes),not 
 lane-rebuild-eco,89c5be0,fhgw_lane,ECO and final,34.2,0,7.5,0,0,not recorded,"115 hold and 2 slew buffers, five clock pins moved to a nearer leaf, 241 nets rerouted to 0 markers (runs/lane_rebuild.rst)"
 top-rebuild-place,06c61e2,fhgw_top,detailed placement,11.8,0,-5.1,not judged,not routed,not recorded,"against the routed lane's views; writer cells moved into their columns after global placement, from -457.8 ps (runs/top_rebuild.rst)"
 top-rebuild-global-route,89c5be0,fhgw_top,global route,-5.9,-31.9,-1.2,0,not routed,not recorded,"2,583 hold buffers; lanes' registers at 582 ps, top registers up to 707 ps and 240 ps of skew at SS (runs/top_rebuild.rst)"
+top-rebuild-route,89c5be0,fhgw_top,detailed route and final (no ECO),-41.7,-487.0,-21.3,0,0,not recorded,"59 minutes of detailed route to 0 markers; the ECO was left out of this pass for time, so final.odb is the routed database with fill (runs/top_rebuild.rst)"

@@ -43,6 +43,13 @@ Stages
 
 Across the channel above lanes 4 to 7 (x = 320.68 um) the global route uses 98 of 240 M2 tracks, 94 of 180 on M4 and 34 of 135 on M6, and the widest channel between lanes is 9.18 um (``make check-floorplan-top`` at global route, every item passed).
 
+Detailed route and final
+========================
+
+Detailed routing took 59 minutes with 8 threads and ended with no router marker. The ECO stage was left out of this pass for time: ``eco.odb`` is a copy of ``route.odb``, and ``final`` was built from it with ``make -o build/flow/fhgw_top/eco.odb``. On the flow's own extraction the routed top misses setup by 41.7 ps at SS (fanout of ``u_uplane_tx/message_onehot`` into its row registers) and hold by 21.3 ps at FF (278 ps in all), which the ECO is there to mend.
+
+.. image:: img/fhgw_top_final.png
+
 Core clock at global route
 ==========================
 

@@ -11,7 +11,7 @@ The picture is one routed lane (68.4 by 308.9 um): two mirrored macro columns, e
 **Not signed off.** Figures below come from the lane rebuilt from synthesis at commit 3e4e670 (ECO of 89c5be0) and from a top rebuilt to global route at commits 06c61e2 to 89c5be0 against an earlier routed lane (974d1fa), as `runs/lane_rebuild.rst` and `runs/top_rebuild.rst` record. One `make signoff` from a clean checkout has not yet run to its end.
 
 - Lane: the rebuilt lane's sign-off run after its ECO ends SIGNOFF OPEN: 27 checks pass (slack, electrical, clocks, crossings, drc, lvs, ir, gatesim, coverage and mutants among them) and only `rtl` is open, listed in `signoff/pending` (`runs/lane_signoff_rebuild_eco.txt`). `runs/signoff.csv` holds its figures. The project's lane checks all pass (`runs/lane_checks.txt`).
-- Top: rebuilt against the routed lane's views, it reaches global route with no overflow, setup -5.9 ps and hold -1.2 ps, and its lanes' registers within the 600 ps insertion budget. Its own register tree has a 150 ps tail (skew 240 ps), and its detailed route, ECO and sign-off had not finished in this pass. The sign-off items of its first pass stay listed in `signoff/pending`.
+- Top: rebuilt against the routed lane's views, it reaches global route with no overflow, setup -5.9 ps and hold -1.2 ps, and its lanes' registers within the 600 ps insertion budget. Its own register tree has a 150 ps tail (skew 240 ps). It was routed to 0 markers and streamed to GDS without its ECO, and misses setup by 41.7 ps and hold by 21.3 ps on the flow's extraction (`runs/top_rebuild.rst`). Its sign-off run had not finished when this was written, so the items of its first pass stay listed in `signoff/pending`.
 
 RTL freeze was declared at commit d378ba2. One change followed, for a failing test: every RTL assertion now waits for a first reset (8ac0d73), because the top's gate-level runs start the lanes' RTL from a random state, where they fired at once. Synthesis ignores assertions, and the register that arms them appears in neither synthesized netlist.
 
@@ -19,8 +19,8 @@ RTL freeze was declared at commit d378ba2. One change followed, for a failing te
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| core clock, setup at SS with OCV and 25 ps uncertainty | 904 ps | lane +34.2 ps (sign-off passes); top -5.9 ps at global route | lane `final` (89c5be0), top `global_route` (89c5be0) |
-| hold at FF, 10 ps uncertainty | 0 ps | lane +7.5 ps (sign-off passes); top -1.2 ps at global route | as above |
+| core clock, setup at SS with OCV and 25 ps uncertainty | 904 ps | lane +34.2 ps (sign-off passes); top -5.9 ps at global route, -41.7 ps routed without ECO | lane `final`, top `global_route` and `final` (89c5be0) |
+| hold at FF, 10 ps uncertainty | 0 ps | lane +7.5 ps (sign-off passes); top -1.2 ps at global route, -21.3 ps routed without ECO | as above |
 | slew (Liberty and SDC, 320 ps) | 0 misses | lane 0 after the ECO | lane sign-off |
 | core insertion delay | 350 ps in a lane, 600 ps from the top pin | lane 303.8 ps at SS; top: lanes' registers 582 ps at SS, top registers up to 707 ps (open) | `make check-lane-insertion`; top `clock-top` at global route |
 | skew outside scheduled offsets | 80 ps in a lane, 100 ps block-wide | lane 63.9 ps (FF, worst corner); top 240.5 ps at SS at global route (open) | as above |
@@ -45,7 +45,7 @@ Closed: the specification, interface and review tables (`doc/`), the bit-exact m
 Open, each also in `signoff/pending` where it is a sign-off item:
 
 - The lane's `rtl` check cannot show 174 of 6,070 registers and 48 of 984 macro inputs equal to the RTL (from 893 registers before synthesis kept the flops' names). The CPRI FIFO's read data, the correlators' power compare, the address dividers' quotients and one write-data bit in sixteen of one sample-buffer bank lead. Whether synthesis merged or moved them, or something differs, is not settled; the bench on the final netlist (gatesim) and the final-to-synthesized equivalence pass.
-- The top has not been routed and judged in this pass. Its register tree leaves the bin writers' row registers at the die's top edge some 150 ps late (insertion 707 ps, skew 240 ps at SS at global route), and hold repair on lane-to-top paths is slow (2,583 buffers, an hour at global route). It was built against the lane of 974d1fa, whose die is 0.216 um wider than the rebuilt lane's, so it must be built again against the rebuilt lane before sign-off. The items of its first pass stay in `signoff/pending` until a run replaces them.
+- The top was routed in this pass but not mended by its ECO nor judged to its end. Its register tree leaves the bin writers' row registers at the die's top edge some 150 ps late (insertion 707 ps, skew 240 ps at SS at global route), and hold repair on lane-to-top paths is slow (2,583 buffers, an hour at global route). It was built against the lane of 974d1fa, whose die is 0.216 um wider than the rebuilt lane's, so it must be built again against the rebuilt lane before sign-off. The items of its first pass stay in `signoff/pending` until a run replaces them.
 - `make signoff` has not run to its end from a clean checkout. The lane takes about two hours to GDS and an hour to sign off, the top about three and two, so a whole run needs most of a session even with the lane's sign-off beside the top's flow.
 - The project's clock checks read the lanes' parasitics with the wrong path divider until 9f71d6e, which left every net with a slash in its name unannotated (`runs/measure_parasitics.rst`). The lane's skew miss (84.6 ps) came from that, and flat-timing and top figures from earlier runs are void. Every check now fails on a loaded driver without parasitics.
 - A carrier whose lane has no link keeps a commit pending until a symbol completes or the core is reset, so firmware cannot update its sections meanwhile (review case R16).
