@@ -2016,7 +2016,8 @@ module fhgw_top_tb;
     bit error;
     bit lost;
 
-    // an access in the first cycle after apb_presetn
+    // an access in the first cycle after apb_presetn, every reset held for its minimum length
+    #(10.0 * CPRI_HALF_NS);
     cpri_reset_hold = '0;
     repeat (4) @(posedge apb_pclk);
     @(posedge core_clk);
