@@ -21,3 +21,4 @@ lane-rebuild-eco,89c5be0,fhgw_lane,ECO and final,34.2,0,7.5,0,0,not recorded,"11
 top-rebuild-place,06c61e2,fhgw_top,detailed placement,11.8,0,-5.1,not judged,not routed,not recorded,"against the routed lane's views; writer cells moved into their columns after global placement, from -457.8 ps (runs/top_rebuild.rst)"
 top-rebuild-global-route,89c5be0,fhgw_top,global route,-5.9,-31.9,-1.2,0,not routed,not recorded,"2,583 hold buffers; lanes' registers at 582 ps, top registers up to 707 ps and 240 ps of skew at SS (runs/top_rebuild.rst)"
 top-rebuild-route,89c5be0,fhgw_top,detailed route and final (no ECO),-41.7,-487.0,-21.3,0,0,not recorded,"59 minutes of detailed route to 0 markers; the ECO was left out of this pass for time, so final.odb is the routed database with fill (runs/top_rebuild.rst)"
+top-rebuild-signoff,c0d0f2e,fhgw_top,sign-off (drc not finished),-123 (func scan path),not recorded,-20.7,0,not finished,not recorded,"no verdict: drc at 146 of 845 windows when the session ended; electrical, slack, clocks, ir and rtl miss, the rest pass (runs/top_signoff_rebuild.txt)"

@@ -80,3 +80,24 @@ Core clock at global route
      - 182.8
 
 The lanes now meet the 600 ps budget at every corner. The top's own register tree does not: 90% of its 8,647 sinks lie within 30 ps of each other, but about 1% arrive some 150 ps later. They are the row registers of the bin writers 2 and 3, which legalization packed into the 9 um strip between the upper bin buffers and the die's top edge, far from any leaf of the tree. That tail sets the block's insertion (707 ps) and skew (240 ps against 100 ps), and it is the next thing to mend at the top, together with the hold repair on lane-to-top paths, which took most of the global-route stage's hour.
+
+Sign-off
+========
+
+``signoff run signoff/fhgw_top.toml -D lane_dir=build/flow/lane_r1`` ran on that database for the rest of the session (``runs/top_signoff_rebuild.txt``). Its drc step had checked 146 of its 845 windows when the session ended, so the run has no verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - checks
+   * - pass
+     - size, placement, design, equiv, crossings, grid, parasitics, macros, lvs, routing, corners, sdc, constrained, exceptions, power, bench, coverage, mutants, and structure and gatesim after the fixes below
+   * - miss
+     - electrical (221 slew pins at SS, worst 444 ps at the register tree's leaf inputs), slack (func-mode scan paths -123 and -393 ps against 0.3 ns budgets, hold -20.7 ps on 41 bin-writer links), clocks (port-register skew 161 ps, clock-pin slew up to 387 ps at TT), ir (4.45% on VDD at bin buffer 7 against 2%), rtl (648 registers of ``u_uplane_tx`` reported differing)
+   * - not run to its end
+     - drc
+
+Two misses were mended after the run started. ``structure`` asked for the APB inputs that the interface ignores (``apb_paddr[1:0]``, ``apb_pprot``) to be listed, which ``[[allow]]`` now does (``--only structure`` passes). ``gatesim`` failed the apb run from one random start, where lane 3's STATUS read ``CPRI_SYNC`` 1 after reset: the bench released ``cpri_rst_n`` before any ``cpri_clk`` edge, against the specification's four cycles, so nothing ever reset that lane's receiver. Held for five cycles, gatesim passes on both netlists (run ``top_gatesim2``) and the top's mutants still pass (run ``top_mut3``).
+
+The first pass's grid, parasitics, macros, lvs and routing misses are gone: the clock cells reach the supplies, the hand-built nets have names of their own, the lane views are the routed lane's, and the pins stand on their tracks.
