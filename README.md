@@ -11,7 +11,7 @@ The picture is one routed lane (68.4 by 308.9 um): two mirrored macro columns, e
 **Not signed off.** Figures below come from the lane rebuilt from synthesis at commit 3e4e670 (ECO of 89c5be0) and from a top rebuilt to global route at commits 06c61e2 to 89c5be0 against an earlier routed lane (974d1fa), as `runs/lane_rebuild.rst` and `runs/top_rebuild.rst` record. One `make signoff` from a clean checkout has not yet run to its end.
 
 - Lane: the rebuilt lane's sign-off run after its ECO ends SIGNOFF OPEN: 27 checks pass (slack, electrical, clocks, crossings, drc, lvs, ir, gatesim, coverage and mutants among them) and only `rtl` is open, listed in `signoff/pending` (`runs/lane_signoff_rebuild_eco.txt`). `runs/signoff.csv` holds its figures. The project's lane checks all pass (`runs/lane_checks.txt`).
-- Top: rebuilt against the routed lane's views, it reaches global route with no overflow, setup -5.9 ps and hold -1.2 ps, and its lanes' registers within the 600 ps insertion budget. Its own register tree has a 150 ps tail (skew 240 ps). It was routed to 0 markers and streamed to GDS without its ECO, and misses setup by 41.7 ps and hold by 21.3 ps on the flow's extraction (`runs/top_rebuild.rst`). Its sign-off run on that database (`-D lane_dir=build/flow/lane_r1`) passes structure (with the APB inputs that the interface ignores listed), crossings, grid, parasitics, macros, lvs, sdc, power, bench and coverage, and gatesim once the bench's apb run held the CPRI resets for their minimum length (run `top_gatesim2`). It misses slew (221 pins at SS on clock-tree leaf inputs), slack (func-mode scan budgets and 41 hold links), clocks (port-register skew 161 ps, clock-pin slew) and static IR drop (4.45% against 2% at a bin buffer), each in `signoff/pending`.
+- Top: rebuilt against the routed lane's views, it reaches global route with no overflow, setup -5.9 ps and hold -1.2 ps, and its lanes' registers within the 600 ps insertion budget. Its own register tree has a 150 ps tail (skew 240 ps). It was routed to 0 markers and streamed to GDS without its ECO, and misses setup by 41.7 ps and hold by 21.3 ps on the flow's extraction (`runs/top_rebuild.rst`). Its sign-off run on that database (`-D lane_dir=build/flow/lane_r1`) passes mutants, structure (with the APB inputs that the interface ignores listed), crossings, grid, parasitics, macros, lvs, sdc, power, bench and coverage, and gatesim once the bench's apb run held the CPRI resets for their minimum length (run `top_gatesim2`). It misses slew (221 pins at SS on clock-tree leaf inputs), slack (func-mode scan budgets and 41 hold links), clocks (port-register skew 161 ps, clock-pin slew), static IR drop (4.45% against 2% at a bin buffer) and rtl (648 `u_uplane_tx` registers reported differing), each in `signoff/pending`. Its drc had checked 146 of 845 windows when the session ended, so the run has no verdict (`runs/top_signoff_rebuild.txt`).
 
 RTL freeze was declared at commit d378ba2. One change followed, for a failing test: every RTL assertion now waits for a first reset (8ac0d73), because the top's gate-level runs start the lanes' RTL from a random state, where they fired at once. Synthesis ignores assertions, and the register that arms them appears in neither synthesized netlist.
 
