@@ -22,13 +22,13 @@ RTL freeze was declared at commit d378ba2. One change followed, for a failing te
 | core clock, setup at SS with OCV and 25 ps uncertainty | 904 ps | lane +34.2 ps (sign-off passes); top -5.9 ps at global route, -41.7 ps routed without ECO | lane `final`, top `global_route` and `final` (89c5be0) |
 | hold at FF, 10 ps uncertainty | 0 ps | lane +7.5 ps (sign-off passes); top -1.2 ps at global route, -21.3 ps routed without ECO | as above |
 | slew (Liberty and SDC, 320 ps) | 0 misses | lane 0 after the ECO | lane sign-off |
-| core insertion delay | 350 ps in a lane, 600 ps from the top pin | lane 303.8 ps at SS; top: lanes' registers 582 ps at SS, top registers up to 707 ps (open) | `make check-lane-insertion`; top `clock-top` at global route |
-| skew outside scheduled offsets | 80 ps in a lane, 100 ps block-wide | lane 63.9 ps (FF, worst corner); top 240.5 ps at SS at global route (open) | as above |
+| core insertion delay | 350 ps in a lane, 600 ps from the top pin | lane 303.8 ps at SS; top: lanes' registers 582 ps at SS at global route, 802.5 ps at SS to the latest top register after routing (open) | `make check-lane-insertion`, `check-top-insertion` (`runs/top_checks.txt`) |
+| skew outside scheduled offsets | 80 ps in a lane, 100 ps block-wide | lane 63.9 ps (FF, worst corner); top 233.5 ps at SS after routing (open) | `check-lane-skew`, `check-top-skew` |
 | scheduled offsets | within 90 ps, all listed | lane: `sram_early` only, largest measured offset 60.2 ps, nothing unlisted | `make check-lane-offsets` |
-| hold buffers | 10% of cell area | lane 1.91%; top 2.69% at global route | `final_cells.txt`, `global_route_cells.txt` |
-| SLVT share | 25% of cells | lane 0.2%; top 0.8% at global route | as above |
+| hold buffers | 10% of cell area | lane 2.74%, top 4.02% (project checks) | `runs/lane_checks.txt`, `runs/top_checks.txt` |
+| SLVT share | 25% of cells | lane 0.25%, top 0.84% | as above |
 | lane starting utilization | 53% | 52.94% (54.85% after routing) | `make floorplan-lane` |
-| top channels | 12 um | 9.18 um between lanes, 10.87 um beside a bin buffer | `check-floorplan-top` at global route |
+| top channels | 12 um | 9.18 um between lanes, 10.87 um beside a bin buffer | `check-floorplan-top` at global route, `check-top-channels` |
 | R5, channel above lanes 4 to 7 | no overflow | 0 overflow; M2 98 of 240 tracks, M4 94 of 180, M6 34 of 135 | top `global_route` (89c5be0) |
 | bin latency, two windows ending together | 30,000 cycles | 25,418 cycles on the RTL | lane bench `workload` |
 | lane cells | 25,000 planned, 50,000 locked | 42,390 synthesized (`ENGINE_WIDTH` 16) | lane sign-off `size` |
@@ -46,6 +46,7 @@ Open, each also in `signoff/pending` where it is a sign-off item:
 
 - The lane's `rtl` check cannot show 174 of 6,070 registers and 48 of 984 macro inputs equal to the RTL (from 893 registers before synthesis kept the flops' names). The CPRI FIFO's read data, the correlators' power compare, the address dividers' quotients and one write-data bit in sixteen of one sample-buffer bank lead. Whether synthesis merged or moved them, or something differs, is not settled; the bench on the final netlist (gatesim) and the final-to-synthesized equivalence pass.
 - The top was routed in this pass but not mended by its ECO nor judged to its end. Its register tree leaves the bin writers' row registers at the die's top edge some 150 ps late (insertion 707 ps, skew 240 ps at SS at global route), and hold repair on lane-to-top paths is slow (2,583 buffers, an hour at global route). It was built against the lane of 974d1fa, whose die is 0.216 um wider than the rebuilt lane's, so it must be built again against the rebuilt lane before sign-off. The items of its first pass stay in `signoff/pending` until a run replaces them.
+- Flat timing (`runs/top_checks.txt`, development data) misses setup by 1,106 ps at SS on the crossings between `core_clk` and each lane's `cpri_clk` inside the lanes, which the flat constraints (`scripts/checks/flat.sdc`) do not yet bound the way the lane's own SDC does, and hold by 30.7 ps at FF on the top's scan-in links.
 - `make signoff` has not run to its end from a clean checkout. The lane takes about two hours to GDS and an hour to sign off, the top about three and two, so a whole run needs most of a session even with the lane's sign-off beside the top's flow.
 - The project's clock checks read the lanes' parasitics with the wrong path divider until 9f71d6e, which left every net with a slash in its name unannotated (`runs/measure_parasitics.rst`). The lane's skew miss (84.6 ps) came from that, and flat-timing and top figures from earlier runs are void. Every check now fails on a loaded driver without parasitics.
 - A carrier whose lane has no link keeps a commit pending until a symbol completes or the core is reset, so firmware cannot update its sections meanwhile (review case R16).
