@@ -6,8 +6,12 @@ set core_period [get_property [get_clocks core_clk] period]
 for {set lane 0} {$lane < 8} {incr lane} {
   # the Gray pointers and handshakes keep a skew bound of one core cycle
   set_max_delay $core_period -ignore_clock_latency -from [get_clocks cpri${lane}_clk] -to [get_clocks core_clk]
+  # the read pointer and the reset handshake cross back the same way
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cpri${lane}_clk]
   # the synchronizers make hold across the crossing meaningless
   set_false_path -hold -from [get_clocks cpri${lane}_clk] -to [get_clocks core_clk]
+  # same, core to CPRI
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cpri${lane}_clk]
 }
 
 # the lane SRAMs have only a typical view

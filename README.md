@@ -46,7 +46,7 @@ Open, each also in `signoff/pending` where it is a sign-off item:
 
 - The lane's `rtl` check cannot show 174 of 6,070 registers and 48 of 984 macro inputs equal to the RTL (from 893 registers before synthesis kept the flops' names). The CPRI FIFO's read data, the correlators' power compare, the address dividers' quotients and one write-data bit in sixteen of one sample-buffer bank lead. Whether synthesis merged or moved them, or something differs, is not settled; the bench on the final netlist (gatesim) and the final-to-synthesized equivalence pass.
 - The top was routed in this pass but not mended by its ECO nor judged to its end. Its register tree leaves the bin writers' row registers at the die's top edge some 150 ps late (insertion 707 ps, skew 240 ps at SS at global route), and hold repair on lane-to-top paths is slow (2,583 buffers, an hour at global route). It was built against the lane of 974d1fa, whose die is 0.216 um wider than the rebuilt lane's, so it must be built again against the rebuilt lane before sign-off. The items of its first pass stay in `signoff/pending` until a run replaces them.
-- Flat timing (`runs/top_checks.txt`, development data) misses setup by 1,106 ps at SS on the crossings between `core_clk` and each lane's `cpri_clk` inside the lanes, which the flat constraints (`scripts/checks/flat.sdc`) do not yet bound the way the lane's own SDC does, and hold by 30.7 ps at FF on the top's scan-in links.
+- Flat timing (`runs/top_checks.txt`, development data) misses setup by 423.6 ps at SS in func mode on the path from lane 7's last scan register to `scan_out[1]`, as the top's own sign-off does against the 0.3 ns func-mode scan budget, and hold by 30.7 ps at FF on the top's scan-in links. Its first run read 1,106 ps on crossings from `core_clk` into each lane's `cpri_clk`, which the flat constraints then lacked; they now bound that direction as the lane's own SDC does.
 - `make signoff` has not run to its end from a clean checkout. The lane takes about two hours to GDS and an hour to sign off, the top about three and two, so a whole run needs most of a session even with the lane's sign-off beside the top's flow.
 - The project's clock checks read the lanes' parasitics with the wrong path divider until 9f71d6e, which left every net with a slash in its name unannotated (`runs/measure_parasitics.rst`). The lane's skew miss (84.6 ps) came from that, and flat-timing and top figures from earlier runs are void. Every check now fails on a loaded driver without parasitics.
 - A carrier whose lane has no link keeps a commit pending until a symbol completes or the core is reset, so firmware cannot update its sections meanwhile (review case R16).
