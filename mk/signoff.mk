@@ -1,5 +1,8 @@
 SIGNOFF_OUT := build/signoff
 SIGNOFF_THREADS ?= 4
+# the top's run has the machine to itself but for the simulations; its drc
+# alone took over two hours at four threads
+TOP_SIGNOFF_THREADS ?= 10
 LANE_RUN ?= $(SIGNOFF_OUT)/fhgw_lane
 TOP_RUN ?= $(SIGNOFF_OUT)/fhgw_top
 
@@ -192,7 +195,7 @@ signoff-lane-signoff: signoff-lane-flow
 signoff-top-flow: signoff-lane-flow
 	$(call step,top-flow,$(MAKE) final-top)
 signoff-top-signoff: signoff-top-flow
-	$(call step,top-signoff,signoff run signoff/fhgw_top.toml --out $(SIGNOFF_OUT)/fhgw_top -j $(SIGNOFF_THREADS))
+	$(call step,top-signoff,signoff run signoff/fhgw_top.toml --out $(SIGNOFF_OUT)/fhgw_top -j $(TOP_SIGNOFF_THREADS))
 signoff-checks: signoff-lane-signoff signoff-top-signoff
 	$(call step,checks,$(MAKE) -k -j 3 $(CHECK_TARGETS))
 signoff-sim-scan: signoff-top-flow

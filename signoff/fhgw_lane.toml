@@ -82,7 +82,7 @@ against = "pin"
 # clock-domain crossings between cpri_clk and core_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cpri_rx.in_sync", "u_cpri_fifo.core_ack", "u_cpri_fifo.core_req", "u_cpri_fifo.cpri_ack", "u_cpri_fifo.cpri_req", "u_cpri_fifo.u_fifo.rd_bin[3]", "u_cpri_fifo.u_fifo.rd_gray", "u_cpri_fifo.u_fifo.u_wr_gray_sync.d"]
+from = ["u_cpri_rx.in_sync", "u_cpri_fifo.core_ack", "u_cpri_fifo.core_req", "u_cpri_fifo.cpri_ack", "u_cpri_fifo.cpri_req", "u_cpri_fifo.u_fifo.rd_gray", "u_cpri_fifo.u_fifo.u_wr_gray_sync.d"]
 reason = "Gray-coded FIFO pointers, the reset handshake's request and acknowledge levels and the receiver's sync flag, each through its own two-stage synchronizer"
 
 [[crossing]]

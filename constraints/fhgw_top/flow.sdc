@@ -2,8 +2,8 @@
 set sdc_mode flow
 source constraints/fhgw_top/top.sdc
 
-# Scan data moves only in shift, at the 5,000 ps shift period, and the ends of
-# the lanes' chains stand up to 600 um from the left-edge scan pins, so the
-# flow holds those paths to the shift period instead of the functional one.
-set_max_delay 5000 -ignore_clock_latency -to [get_ports scan_out*]
-set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_in*]
+# The scan ports keep the functional budgets that sign-off applies in func
+# mode, so that the flow buffers the long nets between the left-edge scan
+# pins and the ends of the lanes' chains (up to 600 um), which sign-off
+# missed by 123 ps (scan_in) and 393 ps (scan_out) while the flow held them
+# to the 5,000 ps shift period instead.

@@ -149,7 +149,8 @@ foreach net $trunk_nets {
 # ordinary trees for the top's registers and the MAC and APB clocks
 set tree_nets [list core_clk_registers [[[$block findBTerm mac_clk] getNet] getName] [[[$block findBTerm apb_pclk] getNet] getName]]
 clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -sink_clustering_enable -apply_ndr none
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -sink_clustering_enable -apply_ndr none \
+  -repair_clock_nets
 
 # lane register arrival: the pin's arrival plus the lane's own insertion delay
 set_propagated_clock [all_clocks]

@@ -164,7 +164,16 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name lanes -macro -cells fhgw_lane -halo {0 0 0 0}
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+# The bin buffers' supply pins are M4 rails across the macro, 0.096 um wide.
+# Joined only by the core grid's M5 straps, 10.8 um apart, a rail carried
+# its current up to 5 um along M4, and the drop at the bin buffers reached
+# 4.45% at sign-off. Their own M5 straps every 2.16 um and M6 straps every
+# 5.4 um, down from the core's M7, shorten that path.
 define_pdn_grid -name buffers -macro -cells $macros -halo [list $halo $halo $halo $halo]
+add_pdn_stripe -grid buffers -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid buffers -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid buffers -layers {M4 M5}
+add_pdn_connect -grid buffers -layers {M5 M6}
+add_pdn_connect -grid buffers -layers {M6 M7} -cut_pitch 0.078
 pdngen
 keep_supply_pins $supply_pin_layer

@@ -29,6 +29,14 @@ foreach block $blocks {
 read_slang {*}$slang_args {*}$sources
 hierarchy -check -top $design
 
+# Registers that hold equal values (a Gray and a binary count's top bit, a
+# duplicated power register, sign-extension bits, a divider's terms) stay
+# apart. Merged, they left 174 lane registers unproved in sign-off's rtl
+# check, most of them in such groups (runs/lane_rebuild.rst). Kept, every
+# register of the RTL has a flop of its own: 135 more flops in the lane.
+yosys proc
+setattr -set keep 1 {t:$dff} {t:$adff} {t:$dffe} {t:$adffe} {t:$sdff} {t:$sdffe} {t:$sdffce} {t:$aldff} {t:$dffsr}
+
 # coarse, keeping the units so that their paths can be told apart and placed together
 synth -top $design -run :fine
 foreach unit $keep_modules {
