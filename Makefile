@@ -110,6 +110,7 @@ $(LANE)/final.gds: $(LANE)/final.odb
 	mv $(LANE)/stream.gds $@
 
 $(LANE)/final.png: PICTURE_LAYERS = M2 M3 M4 M5 M6
+$(LANE)/final.def: $(LANE)/final.odb ;
 
 # The abstract comes from the final database once the lane is routed, from
 # the placement before. The top reads it under the same names either way.

@@ -176,8 +176,8 @@ checks-fault: $(LANE_DUMPS) $(FLAT_DUMPS)
 	@if [ -f $(FAULT)/missed ]; then echo "checks-fault: missed $$(tr '\n' ' ' < $(FAULT)/missed)"; exit 1; fi
 	@echo "checks-fault: every check failed on its planted input"
 
-# The whole sign-off: the lane rebuilt, then its sign-off run beside the
-# top's flow, then the top's run, and last the project's checks and
+# The whole sign-off: the lane rebuilt beside the top's synthesis, then the
+# lane's sign-off run beside the top's flow, then the top's run, and last the project's checks and
 # simulations. Every step runs, whatever the one before it did, and leaves
 # its log and exit status in build/signoff/steps.
 define step
@@ -185,14 +185,16 @@ define step
 	  { $(2); } > $(STEPS)/$(1).log 2>&1; echo $$? > $(STEPS)/$(1).status; tail -3 $(STEPS)/$(1).log
 endef
 
-SIGNOFF_STEPS := lane-flow lane-signoff top-flow top-signoff checks sim-scan sim-reset sim-latency
+SIGNOFF_STEPS := lane-flow lane-signoff top-synth top-flow top-signoff checks sim-scan sim-reset sim-latency
 .PHONY: $(addprefix signoff-,$(SIGNOFF_STEPS))
 
 signoff-lane-flow:
 	$(call step,lane-flow,$(MAKE) final-lane views-lane)
 signoff-lane-signoff: signoff-lane-flow
 	$(call step,lane-signoff,signoff run signoff/fhgw_lane.toml --out $(SIGNOFF_OUT)/fhgw_lane -j $(SIGNOFF_THREADS))
-signoff-top-flow: signoff-lane-flow
+signoff-top-synth:
+	$(call step,top-synth,$(MAKE) synth-top)
+signoff-top-flow: signoff-lane-flow signoff-top-synth
 	$(call step,top-flow,$(MAKE) final-top)
 signoff-top-signoff: signoff-top-flow
 	$(call step,top-signoff,signoff run signoff/fhgw_top.toml --out $(SIGNOFF_OUT)/fhgw_top -j $(TOP_SIGNOFF_THREADS))
@@ -207,6 +209,6 @@ signoff-sim-latency: signoff-sim-reset
 
 signoff:
 	rm -rf $(STEPS) $(MEASURE) $(RESULTS) $(SIGNOFF_OUT)/summary.txt
-	$(MAKE) -j 2 signoff-checks signoff-sim-latency
+	$(MAKE) -j 3 signoff-checks signoff-sim-latency
 	python3 -B scripts/checks/summary.py --steps $(STEPS) --results $(RESULTS) --keys "$(CHECK_KEYS)" \
 	  --pending signoff/pending --output $(SIGNOFF_OUT)/summary.txt

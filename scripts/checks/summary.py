@@ -4,7 +4,7 @@ import os
 import re
 import sys
 
-LEVEL_STEPS = ("lane-flow", "lane-signoff", "top-flow", "top-signoff")
+LEVEL_STEPS = ("lane-flow", "lane-signoff", "top-synth", "top-flow", "top-signoff")
 SIGNOFF_STEPS = ("lane-signoff", "top-signoff")
 SIMULATIONS = ("sim-scan", "sim-reset", "sim-latency")
 
