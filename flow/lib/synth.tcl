@@ -34,7 +34,12 @@ hierarchy -check -top $design
 # apart. Merged, they left 174 lane registers unproved in sign-off's rtl
 # check, most of them in such groups (runs/lane_rebuild.rst). Kept, every
 # register of the RTL has a flop of its own: 135 more flops in the lane.
+# Register files become flops first, because a memory whose constant bits
+# were trimmed named its flops by their place in the trimmed word (six bits
+# off in u_uplane_tx.prb_entry, 648 registers reported differing).
 yosys proc
+memory_collect
+memory_map
 setattr -set keep 1 {t:$dff} {t:$adff} {t:$dffe} {t:$adffe} {t:$sdff} {t:$sdffe} {t:$sdffce} {t:$aldff} {t:$dffsr}
 
 # coarse, keeping the units so that their paths can be told apart and placed together
