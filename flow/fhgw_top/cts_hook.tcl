@@ -146,11 +146,6 @@ foreach net $trunk_nets {
   assign_ndr -ndr clock_double -net [$net getName]
 }
 
-# The trunk stays as built. The tree's long-wire repair buffered some of
-# its branches and not others, and lanes 0 to 3 then took their clock 24 ps
-# after lanes 4 to 7.
-set_dont_touch [get_nets [lmap net $trunk_nets {$net getName}]]
-
 # ordinary trees for the top's registers and the MAC and APB clocks
 set tree_nets [list core_clk_registers [[[$block findBTerm mac_clk] getNet] getName] [[[$block findBTerm apb_pclk] getNet] getName]]
 clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx16f_ASAP7_75t_L \
