@@ -23,5 +23,5 @@ top-rebuild-global-route,89c5be0,fhgw_top,global route,-5.9,-31.9,-1.2,0,not rou
 top-rebuild-route,89c5be0,fhgw_top,detailed route and final (no ECO),-41.7,-487.0,-21.3,0,0,not recorded,"59 minutes of detailed route to 0 markers; the ECO was left out of this pass for time, so final.odb is the routed database with fill (runs/top_rebuild.rst)"
 top-rebuild-signoff,c0d0f2e,fhgw_top,sign-off (drc not finished),-123 (func scan path),not recorded,-20.7,0,not finished,not recorded,"no verdict: drc at 146 of 845 windows when the session ended; electrical, slack, clocks, ir and rtl miss, the rest pass (runs/top_signoff_rebuild.txt)"
 top-tree-repair-global-route,a1bf9e4,fhgw_top,global route,-175.5,-607.7,-1.8,0,not routed,not recorded,"register tree built with long-wire repair: top registers up to 631.2 ps at SS (from 707.3), trunk branches uneven by 24 ps; 1,744 hold buffers; worst setup on func-mode scan-out paths (runs/top_clock_repair.rst)"
-top-trunk-dont-touch,4e4df7b,fhgw_top,clock tree (stopped),not reached,not reached,not reached,not reached,not routed,not recorded,"RSZ-3006 on clock_trunk_1_net: the long-wire repair stops on dont_touch trunk nets; reverted (runs/top_clock_repair.rst)"
+top-trunk-dont-touch,299efd9,fhgw_top,clock tree (stopped),not reached,not reached,not reached,not reached,not routed,not recorded,"RSZ-3006 on clock_trunk_1_net: the long-wire repair stops on dont_touch trunk nets; reverted (runs/top_clock_repair.rst)"
 top-eco-trial,89c5be0 with 06360d0 constraints,fhgw_top,ECO and final,-38.5,-154.7,-4.6,0,0,not recorded,"first run of the top's ECO stage on a copy of the routed top: 242 slew and 213 hold buffers, 823 nets rerouted in 70 minutes; leaf-input clock slews remain (runs/top_clock_repair.rst)"
