@@ -152,6 +152,35 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -sink_clustering_enable -apply_ndr none \
   -repair_clock_nets
 
+# The long-wire repair also buffers the trunk's hops, some branches and not
+# others (lanes 0 to 3 took their clock 24 ps after lanes 4 to 7). Those
+# buffers come out again, so every lane keeps the same wire and buffer count.
+# Held as dont_touch, the trunk nets stop the repair instead (RSZ-3006).
+set built [concat $trunk_cells $delay_cells clock_registers_root]
+set removed 0
+foreach net $trunk_nets {
+  set repaired 1
+  while {$repaired} {
+    set repaired 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [$inst isBlock] || [lsearch -exact $built [$inst getName]] >= 0} continue
+      set output [[$inst findITerm Y] getNet]
+      foreach load [$output getITerms] {
+        if {[$load getInst] eq $inst} continue
+        $load disconnect
+        $load connect $net
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+      set repaired 1
+      break
+    }
+  }
+}
+puts "clock: $removed repair buffers taken off the trunk"
+
 # lane register arrival: the pin's arrival plus the lane's own insertion delay
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
