@@ -25,3 +25,4 @@ top-rebuild-signoff,c0d0f2e,fhgw_top,sign-off (drc not finished),-123 (func scan
 top-tree-repair-global-route,a1bf9e4,fhgw_top,global route,-175.5,-607.7,-1.8,0,not routed,not recorded,"register tree built with long-wire repair: top registers up to 631.2 ps at SS (from 707.3), trunk branches uneven by 24 ps; 1,744 hold buffers; worst setup on func-mode scan-out paths (runs/top_clock_repair.rst)"
 top-trunk-dont-touch,299efd9,fhgw_top,clock tree (stopped),not reached,not reached,not reached,not reached,not routed,not recorded,"RSZ-3006 on clock_trunk_1_net: the long-wire repair stops on dont_touch trunk nets; reverted (runs/top_clock_repair.rst)"
 top-eco-trial,89c5be0 with 06360d0 constraints,fhgw_top,ECO and final,-38.5,-154.7,-4.6,0,0,not recorded,"first run of the top's ECO stage on a copy of the routed top: 242 slew and 213 hold buffers, 823 nets rerouted in 70 minutes; leaf-input clock slews remain (runs/top_clock_repair.rst)"
+top-trunk-level-global-route,6160a8d,fhgw_top,global route,-8.5,-117.9,-9.1,0,not routed,not recorded,"repair buffers taken off the trunk: lane pins 297.6 to 299.2 ps at SS; top registers 459.1 to 637.3 ps, block skew 178.2 ps; func scan ports at no external budget; 1,958 hold buffers (runs/top_clock_repair.rst)"

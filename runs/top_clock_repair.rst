@@ -36,7 +36,28 @@ The tail went from 707 to 631 ps, but the repair also buffered the trunk's left 
     [WARNING ODB-1202] InsertBufferBeforeLoads: Target net 'clock_trunk_1_net' is dont_touch. Cannot insert a buffer.
     [ERROR RSZ-3006] Failed to insert buffer before loads for net clock_trunk_1_net
 
-That change was reverted. The uneven branches, the 631 ps insertion (against 600) and the 173 ps skew (against 100) remain open. The next step is to build the register, MAC and APB trees with their repair before the trunk is tied to the lane pins, so that the repair never sees the trunk.
+That change was reverted. From 6160a8d the hook instead takes the repair's buffers off the trunk nets once the trees are built (5 in the trial), which brought the lane pins level again:
+
+.. list-table:: core_clk at global route, 6160a8d
+   :header-rows: 1
+
+   * - corner
+     - lane pins, late (ps)
+     - lanes' registers (ps)
+     - top registers min / mean / max (ps)
+     - skew across the block (ps)
+   * - slow
+     - 297.6 to 299.2
+     - 567.8 to 569.4
+     - 459.1 / 549.2 / 637.3
+     - 178.2
+   * - fast
+     - 208.1 to 209.7
+     - 394.0 to 395.6
+     - 303.9 / 363.4 / 430.6
+     - 126.7
+
+The top's own register tree still spreads over 178 ps at SS, from registers near its root to the bin writers, and its latest register stands 37 ps over the 600 ps insertion budget. Both remain open; the tree is built without level balancing, which is the next thing to try.
 
 Global route at a1bf9e4
 =======================
@@ -64,6 +85,8 @@ With the tree repair, the bin-buffer grid below and the scan ports timed at thei
    * - hold buffers
      - 2,583 (2.69%)
      - 1,744 (1.86%)
+
+At 6160a8d (trunk repair buffers removed, scan ports at no external budget in func) global route gave 0 overflow, setup -8.5 ps at SS (the reset synchronizer into ``u_top_regs``), hold -9.1 ps at FF and 1,958 hold buffers (2.08%).
 
 The scan-out paths run from lane 7 at the row's right end to the left-edge pins, about 600 um. Sign-off's func budget of 300 ps for them was the project's own choice, and the tester neither drives nor samples scan ports in func mode, so from 06360d0 they take no external share of the period in func (``constraints/fhgw_top/top.sdc``, ``signoff/fhgw_top.toml``). Shift mode keeps its 2,000 ps budgets.
 
