@@ -8,35 +8,35 @@ The picture is one routed lane (68.4 by 308.9 um): two mirrored macro columns, e
 
 ## Status
 
-**Not signed off.** Figures below come from the lane rebuilt from synthesis at commit 3e4e670 (ECO of 89c5be0) and from a top rebuilt to global route at commits 06c61e2 to 89c5be0 against an earlier routed lane (974d1fa), as `runs/lane_rebuild.rst` and `runs/top_rebuild.rst` record. One `make signoff` from a clean checkout has not yet run to its end.
+**Not signed off.** A clean `make signoff` (a fresh clone of a1bf9e4 with an empty build folder, started at 19:34 UTC on 2026-12-25) is under way and has not reached its verdict: the lane's flow and sign-off have finished, and the top was in detailed routing when this README was written (`runs/release.rst`). Lane figures below come from that run; top figures come from development builds at global route, named in each row.
 
-- Lane: the rebuilt lane's sign-off run after its ECO ends SIGNOFF OPEN: 27 checks pass (slack, electrical, clocks, crossings, drc, lvs, ir, gatesim, coverage and mutants among them) and only `rtl` is open, listed in `signoff/pending` (`runs/lane_signoff_rebuild_eco.txt`). `runs/signoff.csv` holds its figures. The project's lane checks all pass (`runs/lane_checks.txt`).
-- Top: rebuilt against the routed lane's views, it reaches global route with no overflow, setup -5.9 ps and hold -1.2 ps, and its lanes' registers within the 600 ps insertion budget. Its own register tree has a 150 ps tail (skew 240 ps). It was routed to 0 markers and streamed to GDS without its ECO, and misses setup by 41.7 ps and hold by 21.3 ps on the flow's extraction (`runs/top_rebuild.rst`). Its sign-off run on that database (`-D lane_dir=build/flow/lane_r1`) passes mutants, structure (with the APB inputs that the interface ignores listed), crossings, grid, parasitics, macros, lvs, sdc, power, bench and coverage, and gatesim once the bench's apb run held the CPRI resets for their minimum length (run `top_gatesim2`). It misses slew (221 pins at SS on clock-tree leaf inputs), slack (func-mode scan budgets and 41 hold links), clocks (port-register skew 161 ps, clock-pin slew), static IR drop (4.45% against 2% at a bin buffer) and rtl (648 `u_uplane_tx` registers reported differing), each in `signoff/pending`. Its drc had checked 146 of 845 windows when the session ended, so the run has no verdict (`runs/top_signoff_rebuild.txt`).
+- Lane (clean run, a1bf9e4): routed to 0 markers with its ECO; setup +15.2 ps at SS and hold +2.6 ps at FF in sign-off; power 56.1 mW. Sign-off ends SIGNOFF FAIL: 26 checks pass (slack, electrical, clocks, crossings, drc, lvs, ir, gatesim, coverage and mutants among them), `rtl` is open at 3 registers and 24 macro inputs (from 174 and 48 before synthesis kept every register apart), and `record` fails because `runs/signoff.csv` still held the figures of the lane before that change (`runs/lane_signoff_release.txt`). The project's lane checks all pass on it (insertion 334.8 ps, skew 69.9 ps, offsets 59.5 ps, hold buffers 2.86%, SLVT 0.26%, starting utilization 52.92%).
+- Top: its rtl miss (648 `u_uplane_tx` registers) was a naming artifact of synthesis, now removed (`runs/top_rtl_names.rst`). At global route at 6160a8d (development lane) it has no overflow, setup -8.5 ps and hold -9.1 ps, level lane pins, and its register tree's tail cut from 707 to 637 ps at SS. The tree still spreads 178 ps, and its latest register and, with the clean run's lane (334.8 ps inside), the lanes' registers stand over the 600 ps insertion budget (`runs/top_clock_repair.rst`). The top's ECO stage ran for the first time on a copy of the earlier routed top and took hold from -21.3 to -4.6 ps. Its sign-off items from the earlier run stay in `signoff/pending` until the clean run replaces them.
 
-RTL freeze was declared at commit d378ba2. One change followed, for a failing test: every RTL assertion now waits for a first reset (8ac0d73), because the top's gate-level runs start the lanes' RTL from a random state, where they fired at once. Synthesis ignores assertions, and the register that arms them appears in neither synthesized netlist.
+RTL freeze was declared at commit d378ba2. One change followed, for a failing test: every RTL assertion now waits for a first reset (8ac0d73), because the top's gate-level runs start the lanes' RTL from a random state, where they fired at once. Synthesis ignores assertions, and the register that arms them appears in neither synthesized netlist. The RTL has not changed since.
 
 ## Targets
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| core clock, setup at SS with OCV and 25 ps uncertainty | 904 ps | lane +34.2 ps (sign-off passes); top -5.9 ps at global route, -41.7 ps routed without ECO | lane `final`, top `global_route` and `final` (89c5be0) |
-| hold at FF, 10 ps uncertainty | 0 ps | lane +7.5 ps (sign-off passes); top -1.2 ps at global route, -21.3 ps routed without ECO | as above |
-| slew (Liberty and SDC, 320 ps) | 0 misses | lane 0 after the ECO | lane sign-off |
-| core insertion delay | 350 ps in a lane, 600 ps from the top pin | lane 303.8 ps at SS; top: lanes' registers 582 ps at SS at global route, 802.5 ps at SS to the latest top register after routing (open) | `make check-lane-insertion`, `check-top-insertion` (`runs/top_checks.txt`) |
-| skew outside scheduled offsets | 80 ps in a lane, 100 ps block-wide | lane 63.9 ps (FF, worst corner); top 233.5 ps at SS after routing (open) | `check-lane-skew`, `check-top-skew` |
-| scheduled offsets | within 90 ps, all listed | lane: `sram_early` only, largest measured offset 60.2 ps, nothing unlisted | `make check-lane-offsets` |
-| hold buffers | 10% of cell area | lane 2.74%, top 4.02% (project checks) | `runs/lane_checks.txt`, `runs/top_checks.txt` |
-| SLVT share | 25% of cells | lane 0.25%, top 0.84% | as above |
-| lane starting utilization | 53% | 52.94% (54.85% after routing) | `make floorplan-lane` |
+| core clock, setup at SS with OCV and 25 ps uncertainty | 904 ps | lane +15.2 ps (sign-off); top -8.5 ps at global route | lane: clean run (a1bf9e4); top: global route (6160a8d) |
+| hold at FF, 10 ps uncertainty | 0 ps | lane +2.6 ps (sign-off); top -9.1 ps at global route | as above |
+| slew (Liberty and SDC, 320 ps) | 0 misses | lane 0 | lane sign-off (a1bf9e4) |
+| core insertion delay | 350 ps in a lane, 600 ps from the top pin | lane 334.8 ps at SS; top at global route: lanes' registers 569 ps with the earlier lane, latest top register 637.3 ps at SS (open) | `check-lane-insertion` on the clean run's lane; `clock_report.tcl` at the top's global route (6160a8d) |
+| skew outside scheduled offsets | 80 ps in a lane, 100 ps block-wide | lane 69.9 ps (SS, worst corner); top 178.2 ps at SS at global route (open) | `check-lane-skew`; top as above |
+| scheduled offsets | within 90 ps, all listed | lane: `sram_early` only, largest measured offset 59.5 ps, nothing unlisted | `check-lane-offsets` |
+| hold buffers | 10% of cell area | lane 2.86%; top 2.08% at global route | `check-lane-hold-buffers`; top `global_route` (6160a8d) |
+| SLVT share | 25% of cells | lane 0.26%; top 0.84% (earlier routed top) | `check-lane-slvt`, `runs/top_checks.txt` |
+| lane starting utilization | 53% | 52.92% (55.16% after routing) | clean run (a1bf9e4) |
 | top channels | 12 um | 9.18 um between lanes, 10.87 um beside a bin buffer | `check-floorplan-top` at global route, `check-top-channels` |
-| R5, channel above lanes 4 to 7 | no overflow | 0 overflow; M2 98 of 240 tracks, M4 94 of 180, M6 34 of 135 | top `global_route` (89c5be0) |
+| R5, channel above lanes 4 to 7 | no overflow | 0 overflow at every global route since 89c5be0 | top `global_route` |
 | bin latency, two windows ending together | 30,000 cycles | 25,418 cycles on the RTL | lane bench `workload` |
-| lane cells | 25,000 planned, 50,000 locked | 42,390 synthesized (`ENGINE_WIDTH` 16) | lane sign-off `size` |
-| top cells | 17,000 planned, 34,000 locked | 47,398 at global route with 2,583 hold buffers (lanes as blocks) | top `global_route` |
+| lane cells | 25,000 planned, 50,000 locked | 42,686 synthesized (`ENGINE_WIDTH` 16) | lane sign-off `size` (a1bf9e4) |
+| top cells | 17,000 planned, 34,000 locked | 44,772 at the skew stage (lanes as blocks) | top (a1bf9e4) |
 | coverage, lines and branches | 90% | lane 98.9% / 98.4%, top 98.3% / 97.3% | `runs/coverage.rst` (d378ba2) |
 | mutants caught | 26 of 30, 14 of 20 | lane 26 of 30, 19 of 20; top 26 of 30, 17 of 20 | `runs/lane_mutants.rst`, `runs/top_mutants.rst` |
-| static IR drop | 1% lane, 2% top | lane passes with ideal supplies on its M6 pins; top not run | lane sign-off |
-| power | | lane 55.9 mW on the workload at 904 ps | lane sign-off |
+| static IR drop | 1% lane, 2% top | lane passes with ideal supplies on its M6 pins; top 4.45% on the earlier grid, bin-buffer straps added since and not yet judged | lane sign-off; `runs/top_clock_repair.rst` |
+| power | | lane 56.1 mW on the workload at 904 ps | lane sign-off (a1bf9e4) |
 
 ## What is closed and what is open
 
@@ -44,14 +44,16 @@ Closed: the specification, interface and review tables (`doc/`), the bit-exact m
 
 Open, each also in `signoff/pending` where it is a sign-off item:
 
-- The lane's `rtl` check cannot show 174 of 6,070 registers and 48 of 984 macro inputs equal to the RTL (from 893 registers before synthesis kept the flops' names). The CPRI FIFO's read data, the correlators' power compare, the address dividers' quotients and one write-data bit in sixteen of one sample-buffer bank lead. Whether synthesis merged or moved them, or something differs, is not settled; the bench on the final netlist (gatesim) and the final-to-synthesized equivalence pass.
-- The top was routed in this pass but not mended by its ECO nor judged to its end. Its register tree leaves the bin writers' row registers at the die's top edge some 150 ps late (insertion 707 ps, skew 240 ps at SS at global route), and hold repair on lane-to-top paths is slow (2,583 buffers, an hour at global route). It was built against the lane of 974d1fa, whose die is 0.216 um wider than the rebuilt lane's, so it must be built again against the rebuilt lane before sign-off. The items of its first pass stay in `signoff/pending` until a run replaces them.
-- Flat timing (`runs/top_checks.txt`, development data) misses setup by 423.6 ps at SS in func mode on the path from lane 7's last scan register to `scan_out[1]`, as the top's own sign-off does against the 0.3 ns func-mode scan budget, and hold by 30.7 ps at FF on the top's scan-in links. Its first run read 1,106 ps on crossings from `core_clk` into each lane's `cpri_clk`, which the flat constraints then lacked; they now bound that direction as the lane's own SDC does.
-- `make signoff` has not run to its end from a clean checkout. The lane takes about two hours to GDS and an hour to sign off, the top about three and two, so a whole run needs most of a session even with the lane's sign-off beside the top's flow.
-- The project's clock checks read the lanes' parasitics with the wrong path divider until 9f71d6e, which left every net with a slash in its name unannotated (`runs/measure_parasitics.rst`). The lane's skew miss (84.6 ps) came from that, and flat-timing and top figures from earlier runs are void. Every check now fails on a loaded driver without parasitics.
+- The clean `make signoff` of a1bf9e4 has not reached its verdict. The lane took 2 h 20 min to its views and 62 minutes to sign off; the top's flow, its ECO and its sign-off (drc now at 10 threads) remain, and the run continues in its own clone (`runs/release.rst`). Its top still has the func-mode scan budgets of 300 ps and uneven trunk branches, both changed on main since.
+- Lane `rtl`: 3 registers and 24 macro inputs. Each held sample's bit 31 repeats bit 30 (sign extension), and synthesis still gives the two bits of `held_sample` and `assembly` one flop, so the RTL's bit 31 has no partner; `t_pred[23]` of both loops and `u_cpri_rx.boundary_bfn` are reported differing and are not explained. The bench on the final netlist (gatesim) and the final-to-synthesized equivalence pass.
+- Lane `record`: `runs/signoff.csv` must carry the figures of the lane that synthesis now builds; a recorded sign-off run on the clean run's lane refreshes it.
+- Top clock: the register tree spreads 178 ps at SS and its latest register arrives at 637 ps, and with the clean run's lane (334.8 ps of insertion) the lanes' registers sit near 620 ps, both against 600 ps. `-balance_levels` is obsolete in this OpenROAD and changed nothing.
+- Top: the ECO mends hold and data slews but not clock nets, and `u_uplane_tx/message_onehot` into `row_a` missed setup by 38.5 ps after the ECO trial. Static IR drop with the new bin-buffer straps, slew at the register tree's leaves, port-register skew and clock-pin slew (`mac_rst_n_sync`, 240 um from its leaf) wait for the clean run's top sign-off.
+- Flat timing (`runs/top_checks.txt`, development data of the earlier top) missed setup on the func-mode scan-out path against the 300 ps budget that main no longer applies, and hold by 30.7 ps at FF on the top's scan-in links.
 - A carrier whose lane has no link keeps a commit pending until a symbol completes or the core is reset, so firmware cannot update its sections meanwhile (review case R16).
 - Both levels are larger than the requirements' estimates (`runs/size.rst`). `ENGINE_WIDTH` stays at 16: 14 comes nearest the estimate but saves only 2,000 cells (5%) and costs 12 dB of bin EVM in the model's self-test, so the choice is open.
 - The benches leave the lowest bin bits nearly constant (`bin_i` bits 0 and 1 and `bin_q` bit 0 are 0 on all but one expected line), so a fault there passes the workload. The top bench's runs take about 60 s, over the 40 s that the sign-off tool advises. The four-state reset simulation and the scan shift simulation ran on the synthesized and clock-tree netlists only.
+- Runs outside the project's folder (the clean clone) find no lock beside them, so their sign-off reports `lock` as N/A; CI and runs from the project's own checkout compare it.
 
 Every run that decided something is in `runs/runs.csv`, with a record beside it.
 
@@ -64,7 +66,7 @@ The project needs these tools on the path: `signoff` (the project's sign-off com
 | `make ci` | the test command: the model's self-test and its cases, design, bench and coverage at both levels, mutants at the lane, the lane through placement with its floorplan check (and that check failing on a wrong database), early sign-off of both levels |
 | `make final-lane`, `make views-lane` | the lane from synthesis to GDS, then its LEF, Liberty (one session a corner), netlist, SPEF and SDC; each stage's database is kept in `build/flow/` and rebuilt only when its inputs' content changes |
 | `make final-top` | the top from synthesis to GDS, with the lanes' GDS merged |
-| `make signoff` | the lane rebuilt, then its `signoff` run beside the top's flow, then the top's run, each in every mode at every corner, then every project check and simulation; writes `build/signoff/summary.txt` |
+| `make signoff` | the lane rebuilt beside the top's synthesis, then the lane's `signoff` run beside the top's flow, then the top's run, each in every mode at every corner, then every project check and simulation; writes `build/signoff/summary.txt` |
 | `make checks`, `make check-<name>`, `make checks-fault` | the project's checks (flat timing, insertion, skew, offsets, hold buffers, utilization, channels, SLVT, clock-pin slew), one of them, and each failing on a planted bad input |
 | `make sims`, `make sims-fault` | four-state reset, scan shift and netlist latency simulations, and each failing on a bad netlist |
 | `make study-lane` | the lane floorplan study |
