@@ -42,7 +42,7 @@ The plan was reviewed before any design work by readers who had only the require
      - The trunk to lane 7's clock pin, about 834 um from the entry, needs 317 ps, and a near lane padded to match drifts about 40 ps from a far one between corners.
      - serious
      - A short lane row, a trunk to the middle of the row, and branches of equal wire and buffer count to every lane. The split of the 600 ps insertion budget follows from measured figures.
-     - the insertion-delay and skew scripts at every corner on the rebuilt lane's sign-off parasitics (303.8 ps at SS, skew 63.9 ps at FF), and ``make clock-top`` at the top's global route (lane pins within 0.7 ps of each other at SS, lanes' registers 582 ps at SS, 472 ps at TT, 410 ps at FF); the top's own registers reach 707 ps at SS, and flat timing across both levels waits for the routed top
+     - the insertion-delay and skew scripts at every corner on the sign-off parasitics of the lane of the clean run at a1bf9e4 (334.8 ps at SS, skew 69.9 ps at SS), and ``flow/fhgw_top/clock_report.tcl`` at the top's global route at 6160a8d (lane pins 297.6 to 299.2 ps at SS, lanes' registers 569 ps with the earlier lane); the top's own registers reach 637 ps at SS, over the budget, and flat timing across both levels waits for the clean run's routed top
    * - R7
      - With ``cpri5_clk`` stopped, a pulse on ``cpri5_rst_n`` clears the core side's read pointer but not the write pointer, and the Gray pointer jumps when the clock returns.
      - serious
