@@ -88,7 +88,11 @@ With the tree repair, the bin-buffer grid below and the scan ports timed at thei
 
 At 6160a8d (trunk repair buffers removed, scan ports at no external budget in func) global route gave 0 overflow, setup -8.5 ps at SS (the reset synchronizer into ``u_top_regs``), hold -9.1 ps at FF and 1,958 hold buffers (2.08%).
 
-The scan-out paths run from lane 7 at the row's right end to the left-edge pins, about 600 um. Sign-off's func budget of 300 ps for them was the project's own choice, and the tester neither drives nor samples scan ports in func mode, so from 06360d0 they take no external share of the period in func (``constraints/fhgw_top/top.sdc``, ``signoff/fhgw_top.toml``). Shift mode keeps its 2,000 ps budgets.
+The scan-out paths run from lane 7 at the row's right end to the left-edge pins, about 600 um. Sign-off's func budget of 300 ps for them was the project's own choice, and the tester neither drives nor samples scan ports in func mode, so from 06360d0 they took no external share of the period in func (``constraints/fhgw_top/top.sdc``, ``signoff/fhgw_top.toml``). The sign-off configuration then failed to read, because a port budget's minimum may not exceed its maximum and scan_in keeps a 20 ps minimum for hold::
+
+    error input_delay/func: timing.port.input_ns = [0.02, 0.0]: it takes two numbers, [min, max]
+
+so the func budgets are now 20 ps in and out. Shift mode keeps its 2,000 ps budgets.
 
 Bin-buffer grid
 ===============
