@@ -72,7 +72,7 @@ Lane
      - 2.74%
      - 2.86%
 
-The 135 flops that synthesis now keeps apart grew the die by 0.6% and took 19 ps of setup margin and 31 ps more insertion. ``record`` compares the run with ``runs/signoff.csv``, which still held the figures of the lane of 89c5be0 (setup 34.2 against 15.2 ps, wire length and timed endpoints over their 2%).
+The 135 flops that synthesis now keeps apart grew the die by 0.6% and took 19 ps of setup margin and 31 ps more insertion. ``record`` compares the run with ``runs/signoff.csv``, which still held the figures of the lane of 89c5be0 (setup 34.2 against 15.2 ps, wire length and timed endpoints over their 2%). A sign-off run with ``--record`` on this same lane, from the project's checkout, ended SIGNOFF OPEN with 27 checks passing and only ``rtl`` open, and wrote the new figures (``runs/lane_signoff_record.txt``), so the next clean run of an unchanged lane compares against them.
 
 The lane's project checks were run on this lane from the project's checkout (``make check-lane-* LANE=... LANE_RUN=...`` on the clone's databases): every one passes.
 

@@ -28,3 +28,4 @@ top-eco-trial,89c5be0 with 06360d0 constraints,fhgw_top,ECO and final,-38.5,-154
 top-trunk-level-global-route,6160a8d,fhgw_top,global route,-8.5,-117.9,-9.1,0,not routed,not recorded,"repair buffers taken off the trunk: lane pins 297.6 to 299.2 ps at SS; top registers 459.1 to 637.3 ps, block skew 178.2 ps; func scan ports at no external budget; 1,958 hold buffers (runs/top_clock_repair.rst)"
 release-a1bf9e4-lane,a1bf9e4,fhgw_lane,sign-off (clean make signoff),15.2,0,2.6,0,0,not recorded,"clean clone: SIGNOFF FAIL, 26 pass, rtl open at 3 registers and 24 macro inputs, record stale; lane checks all pass (runs/release.rst, runs/lane_signoff_release.txt)"
 release-a1bf9e4-top-global-route,a1bf9e4,fhgw_top,global route (clean make signoff),-168.2,-510.8,-4.4,0,not routed,not recorded,"func-mode scan-out paths at the 300 ps budget; lane pins 308.4 and 332.6 ps; 1,488 hold buffers; run continuing (runs/release.rst)"
+lane-record-a1bf9e4,a1bf9e4,fhgw_lane,sign-off --record on the clean run's lane,15.2,0,2.6,0,0,6216.4,"SIGNOFF OPEN: 27 pass, only rtl open; figures written to runs/signoff.csv (runs/lane_signoff_record.txt)"
