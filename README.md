@@ -45,7 +45,7 @@ Closed: the specification, interface and review tables (`doc/`), the bit-exact m
 Open, each also in `signoff/pending` where it is a sign-off item:
 
 - The clean `make signoff` of a1bf9e4 has not reached its verdict. The lane took 2 h 20 min to its views and 62 minutes to sign off; the top's flow, its ECO and its sign-off (drc now at 10 threads) remain, and the run continues in its own clone (`runs/release.rst`). Its top still has the func-mode scan budgets of 300 ps and uneven trunk branches, both changed on main since.
-- Lane `rtl`: 3 registers and 24 macro inputs. Synthesis's word-width reduction (`wreduce`, in the coarse step) drops the top bit of a flop whose input is sign-extended, keep or not, as a small case showed. Each held sample's bit 31 repeats bit 30 (sign extension), and synthesis still gives the two bits of `held_sample` and `assembly` one flop, so the RTL's bit 31 has no partner; `t_pred[23]` of both loops and `u_cpri_rx.boundary_bfn` are reported differing and are not explained. The bench on the final netlist (gatesim) and the final-to-synthesized equivalence pass.
+- Lane `rtl`: 3 registers and 24 macro inputs. Synthesis's word-width reduction (`wreduce`, in the coarse step) drops the top bit of a flop whose input is sign-extended, keep or not, as a small case showed. A trial synthesis of the lane that maps the kept flops to single bits right after `proc` keeps both bits (6,189 flops, area +0.1%); it is not yet in the flow, because the lane must then be rebuilt and recorded again. Each held sample's bit 31 repeats bit 30 (sign extension), and synthesis still gives the two bits of `held_sample` and `assembly` one flop, so the RTL's bit 31 has no partner; `t_pred[23]` of both loops and `u_cpri_rx.boundary_bfn` are reported differing and are not explained. The bench on the final netlist (gatesim) and the final-to-synthesized equivalence pass.
 - Top clock: the register tree spreads 178 ps at SS and its latest register arrives at 637 ps, and with the clean run's lane (334.8 ps of insertion) the lanes' registers sit near 620 ps, both against 600 ps. `-balance_levels` is obsolete in this OpenROAD and changed nothing.
 - Top: the ECO mends hold and data slews but not clock nets, and `u_uplane_tx/message_onehot` into `row_a` missed setup by 38.5 ps after the ECO trial. Static IR drop with the new bin-buffer straps, slew at the register tree's leaves, port-register skew and clock-pin slew (`mac_rst_n_sync`, 240 um from its leaf) wait for the clean run's top sign-off.
 - Flat timing (`runs/top_checks.txt`, development data of the earlier top) missed setup on the func-mode scan-out path against the 300 ps budget that main no longer applies, and hold by 30.7 ps at FF on the top's scan-in links.
