@@ -29,3 +29,4 @@ top-trunk-level-global-route,6160a8d,fhgw_top,global route,-8.5,-117.9,-9.1,0,no
 release-a1bf9e4-lane,a1bf9e4,fhgw_lane,sign-off (clean make signoff),15.2,0,2.6,0,0,not recorded,"clean clone: SIGNOFF FAIL, 26 pass, rtl open at 3 registers and 24 macro inputs, record stale; lane checks all pass (runs/release.rst, runs/lane_signoff_release.txt)"
 release-a1bf9e4-top-global-route,a1bf9e4,fhgw_top,global route (clean make signoff),-168.2,-510.8,-4.4,0,not routed,not recorded,"func-mode scan-out paths at the 300 ps budget; lane pins 308.4 and 332.6 ps; 1,488 hold buffers; run continuing (runs/release.rst)"
 lane-record-a1bf9e4,a1bf9e4,fhgw_lane,sign-off --record on the clean run's lane,15.2,0,2.6,0,0,6216.4,"SIGNOFF OPEN: 27 pass, only rtl open; figures written to runs/signoff.csv (runs/lane_signoff_record.txt)"
+release-a1bf9e4-top-final,a1bf9e4,fhgw_top,ECO and final (clean make signoff),-81.9,-225.6,0.1,0,0,not recorded,"detailed route 72 min to 0 violations, ECO 37 min to 0; func scan-out paths at the 300 ps budget, -5.2 ps elsewhere; 1,677 hold buffers; sign-off stopped with the session (runs/release.rst)"
