@@ -11,7 +11,7 @@ The picture is one routed lane (68.4 by 308.9 um): two mirrored macro columns, e
 **Not signed off.** A clean `make signoff` (a fresh clone of a1bf9e4 with an empty build folder, started at 19:34 UTC on 2026-12-25) has not reached its verdict: the lane's flow and sign-off and the top's flow finished, and the top's sign-off was stopped with the session (`runs/release.rst`). Routed with its ECO, that top has hold +0.1 ps at FF, no slew violation and setup -81.9 ps at SS on the func-mode scan-out paths that main now budgets differently (-5.2 ps on other paths), on the flow's own extraction. Lane figures below come from that run; top figures come from development builds at global route, named in each row.
 
 - Lane (clean run, a1bf9e4): routed to 0 markers with its ECO; setup +15.2 ps at SS and hold +2.6 ps at FF in sign-off; power 56.1 mW. Sign-off ends SIGNOFF FAIL: 26 checks pass (slack, electrical, clocks, crossings, drc, lvs, ir, gatesim, coverage and mutants among them), `rtl` is open at 3 registers and 24 macro inputs (from 174 and 48 before synthesis kept every register apart), and `record` fails because `runs/signoff.csv` still held the figures of the lane before that change (`runs/lane_signoff_release.txt`). A recorded sign-off run on the same lane from the project's checkout then ended SIGNOFF OPEN, 27 checks passing and only `rtl` open, and wrote its figures to `runs/signoff.csv` (`runs/lane_signoff_record.txt`). The project's lane checks all pass on it (insertion 334.8 ps, skew 69.9 ps, offsets 59.5 ps, hold buffers 2.86%, SLVT 0.26%, starting utilization 52.92%).
-- Top: its rtl miss (648 `u_uplane_tx` registers) was a naming artifact of synthesis, now removed (`runs/top_rtl_names.rst`). At global route at 6160a8d (development lane) it has no overflow, setup -8.5 ps and hold -9.1 ps, level lane pins, and its register tree's tail cut from 707 to 637 ps at SS. The tree still spreads 178 ps, and its latest register and, with the clean run's lane (334.8 ps inside), the lanes' registers stand over the 600 ps insertion budget (`runs/top_clock_repair.rst`). The top's ECO stage ran for the first time on a copy of the earlier routed top and took hold from -21.3 to -4.6 ps. Its sign-off items from the earlier run stay in `signoff/pending` until the clean run replaces them.
+- Top: its rtl miss (648 `u_uplane_tx` registers) was a naming artifact of synthesis, now removed (`runs/top_rtl_names.rst`). At global route at 6160a8d (development lane) it has no overflow, setup -8.5 ps and hold -9.1 ps, level lane pins, and its register tree's tail cut from 707 to 637 ps at SS. The tree still spreads 178 ps, and its latest register and, with the clean run's lane (334.8 ps inside), the lanes' registers stand over the 600 ps insertion budget (`runs/top_clock_repair.rst`). The top's ECO stage ran for the first time on a copy of the earlier routed top and took hold from -21.3 to -4.6 ps. In the clean run's top sign-off, stopped with the session before ir, drc, lvs and mutants reported, electrical, rtl, equiv, crossings, gatesim, bench, coverage, power, grid, macros, sdc and constraints passed; slack misses by 5.2 ps on one `u_uplane_tx` path (besides the old scan budget), and clocks on port-register skew (89.5 ps at SS against 45.2 ps at a bin writer's row register) (`runs/top_signoff_release_partial.txt`). `signoff/pending` now holds those figures, and the rows for electrical and rtl are gone.
 
 RTL freeze was declared at commit d378ba2. One change followed, for a failing test: every RTL assertion now waits for a first reset (8ac0d73), because the top's gate-level runs start the lanes' RTL from a random state, where they fired at once. Synthesis ignores assertions, and the register that arms them appears in neither synthesized netlist. The RTL has not changed since.
 
@@ -47,7 +47,7 @@ Open, each also in `signoff/pending` where it is a sign-off item:
 - The clean `make signoff` of a1bf9e4 has not reached its verdict. The lane took 2 h 20 min to its views and 62 minutes to sign off, the top 3 h 18 min from the lane's views to its GDS; the top's sign-off (drc now at 10 threads), the project's checks and the simulations remain, and the same command in its clone finishes them (`runs/release.rst`). Its top still has the func-mode scan budgets of 300 ps and uneven trunk branches, both changed on main since.
 - Lane `rtl`: 3 registers and 24 macro inputs. Synthesis's word-width reduction (`wreduce`, in the coarse step) drops the top bit of a flop whose input is sign-extended, keep or not, as a small case showed. A trial synthesis of the lane that maps the kept flops to single bits right after `proc` keeps both bits (6,189 flops, area +0.1%); it is not yet in the flow, because the lane must then be rebuilt and recorded again. Each held sample's bit 31 repeats bit 30 (sign extension), and synthesis still gives the two bits of `held_sample` and `assembly` one flop, so the RTL's bit 31 has no partner; `t_pred[23]` of both loops and `u_cpri_rx.boundary_bfn` are reported differing and are not explained. The bench on the final netlist (gatesim) and the final-to-synthesized equivalence pass.
 - Top clock: the register tree spreads 178 ps at SS and its latest register arrives at 637 ps, and with the clean run's lane (334.8 ps of insertion) the lanes' registers sit near 620 ps, both against 600 ps. `-balance_levels` is obsolete in this OpenROAD and changed nothing.
-- Top: the ECO mends hold and data slews but not clock nets, and `u_uplane_tx/message_onehot` into `row_a` missed setup by 38.5 ps after the ECO trial. Static IR drop with the new bin-buffer straps, slew at the register tree's leaves, port-register skew and clock-pin slew (`mac_rst_n_sync`, 240 um from its leaf) wait for the clean run's top sign-off.
+- Top: `u_uplane_tx/message_onehot` into `row_a` misses setup by 5.2 ps in the clean run (38.5 ps in the ECO trial). Port-register skew is 89.5 ps at a bin writer's row register. Static IR drop with the new bin-buffer straps, drc and lvs wait for the clean run's top sign-off to finish.
 - Flat timing (`runs/top_checks.txt`, development data of the earlier top) missed setup on the func-mode scan-out path against the 300 ps budget that main no longer applies, and hold by 30.7 ps at FF on the top's scan-in links.
 - A carrier whose lane has no link keeps a commit pending until a symbol completes or the core is reset, so firmware cannot update its sections meanwhile (review case R16).
 - Both levels are larger than the requirements' estimates (`runs/size.rst`). `ENGINE_WIDTH` stays at 16: 14 comes nearest the estimate but saves only 2,000 cells (5%) and costs 12 dB of bin EVM in the model's self-test, so the choice is open.
