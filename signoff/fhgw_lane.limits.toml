@@ -34,3 +34,7 @@ uncertainty_ns = [0.010, 0.150]
 [[goal]]
 figure = "bench_bin_latency_cycles"
 max = 30000
+
+[[goal]]
+figure = "die_area_um2"
+max = 21000

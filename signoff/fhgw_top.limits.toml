@@ -66,3 +66,7 @@ modes = ["func"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 against = "pin"
+
+[[goal]]
+figure = "die_area_um2"
+max = 410000
