@@ -83,8 +83,14 @@ proc entry_offset {clock scheduled corner pins} {
 # net's load nearest the pin, so the tree net sees one short stub and the
 # long wire to the pin hangs on the new buffer alone. All pins of an entry
 # try the same level of the tree at once, one parasitic estimate a level.
+# A net qualifies only while its nearest load lies within tap_limit_um of
+# the pin: a tap further away hangs the pin on a long wire whose delay moves
+# between corners (the lane rebuilt at 57a8717 fed two macros from ahead of
+# the root, 98.1 ps of skew at SS).
+set tap_limit_um 40.0
+
 proc tap_pins_early {pins target name measure} {
-  global clock_buffers
+  global clock_buffers tap_limit_um
   set block [ord::get_db_block]
   set taps {}
   set depth 0
@@ -97,7 +103,12 @@ proc tap_pins_early {pins target name measure} {
       set driver [net_driver $net]
       if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} break
       set net [[[$driver getInst] findITerm A] getNet]
-      lappend candidates [list $net [nearest_load $net $iterm]]
+      lassign [nearest_load $net $iterm] location distance
+      if {$distance > $tap_limit_um} break
+      lappend candidates [list $net $location]
+    }
+    if {[llength $candidates] == 0} {
+      fail "skew entry $name: no tree net within $tap_limit_um um of [get_full_name $pin]"
     }
     set depth [expr {max($depth, [llength $candidates])}]
 
@@ -150,7 +161,7 @@ proc nearest_load {net iterm} {
       set nearest_distance $distance
     }
   }
-  return $nearest
+  return [list $nearest [expr {$nearest_distance}]]
 }
 
 proc connect_tap {buffer candidate} {
