@@ -1,5 +1,10 @@
 export FLOW_HOME ?= /opt/orfs/flow
 export FLOW_THREADS ?= 8
+# Thread counts are pinned, because the detailed router's result depends on
+# them. The lane's flow runs beside the top's synthesis only, and the top's
+# flow beside the lane's sign-off run (4 threads).
+LANE_THREADS ?= 14
+TOP_THREADS ?= 11
 export RTL_DIR
 export ENGINE_WIDTH LANE_SHAPE
 PYTHON_EXE ?= /opt/eda/bin/python3
@@ -11,6 +16,8 @@ TOP ?= $(BUILD)/fhgw_top
 
 YOSYS := yosys
 OPENROAD := openroad -exit -no_init -threads $(FLOW_THREADS)
+LANE_OPENROAD := openroad -exit -no_init -threads $(LANE_THREADS)
+TOP_OPENROAD := openroad -exit -no_init -threads $(TOP_THREADS)
 KLAYOUT := klayout -zz
 
 RTL_FILES = $(sort $(wildcard $(or $(RTL_DIR),rtl)/*.sv))
@@ -41,7 +48,7 @@ $(KIT)/unpacked:
 kit: $(KIT)/unpacked
 
 # lane
-LANE_ENV = BLOCK=fhgw_lane FLOW_OUT=$(LANE)
+LANE_ENV = BLOCK=fhgw_lane FLOW_OUT=$(LANE) FLOW_THREADS=$(LANE_THREADS)
 LANE_HOOKS := $(wildcard flow/fhgw_lane/*_hook.tcl)
 
 $(LANE)/synth.hash: FORCE
@@ -54,19 +61,19 @@ $(LANE)/floorplan.hash: $(LANE)/synth.v FORCE
 	$(call content_hash,$< $(FLOW_LIB) $(LANE_SDC) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/fhgw_lane/setup.tcl flow/fhgw_lane/floorplan.tcl,$(LANE_SHAPE))
 
 $(LANE)/floorplan.odb: $(LANE)/floorplan.hash
-	$(LANE_ENV) $(OPENROAD) flow/lib/floorplan.tcl > $(LANE)/floorplan.log 2>&1 || (grep -E "ERROR|Error" $(LANE)/floorplan.log | tail -20; exit 1)
+	$(LANE_ENV) $(LANE_OPENROAD) flow/lib/floorplan.tcl > $(LANE)/floorplan.log 2>&1 || (grep -E "ERROR|Error" $(LANE)/floorplan.log | tail -20; exit 1)
 
 $(LANE)/global_place.hash: $(LANE)/floorplan.odb FORCE
 	$(call content_hash,$< $(FLOW_LIB) $(LANE_SDC) flow/lib/global_place.tcl flow/fhgw_lane/setup.tcl,)
 
 $(LANE)/global_place.odb: $(LANE)/global_place.hash
-	$(LANE_ENV) $(OPENROAD) flow/lib/global_place.tcl > $(LANE)/global_place.log 2>&1 || (grep -E "ERROR|Error" $(LANE)/global_place.log | tail -20; exit 1)
+	$(LANE_ENV) $(LANE_OPENROAD) flow/lib/global_place.tcl > $(LANE)/global_place.log 2>&1 || (grep -E "ERROR|Error" $(LANE)/global_place.log | tail -20; exit 1)
 
 $(LANE)/place.hash: $(LANE)/global_place.odb FORCE
 	$(call content_hash,$< $(FLOW_LIB) $(LANE_SDC) $(LANE_HOOKS) flow/lib/place.tcl flow/lib/scan.tcl flow/lib/timing_reports.tcl flow/fhgw_lane/setup.tcl,)
 
 $(LANE)/place.odb: $(LANE)/place.hash
-	$(LANE_ENV) $(OPENROAD) flow/lib/place.tcl > $(LANE)/place.log 2>&1 || (grep -E "ERROR|Error" $(LANE)/place.log | tail -20; exit 1)
+	$(LANE_ENV) $(LANE_OPENROAD) flow/lib/place.tcl > $(LANE)/place.log 2>&1 || (grep -E "ERROR|Error" $(LANE)/place.log | tail -20; exit 1)
 
 # clock tree, skew schedule and repair, routing, ECO and the final database
 LANE_CLOCK := flow/lib/scan.tcl flow/lib/clock_tree.tcl flow/lib/timing_reports.tcl
@@ -85,7 +92,7 @@ $(LANE)/route.hash: $(LANE)/global_route.odb FORCE
 	$(call content_hash,$< $(FLOW_LIB) $(LANE_SDC) $(LANE_HOOKS) $(LANE_ROUTED) flow/lib/route.tcl flow/fhgw_lane/setup.tcl,)
 
 $(LANE)/route.spef: $(LANE)/route.odb flow/lib/extract.tcl
-	$(LANE_ENV) EXTRACT_STAGE=route $(OPENROAD) flow/lib/extract.tcl > $(LANE)/extract.log 2>&1 || (grep -E "ERROR|Error" $(LANE)/extract.log | tail -20; exit 1)
+	$(LANE_ENV) EXTRACT_STAGE=route $(LANE_OPENROAD) flow/lib/extract.tcl > $(LANE)/extract.log 2>&1 || (grep -E "ERROR|Error" $(LANE)/extract.log | tail -20; exit 1)
 
 $(LANE)/eco.hash: $(LANE)/route.odb $(LANE)/route.spef FORCE
 	$(call content_hash,$< $(LANE)/route.spef $(FLOW_LIB) $(LANE_SDC) $(LANE_HOOKS) $(LANE_ROUTED) flow/lib/scan.tcl flow/lib/clock_tree.tcl flow/lib/clock_repair.tcl flow/lib/eco.tcl flow/fhgw_lane/setup.tcl,)
@@ -95,7 +102,7 @@ $(LANE)/final.hash: $(LANE)/eco.odb FORCE
 
 LANE_STAGES := cts skew global_route route eco final
 $(foreach stage,$(LANE_STAGES),$(LANE)/$(stage).odb): $(LANE)/%.odb: $(LANE)/%.hash
-	$(LANE_ENV) $(OPENROAD) flow/lib/$*.tcl > $(LANE)/$*.log 2>&1 || (grep -E "ERROR|Error" $(LANE)/$*.log | tail -20; exit 1)
+	$(LANE_ENV) $(LANE_OPENROAD) flow/lib/$*.tcl > $(LANE)/$*.log 2>&1 || (grep -E "ERROR|Error" $(LANE)/$*.log | tail -20; exit 1)
 
 # The stream takes the cells' layouts from the kit's GDS. The fakeram macros
 # have none and stay empty cells, as black boxes.
@@ -124,7 +131,7 @@ $(LANE)/abstract.hash: $(if $(filter place,$(LANE_VIEW_STAGE)),$(LANE_VIEW_DB)) 
 
 $(LANE)/fhgw_lane.lef: $(LANE)/abstract.hash
 	for corner in slow fast typical; do \
-	  $(LANE_ENV) VIEW_STAGE=$(LANE_VIEW_STAGE) VIEW_CORNER=$$corner $(OPENROAD) flow/lib/abstract.tcl > $(LANE)/abstract_$$corner.log 2>&1 || \
+	  $(LANE_ENV) VIEW_STAGE=$(LANE_VIEW_STAGE) VIEW_CORNER=$$corner $(LANE_OPENROAD) flow/lib/abstract.tcl > $(LANE)/abstract_$$corner.log 2>&1 || \
 	  (tail -20 $(LANE)/abstract_$$corner.log; exit 1); done
 
 # hand-off views of the routed lane, built and never committed
@@ -140,7 +147,7 @@ views-lane: $(LANE)/final.gds $(LANE)/final.png
 	  cp $(LANE)/final.spef $(LANE_VIEWS)/fhgw_lane_$$corner.spef; done
 
 $(LANE)/congestion.txt: $(LANE)/place.odb flow/lib/congestion.tcl
-	$(LANE_ENV) $(OPENROAD) flow/lib/congestion.tcl > $(LANE)/congestion.log 2>&1
+	$(LANE_ENV) $(LANE_OPENROAD) flow/lib/congestion.tcl > $(LANE)/congestion.log 2>&1
 	cp $(LANE)/reports/congestion.txt $@
 
 synth-lane: $(LANE)/synth.v
@@ -153,7 +160,7 @@ final-lane: $(LANE)/final.gds
 abstract-lane: $(LANE)/fhgw_lane.lef
 
 # top
-TOP_ENV = BLOCK=fhgw_top FLOW_OUT=$(TOP) LANE_DIR=$(LANE)
+TOP_ENV = BLOCK=fhgw_top FLOW_OUT=$(TOP) LANE_DIR=$(LANE) FLOW_THREADS=$(TOP_THREADS)
 TOP_VIEWS = $(LANE)/fhgw_lane.lef $(LANE)/fhgw_lane_slow.lib $(LANE)/fhgw_lane_fast.lib
 top_hook = $(wildcard flow/fhgw_top/$(1)_hook.tcl)
 
@@ -167,22 +174,22 @@ $(TOP)/floorplan.hash: $(TOP)/synth.v $(LANE)/fhgw_lane.lef FORCE
 	$(call content_hash,$< $(LANE)/fhgw_lane.lef $(FLOW_LIB) $(TOP_SDC) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/fhgw_top/setup.tcl flow/fhgw_top/floorplan.tcl,)
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.hash
-	$(TOP_ENV) $(OPENROAD) flow/lib/floorplan.tcl > $(TOP)/floorplan.log 2>&1 || (grep -E "ERROR|Error" $(TOP)/floorplan.log | tail -20; exit 1)
+	$(TOP_ENV) $(TOP_OPENROAD) flow/lib/floorplan.tcl > $(TOP)/floorplan.log 2>&1 || (grep -E "ERROR|Error" $(TOP)/floorplan.log | tail -20; exit 1)
 
 $(TOP)/global_place.hash: $(TOP)/floorplan.odb FORCE
 	$(call content_hash,$< $(LANE)/fhgw_lane_slow.lib $(LANE)/fhgw_lane_fast.lib $(FLOW_LIB) $(TOP_SDC) flow/fhgw_top/global_place.tcl flow/fhgw_top/setup.tcl,)
 
 $(TOP)/global_place.odb: $(TOP)/global_place.hash
-	$(TOP_ENV) $(OPENROAD) flow/fhgw_top/global_place.tcl > $(TOP)/global_place.log 2>&1 || (grep -E "ERROR|Error" $(TOP)/global_place.log | tail -20; exit 1)
+	$(TOP_ENV) $(TOP_OPENROAD) flow/fhgw_top/global_place.tcl > $(TOP)/global_place.log 2>&1 || (grep -E "ERROR|Error" $(TOP)/global_place.log | tail -20; exit 1)
 
 $(TOP)/place.hash: $(TOP)/global_place.odb FORCE
 	$(call content_hash,$< $(FLOW_LIB) $(TOP_SDC) $(call top_hook,scan) flow/lib/place.tcl flow/lib/scan.tcl flow/lib/timing_reports.tcl flow/fhgw_top/setup.tcl,)
 
 $(TOP)/place.odb: $(TOP)/place.hash
-	$(TOP_ENV) $(OPENROAD) flow/lib/place.tcl > $(TOP)/place.log 2>&1 || (grep -E "ERROR|Error" $(TOP)/place.log | tail -20; exit 1)
+	$(TOP_ENV) $(TOP_OPENROAD) flow/lib/place.tcl > $(TOP)/place.log 2>&1 || (grep -E "ERROR|Error" $(TOP)/place.log | tail -20; exit 1)
 
 $(TOP)/congestion.txt: $(TOP)/place.odb flow/lib/congestion.tcl
-	$(TOP_ENV) $(OPENROAD) flow/lib/congestion.tcl > $(TOP)/congestion.log 2>&1
+	$(TOP_ENV) $(TOP_OPENROAD) flow/lib/congestion.tcl > $(TOP)/congestion.log 2>&1
 	cp $(TOP)/reports/congestion.txt $@
 
 # the lanes' latency is read from their slow view, so a new view rebuilds the tree
@@ -190,13 +197,13 @@ $(TOP)/cts.hash: $(TOP)/place.odb FORCE
 	$(call content_hash,$< $(TOP_VIEWS) $(FLOW_LIB) $(TOP_SDC) $(call top_hook,cts) flow/fhgw_top/clock_util.tcl flow/lib/cts.tcl flow/lib/clock_tree.tcl flow/lib/scan.tcl flow/lib/timing_reports.tcl flow/fhgw_top/setup.tcl,)
 
 $(TOP)/cts.odb: $(TOP)/cts.hash
-	$(TOP_ENV) $(OPENROAD) flow/lib/cts.tcl > $(TOP)/cts.log 2>&1 || (grep -E "ERROR|Error" $(TOP)/cts.log | tail -20; exit 1)
+	$(TOP_ENV) $(TOP_OPENROAD) flow/lib/cts.tcl > $(TOP)/cts.log 2>&1 || (grep -E "ERROR|Error" $(TOP)/cts.log | tail -20; exit 1)
 
 $(TOP)/skew.hash: $(TOP)/cts.odb FORCE
 	$(call content_hash,$< $(FLOW_LIB) $(TOP_SDC) $(call top_hook,skew) $(TOP_VIEWS) flow/fhgw_top/lane_views.tcl flow/fhgw_top/clock_util.tcl flow/fhgw_top/clock_offsets.csv flow/lib/skew.tcl flow/lib/skew_schedule.tcl flow/lib/clock_tree.tcl flow/lib/timing_reports.tcl flow/fhgw_top/setup.tcl,)
 
 $(TOP)/skew.odb: $(TOP)/skew.hash
-	$(TOP_ENV) $(OPENROAD) flow/lib/skew.tcl > $(TOP)/skew.log 2>&1 || (grep -E "ERROR|Error" $(TOP)/skew.log | tail -20; exit 1)
+	$(TOP_ENV) $(TOP_OPENROAD) flow/lib/skew.tcl > $(TOP)/skew.log 2>&1 || (grep -E "ERROR|Error" $(TOP)/skew.log | tail -20; exit 1)
 
 # the top's own copy of the stage, which lets the detailed router clear the
 # last overflows
@@ -204,28 +211,28 @@ $(TOP)/global_route.hash: $(TOP)/skew.odb FORCE
 	$(call content_hash,$< $(FLOW_LIB) $(TOP_SDC) $(call top_hook,global_route) flow/fhgw_top/lane_views.tcl flow/fhgw_top/global_route.tcl flow/lib/timing_reports.tcl flow/fhgw_top/setup.tcl,)
 
 $(TOP)/global_route.odb: $(TOP)/global_route.hash
-	$(TOP_ENV) $(OPENROAD) flow/fhgw_top/global_route.tcl > $(TOP)/global_route.log 2>&1 || (grep -E "ERROR|Error" $(TOP)/global_route.log | tail -20; exit 1)
+	$(TOP_ENV) $(TOP_OPENROAD) flow/fhgw_top/global_route.tcl > $(TOP)/global_route.log 2>&1 || (grep -E "ERROR|Error" $(TOP)/global_route.log | tail -20; exit 1)
 
 $(TOP)/route.hash: $(TOP)/global_route.odb FORCE
 	$(call content_hash,$< $(FLOW_LIB) $(TOP_SDC) $(call top_hook,detail_route) flow/lib/route.tcl flow/fhgw_top/setup.tcl,)
 
 $(TOP)/route.odb: $(TOP)/route.hash
-	$(TOP_ENV) $(OPENROAD) flow/lib/route.tcl > $(TOP)/route.log 2>&1 || (grep -E "ERROR|Error" $(TOP)/route.log | tail -20; exit 1)
+	$(TOP_ENV) $(TOP_OPENROAD) flow/lib/route.tcl > $(TOP)/route.log 2>&1 || (grep -E "ERROR|Error" $(TOP)/route.log | tail -20; exit 1)
 
 $(TOP)/route.spef: $(TOP)/route.odb flow/lib/extract.tcl
-	$(TOP_ENV) EXTRACT_STAGE=route $(OPENROAD) flow/lib/extract.tcl > $(TOP)/extract.log 2>&1 || (grep -E "ERROR|Error" $(TOP)/extract.log | tail -20; exit 1)
+	$(TOP_ENV) EXTRACT_STAGE=route $(TOP_OPENROAD) flow/lib/extract.tcl > $(TOP)/extract.log 2>&1 || (grep -E "ERROR|Error" $(TOP)/extract.log | tail -20; exit 1)
 
 $(TOP)/eco.hash: $(TOP)/route.odb $(TOP)/route.spef FORCE
 	$(call content_hash,$< $(TOP)/route.spef $(FLOW_LIB) $(TOP_SDC) $(call top_hook,eco) flow/lib/routed.tcl flow/lib/scan.tcl flow/lib/clock_tree.tcl flow/lib/clock_repair.tcl flow/lib/eco.tcl flow/fhgw_top/setup.tcl,)
 
 $(TOP)/eco.odb: $(TOP)/eco.hash
-	$(TOP_ENV) $(OPENROAD) flow/lib/eco.tcl > $(TOP)/eco.log 2>&1 || (grep -E "ERROR|Error" $(TOP)/eco.log | tail -20; exit 1)
+	$(TOP_ENV) $(TOP_OPENROAD) flow/lib/eco.tcl > $(TOP)/eco.log 2>&1 || (grep -E "ERROR|Error" $(TOP)/eco.log | tail -20; exit 1)
 
 $(TOP)/final.hash: $(TOP)/eco.odb FORCE
 	$(call content_hash,$< $(FLOW_LIB) $(TOP_SDC) $(call top_hook,final) flow/fhgw_top/clock_util.tcl flow/lib/routed.tcl flow/lib/clock_tree.tcl flow/lib/skew_schedule.tcl flow/lib/final.tcl flow/fhgw_top/setup.tcl,)
 
 $(TOP)/final.odb: $(TOP)/final.hash
-	$(TOP_ENV) $(OPENROAD) flow/lib/final.tcl > $(TOP)/final.log 2>&1 || (grep -E "ERROR|Error" $(TOP)/final.log | tail -20; exit 1)
+	$(TOP_ENV) $(TOP_OPENROAD) flow/lib/final.tcl > $(TOP)/final.log 2>&1 || (grep -E "ERROR|Error" $(TOP)/final.log | tail -20; exit 1)
 
 # The lanes come from their own routed GDS, which this make never builds. The
 # stream stops on an empty lane cell when that GDS is missing.
@@ -245,13 +252,13 @@ $(TOP)/final.def: $(TOP)/final.odb ;
 TOP_CLOCK_STAGE ?= cts
 clock-top: $(TOP)/$(TOP_CLOCK_STAGE).odb
 	for corner in slow typical fast; do \
-	  $(TOP_ENV) VIEW_CORNER=$$corner FLOW_STAGE=$(TOP_CLOCK_STAGE) $(OPENROAD) flow/fhgw_top/clock_report.tcl \
+	  $(TOP_ENV) VIEW_CORNER=$$corner FLOW_STAGE=$(TOP_CLOCK_STAGE) $(TOP_OPENROAD) flow/fhgw_top/clock_report.tcl \
 	    > $(TOP)/clock_$(TOP_CLOCK_STAGE)_$$corner.log 2>&1 || exit 1; \
 	  cat $(TOP)/reports/clock_$(TOP_CLOCK_STAGE)_$$corner.txt; done
 
 # the top's channels and the congestion over them, at a placed or routed stage
 check-floorplan-top: $(TOP)/$(TOP_CLOCK_STAGE).odb
-	$(TOP_ENV) FLOW_STAGE=$(TOP_CLOCK_STAGE) $(OPENROAD) scripts/check_floorplan.tcl
+	$(TOP_ENV) FLOW_STAGE=$(TOP_CLOCK_STAGE) $(TOP_OPENROAD) scripts/check_floorplan.tcl
 
 $(TOP)/final.png: PICTURE_LAYERS = M4 M7
 
@@ -285,15 +292,15 @@ size-lane:
 
 # checks
 check-floorplan: $(LANE)/place.odb
-	$(LANE_ENV) FLOW_STAGE=place $(OPENROAD) scripts/check_floorplan.tcl
+	$(LANE_ENV) FLOW_STAGE=place $(LANE_OPENROAD) scripts/check_floorplan.tcl
 
 ci-flow: $(LANE)/global_place.odb
-	$(LANE_ENV) FLOW_STAGE=global_place $(OPENROAD) scripts/check_floorplan.tcl
+	$(LANE_ENV) FLOW_STAGE=global_place $(LANE_OPENROAD) scripts/check_floorplan.tcl
 
 # the check must fail on a database with one macro turned the wrong way
 check-floorplan-fault: $(LANE)/global_place.odb
-	$(LANE_ENV) $(OPENROAD) flow/lib/make_fault.tcl > $(LANE)/fault.log 2>&1
-	if $(LANE_ENV) FLOW_STAGE=fault $(OPENROAD) scripts/check_floorplan.tcl > $(LANE)/fault_check.log 2>&1; then \
+	$(LANE_ENV) $(LANE_OPENROAD) flow/lib/make_fault.tcl > $(LANE)/fault.log 2>&1
+	if $(LANE_ENV) FLOW_STAGE=fault $(LANE_OPENROAD) scripts/check_floorplan.tcl > $(LANE)/fault_check.log 2>&1; then \
 	  echo "check_floorplan passed a wrong database"; exit 1; fi
 	grep FAIL $(LANE)/fault_check.log
 

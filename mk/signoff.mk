@@ -182,8 +182,9 @@ checks-fault: $(LANE_DUMPS) $(FLAT_DUMPS)
 # simulations. Every step runs, whatever the one before it did, and leaves
 # its log and exit status in build/signoff/steps.
 define step
-	-@mkdir -p $(STEPS); echo "== $(1)"; \
-	  { $(2); } > $(STEPS)/$(1).log 2>&1; echo $$? > $(STEPS)/$(1).status; tail -3 $(STEPS)/$(1).log
+	-@mkdir -p $(STEPS); echo "== $(1)"; date +%s > $(STEPS)/$(1).time; \
+	  { $(2); } > $(STEPS)/$(1).log 2>&1; echo $$? > $(STEPS)/$(1).status; date +%s >> $(STEPS)/$(1).time; \
+	  tail -3 $(STEPS)/$(1).log
 endef
 
 SIGNOFF_STEPS := lane-flow lane-signoff top-synth top-flow top-signoff checks sim-scan sim-reset sim-latency
