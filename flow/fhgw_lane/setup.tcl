@@ -22,7 +22,16 @@ set supply_pin_layer M6
 set target_utilization 0.53
 set place_density 0.62
 set setup_margin 0
-set hold_margin 10
+# After routing, hold at FF came out 13 ps worse than at global route (scan
+# shift paths, -3.1 ps at a 10 ps margin in the run of a1bf9e4), and the ECO
+# that mended them took 31 minutes.
+set hold_margin 20
+
+# M3 carried 59% of its tracks at global route and M4 15% (a flat 0.25), and
+# the first pass of the detailed router left 14,143 violations, most of the
+# lane's 66 minutes of routing. Fewer tracks on M2 and M3 push the long
+# wires up to M4 and M5.
+set route_layer_adjustments {M2 0.5 M3 0.4 M4 0.15 M5 0.15 M6 0.15}
 
 # scan chains: name, clock, input port, output port
 set scan_chains {

@@ -8,6 +8,11 @@ if {![info exists route_adjustment]} {
   set route_adjustment 0.25
 }
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+if {[info exists route_layer_adjustments]} {
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 run_hook global_route
 
 # no -allow_congestion, so an overflow stops the stage here
