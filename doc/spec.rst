@@ -118,7 +118,7 @@ The hyperframe number ``HFN`` is ``Z.64.0``. The node B frame number ``BFN`` is 
 CPRI FIFO and link supervision
 ------------------------------
 
-``cpri_fifo`` is an asynchronous FIFO of 8 entries with Gray-coded pointers, each pointer bit passed through a two-stage ``sync_bit``. An entry holds a sample pair (60 bits), a radio frame boundary flag with its 12-bit BFN, and a discontinuity mark. The receiver writes one entry for each sample pair received in ``SYNC``. The first entry written after the receiver enters ``SYNC``, and the first entry after the FIFO's reset handshake, carries the discontinuity mark. Neither side can overflow it, because the core side reads an entry in every cycle in which one is present.
+``cpri_fifo`` is an asynchronous FIFO of 8 entries with Gray-coded pointers, each pointer bit passed through a two-stage ``sync_bit``. An entry holds a sample pair (60 bits), a radio frame boundary flag with the low 8 bits of its BFN, and a discontinuity mark (70 bits in all). The lane reads no more of the BFN than the frame number ``fid``, so the receiver keeps only ``Z.128.0`` and never stores ``Z.192.0``. The receiver writes one entry for each sample pair received in ``SYNC``. The first entry written after the receiver enters ``SYNC``, and the first entry after the FIFO's reset handshake, carries the discontinuity mark. Neither side can overflow it, because the core side reads an entry in every cycle in which one is present.
 
 The core side also declares a link loss when no entry has arrived for 1,024 core cycles after at least one entry. A link loss acts as a discontinuity, and the next entry is treated as marked.
 

@@ -2,11 +2,11 @@ module cpri_fifo (
   input  logic        cpri_clk,
   input  logic        cpri_rst,
   input  logic        wr_valid,
-  input  logic [73:0] wr_data,
+  input  logic [69:0] wr_data,
   input  logic        core_clk,
   input  logic        core_rst,
   output logic        rd_valid,
-  output logic [73:0] rd_data
+  output logic [69:0] rd_data
 );
 
   logic cpri_req;
@@ -52,14 +52,14 @@ module cpri_fifo (
   end
 
   async_fifo #(
-    .WIDTH (74),
+    .WIDTH (70),
     .DEPTH (8)
   ) u_fifo (
     .wr_clk   (cpri_clk),
     .wr_hold  (wr_hold),
     .wr_clear (wr_clear),
     .wr_en    (wr_valid),
-    .wr_data  ({wr_data[73] || mark_pending, wr_data[72:0]}),
+    .wr_data  ({wr_data[69] || mark_pending, wr_data[68:0]}),
     .wr_full  (wr_full),
     .rd_clk   (core_clk),
     .rd_hold  (rd_hold),

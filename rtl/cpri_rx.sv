@@ -5,7 +5,7 @@ module cpri_rx (
   input  logic [3:0]  k,
   output logic        in_sync,
   output logic        pair_valid,
-  output logic [73:0] pair
+  output logic [69:0] pair
 );
 
   typedef enum logic [1:0] {
@@ -29,10 +29,10 @@ module cpri_rx (
   logic        block_boundary;
 
   logic [7:0]  hfn;
-  logic [11:0] bfn;
+  logic [7:0]  bfn;
   logic        whole;
   logic        boundary_pending;
-  logic [11:0] boundary_bfn;
+  logic [7:0]  boundary_bfn;
 
   logic [479:0] block_bits;
   logic [29:0]  slot0;
@@ -92,16 +92,13 @@ module cpri_rx (
   always_ff @(posedge clk) begin
     if (rst) begin
       hfn <= 8'd0;
-      bfn <= 12'd0;
+      bfn <= 8'd0;
     end else begin
       if (position == 12'd1024) begin
         hfn <= data[7:0];
       end
       if (position == 12'd2048) begin
-        bfn[7:0] <= data[7:0];
-      end
-      if (position == 12'd3072) begin
-        bfn[11:8] <= data[3:0];
+        bfn <= data[7:0];
       end
     end
   end
@@ -111,7 +108,7 @@ module cpri_rx (
     if (rst) begin
       whole <= 1'b0;
       boundary_pending <= 1'b0;
-      boundary_bfn <= 12'd0;
+      boundary_bfn <= 8'd0;
     end else if (!sync_word) begin
       whole <= 1'b0;
       boundary_pending <= 1'b0;

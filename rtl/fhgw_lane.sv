@@ -32,7 +32,7 @@ module fhgw_lane #(
   logic [3:0]  cpri_k_q;
   logic        cpri_in_sync;
   logic        pair_valid;
-  logic [73:0] pair;
+  logic [69:0] pair;
 
   // core domain
   logic        core_rst_n_q;
@@ -40,7 +40,7 @@ module fhgw_lane #(
   logic        reg_valid_q;
   logic [7:0]  reg_wdata_q;
   logic        entry_valid;
-  logic [73:0] entry;
+  logic [69:0] entry;
   logic        cpri_sync;
   logic        restart;
   logic        sample_valid;

@@ -2,7 +2,7 @@ module link_monitor (
   input  logic        clk,
   input  logic        rst,
   input  logic        entry_valid,
-  input  logic [73:0] entry,
+  input  logic [69:0] entry,
   output logic        restart,
   output logic        sample_valid,
   output logic [59:0] sample_pair,
@@ -45,7 +45,7 @@ module link_monitor (
       entry_taken <= 1'b0;
       sample_valid <= 1'b0;
     end else begin
-      restart <= timeout || (entry_valid && (entry[73] || mark_next));
+      restart <= timeout || (entry_valid && (entry[69] || mark_next));
       entry_taken <= entry_valid;
       sample_valid <= entry_taken;
     end
@@ -66,7 +66,7 @@ module link_monitor (
     end else if (timeout) begin
       frame_valid <= 1'b0;
     end else if (entry_taken) begin
-      if (entry[72]) begin
+      if (entry[68]) begin
         frame_valid <= 1'b1;
         frame_idx <= 19'd0;
         frame_fid <= entry[67:60];
