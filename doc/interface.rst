@@ -381,7 +381,7 @@ Top registers
      - RW1S
      - [15:0]
      - 0
-     - write 1 to bit c to swap carrier c's section banks at its next message; reads the pending bits
+     - write 1 to bit c to swap carrier c's section banks at its next message, or at once while the carrier is silent; reads the pending bits
    * - 0x000C
      - ``DROP_COUNT``
      - RO
@@ -472,7 +472,7 @@ Where requests meet
    * - a carrier's next header beat and ``uplane_tx`` still reading its previous symbol
      - the rest of the previous symbol is dropped, its message ends with an abort beat if started, ``DROP_COUNT`` counts one
    * - ``COMMIT`` write and the start of that carrier's message in one cycle
-     - the commit waits for the carrier's next message
+     - the message uses the old bank, and the commit waits for the carrier's next message or for the carrier to become silent
    * - ``SECTION`` write to a carrier with its commit pending
      - rejected with ``apb_pslverr``
    * - APB access while the core side is held in reset

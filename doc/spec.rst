@@ -289,7 +289,11 @@ An access ends with ``apb_pslverr`` high, and changes nothing, when the address 
 Sections and commit
 -------------------
 
-Each carrier has two section entries in each of two banks. An entry holds a 12-bit section ID, a start PRB and a PRB count (0 disables the entry). Firmware writes the shadow bank and then sets the carrier's bit in ``COMMIT``. The bit stays set until ``uplane_tx`` next takes a completed symbol of that carrier, whether or not it is then sent. At that moment the banks swap and the bit clears, so a message always uses one whole bank, and a carrier with no enabled section can be switched on by a commit. Messages of a carrier started before the commit use the old bank.
+Each carrier has two section entries in each of two banks. An entry holds a 12-bit section ID, a start PRB and a PRB count (0 disables the entry). Firmware writes the shadow bank and then sets the carrier's bit in ``COMMIT``. The bit stays set until the banks swap, and a section write to that carrier meanwhile ends with ``apb_pslverr``. A pending commit swaps the banks and clears its bit in the first cycle in which ``uplane_tx`` takes a completed symbol of the carrier, whether or not it is then sent, or in which the carrier is silent. A carrier with no enabled section can be switched on by a commit.
+
+A carrier is silent from 131,072 core cycles (about 118.5 us) after its last header beat reached its bin writer, and from a core reset until its first header beat. A locked carrier sends a header beat for every symbol, at most a symbol period (79,488 cycles) plus one window's time in the engine apart, so it never becomes silent and always switches at its next take. A carrier without symbols, because its lane has no link, its loop is unlocked or the carrier is disabled, switches at once when its last header beat is older than the silence interval and otherwise when the interval ends, so firmware can update every carrier.
+
+The banks are read only in the cycle after a take, and ``uplane_tx`` keeps both entries for the whole message, so a message always uses one whole bank, and a swap in any other cycle cannot change a message. A symbol taken in the cycle of the ``COMMIT`` write uses the old bank, and every symbol of the carrier taken later uses the new one, whichever of the two events swapped the banks. This holds as well when a header beat arrives in the cycles around the commit, as when a link returns, and when a link is lost in mid-message, because that message has already read its entries.
 
 Bin writer and bin buffer
 -------------------------
