@@ -1,4 +1,5 @@
 """Self-checks of the reference model. Run from the repository root: python3 -m model.selftest"""
+import copy
 import sys
 import time
 
@@ -10,7 +11,8 @@ from .cpri import Entries, StreamBuilder, receive
 from .lane import CTRL, Lane
 from .timing_loop import advance, run_loop
 from .stimulus import CarrierSignal, settle_peaks
-from .uplane import BinBuffer, TopConfig, beats, carrier_frames, compress, frame_size
+from .uplane import (SILENT_CYCLES, BinBuffer, SectionBanks, TopConfig, beats, carrier_frames, compress,
+                     frame_size)
 
 # measured at every width with OFDM, random full-scale and full-scale tone windows: 3.4 and 0.98
 FFT_MAX_ERROR = 4.0
@@ -365,10 +367,97 @@ def test_uplane():
           f"{len(frame)} bytes, {len(stream)} beats")
 
 
+# section banks and commit
+
+SYMBOL_CYCLES = 36 * 2208
+LATENCY_SPREAD = 25418
+FIRST = (0x111, 0, 50)
+SECOND = (0x222, 50, 50)
+
+
+def live_commit_holds(gap, spread=LATENCY_SPREAD, symbols=12, seed=3):
+    """A carrier with header beats every gap cycles keeps each commit pending until its next take."""
+    rng = np.random.default_rng(seed)
+    banks = SectionBanks()
+    carrier = 5
+    now = 0
+    ok = True
+    for symbol in range(symbols):
+        header = symbol * gap + int(rng.integers(0, spread + 1))
+        take = header + 1201 + int(rng.integers(0, 400))
+        banks.wait(header - now)
+        banks.step(header=1 << carrier)
+        banks.wait(take - header - 1)
+        if symbol > 0 and not banks.pending >> carrier & 1:
+            ok = False
+        taken = banks.step(take=carrier)
+        expected = FIRST if symbol % 2 else SECOND
+        if symbol > 0 and taken != [expected, expected]:
+            ok = False
+        for entry in (0, 1):
+            ok &= banks.write(carrier, entry, SECOND if symbol % 2 else FIRST)
+        banks.step(commit=1 << carrier)
+        ok &= not banks.write(carrier, 0, (0x333, 0, 1))
+        now = take + 2
+    return ok
+
+
+def silent_commit_cycle(last_header, commit):
+    """The cycle in which a commit written after the carrier's last header beat clears."""
+    banks = SectionBanks()
+    banks.wait(last_header)
+    banks.step(header=1 << 9)
+    banks.wait(commit - last_header - 1)
+    banks.write(9, 0, FIRST)
+    banks.step(commit=1 << 9)
+    low, high = 0, 2 * SILENT_CYCLES
+    while low < high:
+        middle = (low + high) // 2
+        trial = copy.deepcopy(banks)
+        trial.wait(middle + 1)
+        if trial.pending:
+            low = middle + 1
+        else:
+            high = middle
+    banks.wait(low + 1)
+    return commit + 1 + low, banks
+
+
+def test_commit():
+    banks = SectionBanks()
+    written = all(banks.write(c, e, FIRST) for c in range(16) for e in (0, 1))
+    banks.step(commit=0xFFFF)
+    banks.step()
+    again = all(banks.write(c, 0, SECOND) for c in range(16))
+    check("commit after a core reset swaps at once, and the next update is accepted",
+          written and again and banks.pending == 0 and banks.active(4) == [FIRST, FIRST]
+          and banks.shadow(4) == [SECOND, (0, 0, 0)])
+
+    check("a carrier with symbols keeps its commit pending until its next take, which uses the whole new bank",
+          live_commit_holds(SYMBOL_CYCLES))
+    expect_failure("the same check with header beats 140,000 cycles apart",
+                   lambda: live_commit_holds(140000, spread=0))
+
+    cleared, banks = silent_commit_cycle(10000, 12000)
+    check("a commit after the last header beat clears 131,072 cycles after that beat",
+          cleared == 10000 + SILENT_CYCLES and banks.active(9)[0] == FIRST, f"cleared in cycle {cleared}")
+    cleared, _ = silent_commit_cycle(10000, 10000 + SILENT_CYCLES + 500)
+    check("a commit to a silent carrier clears in the cycle after it", cleared == 10000 + SILENT_CYCLES + 501)
+
+    banks = SectionBanks()
+    banks.step(header=1 << 2)
+    banks.write(2, 0, FIRST)
+    first = banks.step(commit=1 << 2, take=2)
+    banks.wait(5000)
+    second = banks.step(take=2)
+    check("a commit in the cycle of a take leaves that symbol on the old bank and switches the next",
+          first == [(0, 0, 0), (0, 0, 0)] and second == [FIRST, (0, 0, 0)] and banks.pending == 0)
+
+
 def main():
     begin = time.time()
     for test in (test_twiddles, test_fft, test_readout, test_demodulation, test_correlator,
-                 test_cpri, test_restart, test_false_peak, test_uplane):
+                 test_cpri, test_restart, test_false_peak, test_uplane, test_commit):
         test()
     failed = [name for name, ok in results if not ok]
     print(f"{len(results) - len(failed)} of {len(results)} checks passed in {time.time() - begin:.1f} s")

@@ -5,6 +5,8 @@ BINS_PER_ROW = 10
 PRB_BYTES = 28
 SECTION_BYTES = 6
 HEADER_BYTES = 26
+CARRIERS = 16
+SILENT_CYCLES = 131072
 
 
 @dataclass
@@ -15,6 +17,64 @@ class TopConfig:
     eaxc: list = field(default_factory=lambda: list(range(16)))
     sections: list = field(default_factory=lambda: [[(0, 0, 0), (0, 0, 0)] for _ in range(16)])
     tx_en: bool = True
+
+
+class SectionBanks:
+    """Section banks and COMMIT of top_regs, one core cycle a step."""
+
+    def __init__(self, silent_cycles=SILENT_CYCLES):
+        self.silent_cycles = silent_cycles
+        self.banks = [[[(0, 0, 0), (0, 0, 0)] for _ in range(CARRIERS)] for _ in range(2)]
+        self.select = [0] * CARRIERS
+        self.pending = 0
+        self.since_header = [silent_cycles] * CARRIERS
+
+    def silent(self, carrier):
+        return self.since_header[carrier] >= self.silent_cycles
+
+    def active(self, carrier):
+        return list(self.banks[self.select[carrier]][carrier])
+
+    def shadow(self, carrier):
+        return list(self.banks[1 - self.select[carrier]][carrier])
+
+    def write(self, carrier, entry, section):
+        """A SECTION write, checked and stored in the current cycle; False where it ends with apb_pslverr."""
+        _, start, count = section
+        if self.pending >> carrier & 1 or start > 99 or start + count > 100:
+            return False
+        self.banks[1 - self.select[carrier]][carrier][entry] = tuple(section)
+        return True
+
+    def step(self, commit=0, take=None, header=0):
+        """One cycle with a COMMIT write, a take and header beats; returns the sections taken."""
+        swap = 0
+        for carrier in range(CARRIERS):
+            if self.pending >> carrier & 1 and (carrier == take or self.silent(carrier)):
+                swap |= 1 << carrier
+        taken = None
+        if take is not None:
+            bank = self.select[take] ^ (self.pending >> take & 1)
+            taken = list(self.banks[bank][take])
+        for carrier in range(CARRIERS):
+            self.select[carrier] ^= swap >> carrier & 1
+            if header >> carrier & 1:
+                self.since_header[carrier] = 1
+            else:
+                self.since_header[carrier] = min(self.since_header[carrier] + 1, self.silent_cycles)
+        self.pending = (self.pending & ~swap) | commit
+        return taken
+
+    def wait(self, cycles):
+        """Cycles without a commit, a take or a header beat."""
+        if cycles <= 0:
+            return
+        for carrier in range(CARRIERS):
+            last = self.since_header[carrier] + cycles - 1
+            if self.pending >> carrier & 1 and last >= self.silent_cycles:
+                self.select[carrier] ^= 1
+                self.pending &= ~(1 << carrier)
+            self.since_header[carrier] = min(last + 1, self.silent_cycles)
 
 
 class BinBuffer:
