@@ -403,6 +403,7 @@ module fhgw_top (
   logic [47:0]      dst_mac;
   logic [47:0]      src_mac;
   logic [15:0]      ethertype;
+  logic [15:0]      symbol_header;
 
   top_regs u_top_regs (
     .clk            (core_clk),
@@ -418,6 +419,7 @@ module fhgw_top (
     .take_carrier   (take_carrier),
     .take_section   (take_section),
     .take_eaxc      (take_eaxc),
+    .symbol_header  (symbol_header),
     .drop_add       (drop_add),
     .cut_event      (cut_event),
     .frame_event    (frame_event),
@@ -428,7 +430,6 @@ module fhgw_top (
   );
 
   // bin buffers
-  logic [15:0]       symbol_header;
   logic [15:0]       symbol_done;
   logic [15:0][15:0] symbol_tag;
   logic [7:0]        read_request;

@@ -14,6 +14,7 @@ module top_regs (
   input  logic [3:0]       take_carrier,
   output logic [1:0][25:0] take_section,
   output logic [15:0]      take_eaxc,
+  input  logic [15:0]      symbol_header,
 
   input  logic [3:0]       drop_add,
   input  logic             cut_event,
@@ -269,13 +270,36 @@ module top_regs (
     end
   end
 
+  // silent carriers
+  logic [16:0] quiet_cycles [16];
+  logic [15:0] silent;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 16; c++) begin
+      if (rst) begin
+        quiet_cycles[c] <= '1;
+      end else if (symbol_header[c]) begin
+        quiet_cycles[c] <= '0;
+      end else if (!silent[c]) begin
+        quiet_cycles[c] <= quiet_cycles[c] + 17'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      silent[c] = &quiet_cycles[c];
+    end
+  end
+
   // commit and bank swap
   logic [15:0] take_onehot;
   logic [15:0] swap;
   logic [15:0] commit_set;
 
   assign take_onehot = take_valid ? (16'd1 << take_carrier) : 16'd0;
-  assign swap = take_onehot & commit_pending;
+  // a bank is read only in the cycle after a take, so a silent carrier may swap in any cycle
+  assign swap = (take_onehot | silent) & commit_pending;
   assign commit_set = (store && (check_kind == KIND_COMMIT)) ? check_wdata[15:0] : 16'd0;
 
   always_ff @(posedge clk) begin
