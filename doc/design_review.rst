@@ -103,6 +103,6 @@ A second reading of the plan against the requirements gave four more cases, each
    * - R16
      - Firmware that commits a bank and at once writes the next update overwrites the bank before it is switched in, or a bank that a message is still reading.
      - serious
-     - ``COMMIT`` reads pending until the carrier's next message takes the new bank, and a section write to a carrier with a commit pending ends with ``apb_pslverr``. A carrier with no symbols keeps its commit pending, so it can be updated only after its link returns or a core reset (open).
+     - ``COMMIT`` reads pending until the carrier's next message takes the new bank, and a section write to a carrier with a commit pending ends with ``apb_pslverr``. A carrier also swaps while it is silent, which it becomes 131,072 core cycles after its last header beat and is after a core reset, so a carrier without link, lock or enable switches at once and can be updated again. Banks are read only at a take, so a swap in any other cycle leaves every message on one whole bank.
      - ``top:workload`` (commit during a message, second update right after the clear, commit behind a stall, a carrier without link)
 
