@@ -2083,20 +2083,40 @@ module fhgw_top_tb;
         if (c != 4 && !(c == 3 && e == 0))
           apb_expect(section_address(c, e), section_value(c * 37 + e, c * 3 + e, 100 - c * 3 - e));
 
-    // commit sets bits and stays pending while no message starts
+    // no carrier has had a header beat since the reset, so a commit swaps its banks at once and only
+    // the bits written as 1 swap; pending bits and rejected section writes are checked in the silence run
     apb_write(TOP_COMMIT, 32'hFFFF_0005);
-    apb_expect(TOP_COMMIT, 32'h0000_0005);
+    apb_expect(TOP_COMMIT, 32'h0);
+    for (int c = 0; c < CARRIERS; c++)
+      for (int e = 0; e < 2; e++)
+        apb_expect(active_address(c, e), (c == 0 || c == 2) ? section_value(c * 37 + e, c * 3 + e, 100 - c * 3 - e) : 32'h0);
+    apb_expect(section_address(0, 0), 32'h0);
+    apb_expect(section_address(2, 1), 32'h0);
     apb_write(TOP_COMMIT, 32'h0000_0010);
-    apb_expect(TOP_COMMIT, 32'h0000_0015);
+    apb_expect(TOP_COMMIT, 32'h0);
     apb_write(TOP_COMMIT, 32'h0);
-    apb_expect(TOP_COMMIT, 32'h0000_0015);
-    apb_write_rejected(section_address(0, 0), section_value('h777, 1, 1), 4'hF);
-    apb_write_rejected(section_address(4, 1), section_value('h777, 1, 1), 4'hF);
-    apb_expect(section_address(0, 0), section_value('h000, 0, 100));
+    apb_expect(TOP_COMMIT, 32'h0);
+    apb_expect(active_address(0, 0), section_value(0, 0, 100));
+    apb_expect(active_address(2, 1), section_value(75, 7, 93));
+    apb_expect(active_address(4, 0), section_value('h001, 99, 1));
+    apb_expect(section_address(4, 0), 32'h0);
+
+    // second update of a silent carrier, accepted and switched in at once
+    apb_write(section_address(0, 0), section_value('h777, 1, 1));
+    apb_write(section_address(4, 1), section_value('h778, 2, 2));
+    apb_expect(section_address(0, 0), section_value('h777, 1, 1));
+    apb_expect(active_address(0, 0), section_value(0, 0, 100));
+    apb_write(TOP_COMMIT, 32'h0000_0011);
+    apb_expect(TOP_COMMIT, 32'h0);
+    apb_expect(active_address(0, 0), section_value('h777, 1, 1));
+    apb_expect(active_address(0, 1), 32'h0);
+    apb_expect(active_address(4, 1), section_value('h778, 2, 2));
+    apb_expect(section_address(0, 0), section_value(0, 0, 100));
+    apb_expect(section_address(0, 1), section_value(1, 1, 99));
+    apb_expect(section_address(4, 1), section_value('h002, 0, 0));
     apb_write(section_address(1, 0), section_value('h777, 1, 1));
     apb_expect(section_address(1, 0), section_value('h777, 1, 1));
-    for (int c = 0; c < CARRIERS; c++)
-      apb_expect(active_address(c, c % 2), 32'h0);
+    apb_expect(active_address(1, 0), 32'h0);
 
     // partial strobes and read-only registers change nothing
     apb_write_rejected(TOP_CTRL, 32'h1, 4'h1);
@@ -2111,7 +2131,8 @@ module fhgw_top_tb;
     apb_expect(ETHERTYPE, 32'h0000_88B5);
     apb_expect(section_address(5, 0), section_value(5 * 37, 15, 85));
     apb_expect(lane_address(5, LANE_GAIN), 32'd16);
-    apb_expect(TOP_COMMIT, 32'h0000_0015);
+    apb_expect(TOP_COMMIT, 32'h0);
+    apb_expect(active_address(8, 0), 32'h0);
     apb_write_rejected(TOP_ID, 32'h0, 4'hF);
     apb_write_rejected(TOP_DROP_COUNT, 32'h5, 4'hF);
     apb_write_rejected(TOP_CUT_COUNT, 32'h5, 4'hF);
