@@ -717,6 +717,7 @@ module fhgw_top_tb;
   realtime carrier_window_time [CARRIERS][WINDOWS_TIMED] = '{default: '{default: 0.0}};
   int carrier_window_bytes [CARRIERS][WINDOWS_TIMED] = '{default: '{default: 0}};
   int last_good_window [CARRIERS] = '{default: -1};
+  realtime last_start [CARRIERS] = '{default: -1.0};
 
   // a lane completes its symbols in the order of its bin port, which is the order of the bins files
   int lane_last_line [LANES] = '{default: -1};
@@ -841,6 +842,7 @@ module fhgw_top_tb;
     carrier = carrier_of_pc_id({rx_bytes[18], rx_bytes[19]});
     if (carrier < 0)
       fail($sformatf("frame with unknown PC_ID %02h%02h", rx_bytes[18], rx_bytes[19]));
+    last_start[carrier] = rx_start_time;
     if (!aborted) begin
       check_tag(carrier, rx_bytes, rx_start_time);
       check_tones(carrier, rx_bytes);
@@ -1628,37 +1630,82 @@ module fhgw_top_tb;
     apb_expect(active_address(0, 1), new_entry[1]);
   endtask
 
-  // commit of a carrier without link
+  // COMMIT read until the bits of mask clear: pending_seen[c] is when the last read to find carrier c's bit
+  // set was issued, clear_seen[c] when the first to find it clear returned
+  realtime pending_seen [CARRIERS] = '{default: -1.0};
+  realtime clear_seen [CARRIERS] = '{default: -1.0};
+
+  task automatic poll_commit(input logic [15:0] mask, input realtime limit, input string what);
+    logic [15:0] left = mask;
+    logic [31:0] data;
+    realtime issued;
+    for (int c = 0; c < CARRIERS; c++)
+      if (mask[c])
+        pending_seen[c] = -1.0;
+    while (left != 0) begin
+      issued = $realtime;
+      apb_read(TOP_COMMIT, data);
+      if ((data & ~32'(left)) != 0)
+        fail($sformatf("COMMIT reads %08h while waiting for %s, with only %04h still pending", data, what, left));
+      for (int c = 0; c < CARRIERS; c++)
+        if (left[c]) begin
+          if (data[c])
+            pending_seen[c] = issued;
+          else begin
+            clear_seen[c] = $realtime;
+            left[c] = 0;
+          end
+        end
+      if (left != 0 && $realtime > limit)
+        fail($sformatf("COMMIT still reads %08h at %0.1f us, waiting for %s", data, $realtime / 1000.0, what));
+      #100.0;
+    end
+  endtask
+
+  // a carrier falls silent 131,072 core cycles after its last header beat, which comes before its last message
+  localparam int SILENT_CYCLES = 131072;
+
+  function automatic realtime silent_from(int carrier);
+    return last_start[carrier] + real'(SILENT_CYCLES) * 2.0 * core_half_ns;
+  endfunction
+
+  // a carrier without link switches once silent at the latest, and from then on at once, so the next
+  // update is accepted straight away
   task automatic commit_without_link();
     int carrier = 5;
-    logic [31:0] written = section_value('h5A5, 3, 4);
+    logic [31:0] first = section_value('h5A5, 3, 4);
+    logic [31:0] second [2] = '{section_value('h5A6, 5, 5), section_value('h5A7, 6, 6)};
     logic [31:0] status;
+    realtime quiet = $realtime - last_start[carrier];
+    realtime committed;
     apb_read(lane_address(carrier / 2, LANE_STATUS), status);
     if (status[1])
       fail($sformatf("lane %0d still has its link after the streams ended (STATUS %08h)", carrier / 2, status));
-    apb_write(section_address(carrier, 0), written);
-    apb_write(TOP_COMMIT, 32'(1 << carrier));
-    apb_expect(TOP_COMMIT, 32'(1 << carrier));
-    #10000.0;
-    apb_write(TOP_CTRL, 32'h0);
-    apb_write(TOP_CTRL, 32'h1);
-    apb_write(TOP_COMMIT, 32'h0);
-    apb_write(lane_address(carrier / 2, LANE_CTRL), 32'h0);
-    apb_write(lane_address(carrier / 2, LANE_CTRL), 32'h3);
-    apb_expect(TOP_COMMIT, 32'(1 << carrier));
-    apb_write_rejected(section_address(carrier, 0), section_value('h5A6, 5, 5), 4'hF);
-    apb_write_rejected(section_address(carrier, 1), section_value('h5A7, 6, 6), 4'hF);
-    apb_expect(section_address(carrier, 0), written);
-    apb_expect(active_address(carrier, 0), planned_section(carrier, 0));
+    if (last_start[carrier] < 0.0)
+      fail($sformatf("carrier %0d sent no message before its link went", carrier));
 
-    // only a core reset, which clears every setting, releases it
-    pulse_core_reset(8);
-    apb_wait_ready("the core reset after the commit without link");
+    apb_write(section_address(carrier, 0), first);
+    apb_write(TOP_COMMIT, 32'(1 << carrier));
+    committed = $realtime;
+    poll_commit(16'(1 << carrier), silent_from(carrier) + 5000.0, "carrier 5 without link to fall silent");
+    if (clear_seen[carrier] > silent_from(carrier))
+      fail($sformatf("carrier %0d's commit first read clear %0.3f us after its last message, against %0.3f us of silence",
+        carrier, (clear_seen[carrier] - last_start[carrier]) / 1000.0, (silent_from(carrier) - last_start[carrier]) / 1000.0));
+    apb_expect(active_address(carrier, 0), first);
+    apb_expect(active_address(carrier, 1), 32'h0);
+    apb_expect(section_address(carrier, 0), planned_section(carrier, 0));
+    apb_expect(section_address(carrier, 1), planned_section(carrier, 1));
+
+    apb_write(section_address(carrier, 0), second[0]);
+    apb_write(section_address(carrier, 1), second[1]);
+    apb_write(TOP_COMMIT, 32'(1 << carrier));
     apb_expect(TOP_COMMIT, 32'h0);
-    apb_write(section_address(carrier, 0), written);
-    apb_expect(section_address(carrier, 0), written);
-    reset_config_model();
-    $display("commit without link: carrier %0d stayed pending for 10 us and through TX_EN, COMMIT and lane enable writes; only a core reset cleared it", carrier);
+    apb_expect(active_address(carrier, 0), second[0]);
+    apb_expect(active_address(carrier, 1), second[1]);
+    apb_expect(section_address(carrier, 0), first);
+    apb_expect(section_address(carrier, 1), 32'h0);
+    $display("commit without link: carrier %0d, last message %0.1f us before the first commit, which read clear after %0.0f ns; the second update switched at once",
+      carrier, quiet / 1000.0, clear_seen[carrier] - committed);
   endtask
 
   // every window of the streams has been sent or lost, so the counters add up
