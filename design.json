@@ -171,7 +171,8 @@
     "plusargs": [
       "+test=workload",
       "+test=apb",
-      "+test=full_rate"
+      "+test=full_rate",
+      "+test=silence"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1662,6 +1662,28 @@ module fhgw_top_tb;
     end
   endtask
 
+  task automatic wait_link(input int lane, input bit up, input realtime limit);
+    logic [31:0] status;
+    forever begin
+      apb_read(lane_address(lane, LANE_STATUS), status);
+      if (status[1] == up)
+        return;
+      if ($realtime > limit)
+        fail($sformatf("lane %0d LINK_UP still reads %0d at %0.1f us", lane, status[1], $realtime / 1000.0));
+      #500.0;
+    end
+  endtask
+
+  // a message with the committed sections follows soon after COMMIT reads clear
+  task automatic wait_switch(input int carrier);
+    while (bank_next_valid[carrier]) begin
+      if ($realtime > clear_seen[carrier] + 5000.0)
+        fail($sformatf("COMMIT of carrier %0d read clear at %0.3f us, yet no message with its new sections followed",
+          carrier, clear_seen[carrier] / 1000.0));
+      @(posedge mac_clk);
+    end
+  endtask
+
   // a carrier falls silent 131,072 core cycles after its last header beat, which comes before its last message
   localparam int SILENT_CYCLES = 131072;
 
@@ -2057,6 +2079,173 @@ module fhgw_top_tb;
     check_review_cases(0);
   endtask
 
+  // with uplane_tx idle a header beat leads its message by the symbol's bin writes, about 1.2 us
+  localparam real SILENCE_SLACK_NS = 3000.0;
+
+  // lanes 0 and 2 alone: carriers 0 and 1 hold a commit until their next take while they send and until they
+  // fall silent once lane 0's link stops; lane 2 loses its link before its first symbol, takes two updates
+  // at once, and sends with the second when the link returns
+  task automatic run_silence();
+    logic [31:0] early [2];
+    logic [31:0] kept [2];
+    logic [31:0] sent [2][2];
+    logic [31:0] held [2][2];
+    logic [31:0] late [2];
+    realtime deadline;
+
+    case_configuration = 1;
+    power_on_reset();
+    apb_wait_ready("power-on reset");
+    configure_traffic();
+
+    // silent since the reset, so every carrier has switched already
+    apb_expect(TOP_COMMIT, 32'h0);
+    for (int c = 0; c < CARRIERS; c++) begin
+      for (int e = 0; e < 2; e++)
+        apb_expect(active_address(c, e), planned_section(c, e));
+      bank_now[c] = bank_next[c];
+      bank_next_valid[c] = 0;
+    end
+
+    #(40.0 * CPRI_HALF_NS);
+    links_started = $realtime;
+    for (int lane = 0; lane <= 2; lane += 2) begin
+      cpri_restarts[lane]++;
+      cpri_playing[lane] = 1;
+    end
+
+    // lane 2 without link
+    wait_link(2, 1, links_started + 100_000.0);
+    cpri_clock_on[2] = 0;
+    wait_link(2, 0, $realtime + 5000.0);
+    early = '{section_value('h4A0, 20, 30), section_value('h4A1, 60, 40)};
+    kept = '{section_value('h4B0, 0, 45), section_value('h4B1, 50, 10)};
+    apb_write(section_address(4, 0), early[0]);
+    apb_write(section_address(4, 1), early[1]);
+    apb_write(TOP_COMMIT, 32'h0000_0010);
+    apb_expect(TOP_COMMIT, 32'h0);
+    apb_expect(active_address(4, 0), early[0]);
+    apb_expect(active_address(4, 1), early[1]);
+    apb_write(section_address(4, 0), kept[0]);
+    apb_write(section_address(4, 1), kept[1]);
+    apb_write(TOP_COMMIT, 32'h0000_0010);
+    apb_expect(TOP_COMMIT, 32'h0);
+    apb_expect(active_address(4, 0), kept[0]);
+    apb_expect(active_address(4, 1), kept[1]);
+    apb_expect(section_address(4, 0), early[0]);
+    bank_now[4] = kept;
+
+    // lane 2's link returns 100 us after lane 0's, so the two lanes' messages never meet
+    if ($realtime < links_started + 100_000.0)
+      #(links_started + 100_000.0 - $realtime);
+    cpri_clock_on[2] = 1;
+    cpri_reset_pulses[2]++;
+    #(40.0 * CPRI_HALF_NS);
+    cpri_restarts[2]++;
+
+    // carriers 0 and 1 sending
+    wait_beat(1, -1, 4, "carrier 1's first message");
+    sent[0] = '{section_value('h0C1, 4, 40), section_value('h0C2, 60, 30)};
+    sent[1] = '{section_value('h1C1, 0, 100), 32'h0};
+    for (int c = 0; c < 2; c++)
+      for (int e = 0; e < 2; e++)
+        apb_write(section_address(c, e), sent[c][e]);
+    apb_write(TOP_COMMIT, 32'hFFFF_0001);
+    apb_expect(TOP_COMMIT, 32'h0000_0001);
+    apb_write(TOP_COMMIT, 32'h0000_0002);
+    apb_expect(TOP_COMMIT, 32'h0000_0003);
+    apb_write(TOP_COMMIT, 32'h0);
+    apb_expect(TOP_COMMIT, 32'h0000_0003);
+    apb_write_rejected(TOP_COMMIT, 32'h0000_0100, 4'h0);
+    apb_expect(TOP_COMMIT, 32'h0000_0003);
+    apb_expect(active_address(8, 0), planned_section(8, 0));
+    apb_write_rejected(section_address(0, 0), section_value('h999, 1, 1), 4'hF);
+    apb_write_rejected(section_address(1, 1), section_value('h999, 1, 1), 4'hF);
+    apb_expect(section_address(0, 0), sent[0][0]);
+    apb_expect(section_address(1, 1), sent[1][1]);
+    apb_expect(active_address(0, 0), planned_section(0, 0));
+    apb_expect(active_address(1, 1), planned_section(1, 1));
+    apb_write(section_address(3, 0), section_value('h3C1, 1, 1));
+    apb_expect(section_address(3, 0), section_value('h3C1, 1, 1));
+    for (int c = 0; c < 2; c++) begin
+      bank_next[c] = sent[c];
+      bank_next_valid[c] = 1;
+    end
+    deadline = last_start[0] + SYMBOL_NS - 5000.0;
+    if ($realtime < deadline)
+      #(deadline - $realtime);
+    poll_commit(16'h0003, $realtime + SYMBOL_NS, "the second messages of carriers 0 and 1");
+    for (int c = 0; c < 2; c++) begin
+      wait_switch(c);
+      if (pending_seen[c] < bank_switch_time[c] - CLEAR_SLACK_NS || clear_seen[c] > bank_switch_time[c] + CLEAR_SLACK_NS)
+        fail($sformatf("carrier %0d's commit last read pending at %0.3f us and first read clear at %0.3f us, around its message with the new sections at %0.3f us",
+          c, pending_seen[c] / 1000.0, clear_seen[c] / 1000.0, bank_switch_time[c] / 1000.0));
+      $display("silence: carrier %0d sending, commit pending until %0.0f ns before its next message and clear %0.0f ns after its start",
+        c, bank_switch_time[c] - pending_seen[c], clear_seen[c] - bank_switch_time[c]);
+    end
+
+    // lane 0's link stops after both messages
+    cpri_clock_on[0] = 0;
+    wait_link(0, 0, $realtime + 5000.0);
+    held[0] = '{section_value('h0D1, 0, 100), 32'h0};
+    held[1] = '{section_value('h1D1, 30, 30), section_value('h1D2, 70, 30)};
+    for (int c = 0; c < 2; c++)
+      for (int e = 0; e < 2; e++)
+        apb_write(section_address(c, e), held[c][e]);
+    apb_write(TOP_COMMIT, 32'h0000_0003);
+    apb_expect(TOP_COMMIT, 32'h0000_0003);
+    $display("silence: lane 0's link stopped; carriers 0 and 1 committed %0.1f and %0.1f us after their last messages",
+      ($realtime - last_start[0]) / 1000.0, ($realtime - last_start[1]) / 1000.0);
+
+    // still pending shortly before carrier 0 can fall silent
+    deadline = silent_from(0) - 5000.0;
+    if ($realtime > deadline)
+      fail("lane 0's link went too late to see its commits wait");
+    #(deadline - $realtime);
+    apb_expect(TOP_COMMIT, 32'h0000_0003);
+    apb_write_rejected(section_address(0, 1), section_value('h999, 2, 2), 4'hF);
+    apb_write_rejected(section_address(1, 0), section_value('h999, 2, 2), 4'hF);
+    apb_expect(section_address(0, 1), held[0][1]);
+    apb_expect(section_address(1, 0), held[1][0]);
+    apb_expect(active_address(0, 0), sent[0][0]);
+    apb_expect(active_address(1, 0), sent[1][0]);
+
+    poll_commit(16'h0003, silent_from(1) + 5000.0, "carriers 0 and 1 to fall silent");
+    for (int c = 0; c < 2; c++) begin
+      if (pending_seen[c] < silent_from(c) - SILENCE_SLACK_NS || clear_seen[c] > silent_from(c))
+        fail($sformatf("carrier %0d's commit last read pending %0.3f us and first read clear %0.3f us after its last message, against %0.3f us of silence",
+          c, (pending_seen[c] - last_start[c]) / 1000.0, (clear_seen[c] - last_start[c]) / 1000.0, (silent_from(c) - last_start[c]) / 1000.0));
+      $display("silence: carrier %0d without link, commit pending %0.3f us and clear %0.3f us after its last message",
+        c, (pending_seen[c] - last_start[c]) / 1000.0, (clear_seen[c] - last_start[c]) / 1000.0);
+      for (int e = 0; e < 2; e++) begin
+        apb_expect(active_address(c, e), held[c][e]);
+        apb_expect(section_address(c, e), sent[c][e]);
+      end
+      bank_now[c] = held[c];
+    end
+
+    // carrier 0 silent: the next update switches at once
+    late = '{section_value('h0E1, 10, 10), section_value('h0E2, 40, 20)};
+    apb_write(section_address(0, 0), late[0]);
+    apb_write(section_address(0, 1), late[1]);
+    apb_write(TOP_COMMIT, 32'h0000_0001);
+    apb_expect(TOP_COMMIT, 32'h0);
+    apb_expect(active_address(0, 0), late[0]);
+    apb_expect(active_address(0, 1), late[1]);
+    apb_expect(section_address(0, 0), held[0][0]);
+    bank_now[0] = late;
+
+    // lane 2's carriers after its link returned
+    while (frames_good[4] == 0 || frames_good[5] == 0) begin
+      if ($realtime > links_started + 100_000.0 + 600_000.0)
+        fail("lane 2 sent no message after its link returned");
+      @(posedge mac_clk);
+    end
+    $display("silence: carriers 4 and 5 sent %0d and %0d messages after lane 2's link returned, carrier 4's with its second update whole",
+      frames_good[4], frames_good[5]);
+    check_review_cases(0);
+  endtask
+
   task automatic run_apb();
     logic [31:0] read_data;
     logic [31:0] kept;
@@ -2306,6 +2495,7 @@ module fhgw_top_tb;
       "workload": run_workload();
       "apb": run_apb();
       "full_rate": run_full_rate();
+      "silence": run_silence();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     pass();
