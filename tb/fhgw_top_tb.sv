@@ -2176,6 +2176,9 @@ module fhgw_top_tb;
       #(deadline - $realtime);
     poll_commit(16'h0003, $realtime + SYMBOL_NS, "the second messages of carriers 0 and 1");
     for (int c = 0; c < 2; c++) begin
+      if (pending_seen[c] < 0.0)
+        fail($sformatf("carrier %0d's commit read clear at %0.3f us, before its next message, while the carrier sends",
+          c, clear_seen[c] / 1000.0));
       wait_switch(c);
       if (pending_seen[c] < bank_switch_time[c] - CLEAR_SLACK_NS || clear_seen[c] > bank_switch_time[c] + CLEAR_SLACK_NS)
         fail($sformatf("carrier %0d's commit last read pending at %0.3f us and first read clear at %0.3f us, around its message with the new sections at %0.3f us",
