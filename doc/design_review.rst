@@ -104,5 +104,5 @@ A second reading of the plan against the requirements gave four more cases, each
      - Firmware that commits a bank and at once writes the next update overwrites the bank before it is switched in, or a bank that a message is still reading.
      - serious
      - ``COMMIT`` reads pending until the carrier's next message takes the new bank, and a section write to a carrier with a commit pending ends with ``apb_pslverr``. A carrier also swaps while it is silent, which it becomes 131,072 core cycles after its last header beat and is after a core reset, so a carrier without link, lock or enable switches at once and can be updated again. Banks are read only at a take, so a swap in any other cycle leaves every message on one whole bank.
-     - ``top:workload`` (commit during a message, second update right after the clear, commit behind a stall, a carrier without link)
+     - ``top:silence`` (commits held to the next take while carriers send, held after their link stops until they fall silent and then cleared without a core reset, a second update switched in at once, and a lane updated twice without link that sends with the second update when its link returns), ``top:workload`` (commit during a message, second update right after the clear, commit behind a stall, a carrier without link switched by the time it is silent), ``top:apb`` (commits of carriers silent since the reset swap at once, and only the bits written as 1)
 

@@ -52,9 +52,8 @@ Open, each also in `signoff/pending` where it is a sign-off item:
 - Top `ir`, `slack`, `clocks`, `routing`: each has a change on main (dense mesh, early message-select registers, ring-ordered chains, legal trunk rule), none yet detail-routed and signed off. At global route main's top misses setup by 73.4 ps on the reset fan-out from `core_rst_n_sync`.
 - Top `levels` needs the lane's report to pass, and `record` a top row in `runs/signoff.csv` from a run with `--record`.
 - Flat timing at a1bf9e4 missed setup only on the func-mode scan-out path against that commit's 300 ps budget; hold passed at every corner.
-- A carrier whose lane has no link keeps a commit pending until a symbol completes or the core is reset, so firmware cannot update its sections meanwhile (review case R16).
 - Both levels are larger than the requirements' estimates (`runs/size.rst`). `ENGINE_WIDTH` stays at 16: 14 comes nearest the estimate but saves only 2,000 cells (5%) and costs 12 dB of bin EVM in the model's self-test, so the choice is open.
-- The benches leave the lowest bin bits nearly constant (`bin_i` bits 0 and 1 and `bin_q` bit 0 are 0 on all but one expected line), so a fault there passes the workload. The top bench's runs take about 60 s, over the 40 s that the sign-off tool advises. The four-state reset simulation and the scan shift simulation ran on the synthesized and clock-tree netlists only.
+- The benches leave the lowest bin bits nearly constant (`bin_i` bits 0 and 1 and `bin_q` bit 0 are 0 on all but one expected line), so a fault there passes the workload. The top bench's four runs take about 80 s, over the 40 s that the sign-off tool advises; the `silence` run alone takes about 20 s, most of it spent before the first symbol and in the 118.5 us of silence that it waits for. The four-state reset simulation and the scan shift simulation ran on the synthesized and clock-tree netlists only.
 - Runs outside the project's folder (the clean clone) find no lock beside them, so their sign-off reports `lock` as N/A; CI and runs from the project's own checkout compare it.
 
 Every run that decided something is in `runs/runs.csv`, with a record beside it.
