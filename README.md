@@ -54,6 +54,7 @@ Open, each also in `signoff/pending` where it is a sign-off item:
 - Flat timing at a1bf9e4 missed setup only on the func-mode scan-out path against that commit's 300 ps budget; hold passed at every corner.
 - Both levels are larger than the requirements' estimates (`runs/size.rst`). `ENGINE_WIDTH` stays at 16: 14 comes nearest the estimate but saves only 2,000 cells (5%) and costs 12 dB of bin EVM in the model's self-test, so the choice is open.
 - The benches leave the lowest bin bits nearly constant (`bin_i` bits 0 and 1 and `bin_q` bit 0 are 0 on all but one expected line), so a fault there passes the workload. The top bench's four runs take about 80 s, over the 40 s that the sign-off tool advises; the `silence` run alone takes about 20 s, most of it spent before the first symbol and in the 118.5 us of silence that it waits for. The four-state reset simulation and the scan shift simulation ran on the synthesized and clock-tree netlists only.
+- Seven findings on the commit rule of review case R16 (R16a to R16g in the design review), all minor. None changes a message, and two cover a MAC stall that holds a sending carrier's commit and a repeated commit that switches a silent carrier back.
 - Runs outside the project's folder (the clean clone) find no lock beside them, so their sign-off reports `lock` as N/A; CI and runs from the project's own checkout compare it.
 
 Every run that decided something is in `runs/runs.csv`, with a record beside it.
