@@ -127,18 +127,6 @@ $(LANE)/fhgw_lane.lef: $(LANE)/abstract.hash
 	  $(LANE_ENV) VIEW_STAGE=$(LANE_VIEW_STAGE) VIEW_CORNER=$$corner $(OPENROAD) flow/lib/abstract.tcl > $(LANE)/abstract_$$corner.log 2>&1 || \
 	  (tail -20 $(LANE)/abstract_$$corner.log; exit 1); done
 
-# hand-off views of the routed lane, built and never committed
-LANE_VIEWS := $(LANE)/views
-views-lane: $(LANE)/final.gds $(LANE)/final.png
-	$(MAKE) LANE_VIEW_STAGE=final $(LANE)/fhgw_lane.lef
-	mkdir -p $(LANE_VIEWS)
-	cp $(LANE)/final.gds $(LANE_VIEWS)/fhgw_lane.gds
-	cp $(LANE)/final.v $(LANE_VIEWS)/fhgw_lane.v
-	cp $(LANE)/fhgw_lane.lef $(LANE)/fhgw_lane.sdc $(LANE_VIEWS)/
-	for corner in slow fast typical; do \
-	  cp $(LANE)/fhgw_lane_$$corner.lib $(LANE_VIEWS)/; \
-	  cp $(LANE)/final.spef $(LANE_VIEWS)/fhgw_lane_$$corner.spef; done
-
 $(LANE)/congestion.txt: $(LANE)/place.odb flow/lib/congestion.tcl
 	$(LANE_ENV) $(OPENROAD) flow/lib/congestion.tcl > $(LANE)/congestion.log 2>&1
 	cp $(LANE)/reports/congestion.txt $@

@@ -1,8 +1,9 @@
 SIGNOFF_OUT := build/signoff
 SIGNOFF_THREADS ?= 4
-# The top's run has the machine to itself but for the three simulations,
-# which run one at a time beside it. Its drc took 2 h 18 min at 10 threads
-# in the clean run of a1bf9e4 (845 windows), the longest step of all.
+# The top's run has the machine to itself but for the three simulations and
+# the hand-off views, which run one at a time beside it. Its drc took 2 h 18
+# min at 10 threads in the clean run of a1bf9e4 (845 windows), the longest
+# step of all.
 TOP_SIGNOFF_THREADS ?= 13
 LANE_RUN ?= $(SIGNOFF_OUT)/fhgw_lane
 TOP_RUN ?= $(SIGNOFF_OUT)/fhgw_top
@@ -179,14 +180,14 @@ checks-fault: $(LANE_DUMPS) $(FLAT_DUMPS)
 
 # The whole sign-off: the lane rebuilt beside the top's synthesis, then the
 # lane's sign-off run beside the top's flow, then the top's run, and last the project's checks and
-# simulations. Every step runs, whatever the one before it did, and leaves
-# its log and exit status in build/signoff/steps.
+# simulations, then the hand-off views read back. Every step runs, whatever the one before it did,
+# and leaves its log and exit status in build/signoff/steps.
 define step
 	-@mkdir -p $(STEPS); echo "== $(1)"; \
 	  { $(2); } > $(STEPS)/$(1).log 2>&1; echo $$? > $(STEPS)/$(1).status; tail -3 $(STEPS)/$(1).log
 endef
 
-SIGNOFF_STEPS := lane-flow lane-signoff top-synth top-flow top-signoff checks sim-scan sim-reset sim-latency
+SIGNOFF_STEPS := lane-flow lane-signoff top-synth top-flow top-signoff checks sim-scan sim-reset sim-latency views
 .PHONY: $(addprefix signoff-,$(SIGNOFF_STEPS))
 
 signoff-lane-flow:
@@ -207,9 +208,12 @@ signoff-sim-reset: signoff-sim-scan
 	$(call step,sim-reset,$(MAKE) sim-reset)
 signoff-sim-latency: signoff-sim-reset
 	$(call step,sim-latency,$(MAKE) sim-latency)
+# the hand-off views of both levels, each read back
+signoff-views: signoff-sim-latency
+	$(call step,views,$(MAKE) views && $(MAKE) views-readback)
 
 signoff:
 	rm -rf $(STEPS) $(MEASURE) $(RESULTS) $(SIGNOFF_OUT)/summary.txt
-	$(MAKE) -j 3 signoff-checks signoff-sim-latency
+	$(MAKE) -j 3 signoff-checks signoff-sim-latency signoff-views
 	python3 -B scripts/checks/summary.py --steps $(STEPS) --results $(RESULTS) --keys "$(CHECK_KEYS)" \
 	  --pending signoff/pending --output $(SIGNOFF_OUT)/summary.txt

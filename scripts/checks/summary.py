@@ -7,6 +7,7 @@ import sys
 LEVEL_STEPS = ("lane-flow", "lane-signoff", "top-synth", "top-flow", "top-signoff")
 SIGNOFF_STEPS = ("lane-signoff", "top-signoff")
 SIMULATIONS = ("sim-scan", "sim-reset", "sim-latency")
+HANDOFF_STEPS = ("views",)
 
 
 def read(path):
@@ -71,7 +72,7 @@ def main():
         rows.append((key, result, figure, limit, note))
 
     if options.steps:
-        for name in SIMULATIONS:
+        for name in SIMULATIONS + HANDOFF_STEPS:
             status = step_status(options.steps, name)
             rows.append((name, "fail" if status is None or status else "pass",
                          "not run" if status is None else f"exit {status}", "", ""))
