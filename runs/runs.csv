@@ -39,3 +39,4 @@ lane-record-57a8717,57a8717 (flow),fhgw_lane,sign-off --record on the lane rebui
 release2-main,a5e61aa then 9942422 (records only),both,started 05:40 on 2026-12-26,not reached,not reached,not reached,not reached,not reached,not recorded,"clean make signoff of main left to finish in the next session (runs/release2.rst)"
 lane-trial-tap-limit-skew,working tree of 2151630,fhgw_lane,skew stage,7.6,0,7.6,not judged,not routed,not recorded,"skew-stage taps bounded to 40 um from the pin: history macros fed from level-2 nets instead of the root and input nets; sram_early mean -35.8 ps at SS, -15.3 ps at FF on placement parasitics; not on main (README)"
 top-trial-D-global-route,working tree of 3fdc4e0,fhgw_top,global route (stopped in repair),-106.5,-5603.6,-57.0,0,not routed,not recorded,"main's flow on trial C's placement with the drivers of two far leaf groups moved: GRT-0228 in the incremental pass; figures before repair (runs/top_tree_grid.rst)"
+handoff-views-a1bf9e4,a8e1316 on the clean run of a1bf9e4,both,hand-off views and read-back on copies of the final databases,not judged,not judged,not judged,not judged,not judged,not recorded,runs/handoff_views.rst
