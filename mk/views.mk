@@ -26,7 +26,7 @@ $(LANE)/modes.hash: $(LANE)/final.odb FORCE
 	$(call content_hash,$(LANE)/final.odb $(LANE)/final.spef $(FLOW_LIB) $(LANE_SDC) flow/lib/views.tcl,)
 
 $(LANE)/fhgw_lane_func.sdc $(LANE)/fhgw_lane_shift.sdc: $(LANE)/fhgw_lane_%.sdc: $(LANE)/modes.hash
-	$(LANE_ENV) VIEW_MODE=$* $(OPENROAD) flow/lib/views.tcl > $(LANE)/views_$*.log 2>&1 || (tail -20 $(LANE)/views_$*.log; exit 1)
+	$(LANE_ENV) VIEW_MODE=$* $(LANE_OPENROAD) flow/lib/views.tcl > $(LANE)/views_$*.log 2>&1 || (tail -20 $(LANE)/views_$*.log; exit 1)
 
 views-lane: $(LANE)/final.gds $(LANE)/final.png $(foreach mode,$(VIEW_MODES),$(LANE)/fhgw_lane_$(mode).sdc)
 	$(MAKE) LANE_VIEW_STAGE=final $(LANE)/fhgw_lane.lef
@@ -41,12 +41,12 @@ $(TOP)/views.hash: $(TOP)/final.odb views-lane FORCE
 	$(call content_hash,$(TOP_HANDOFF_INPUTS),)
 
 $(foreach corner,$(VIEW_CORNERS),$(TOP)/fhgw_top_$(corner).lib): $(TOP)/fhgw_top_%.lib: $(TOP)/views.hash
-	$(TOP_ENV) VIEW_CORNER=$* $(OPENROAD) flow/lib/views.tcl > $(TOP)/views_$*.log 2>&1 || (tail -20 $(TOP)/views_$*.log; exit 1)
+	$(TOP_ENV) VIEW_CORNER=$* $(TOP_OPENROAD) flow/lib/views.tcl > $(TOP)/views_$*.log 2>&1 || (tail -20 $(TOP)/views_$*.log; exit 1)
 
 $(TOP)/fhgw_top.lef: $(TOP)/fhgw_top_slow.lib ;
 
 $(TOP)/fhgw_top_func.sdc $(TOP)/fhgw_top_shift.sdc: $(TOP)/fhgw_top_%.sdc: $(TOP)/views.hash
-	$(TOP_ENV) VIEW_MODE=$* $(OPENROAD) flow/lib/views.tcl > $(TOP)/views_$*.log 2>&1 || (tail -20 $(TOP)/views_$*.log; exit 1)
+	$(TOP_ENV) VIEW_MODE=$* $(TOP_OPENROAD) flow/lib/views.tcl > $(TOP)/views_$*.log 2>&1 || (tail -20 $(TOP)/views_$*.log; exit 1)
 
 views-top: $(TOP)/final.gds $(TOP)/fhgw_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP)/fhgw_top_$(corner).lib) \
 	$(foreach mode,$(VIEW_MODES),$(TOP)/fhgw_top_$(mode).sdc)
