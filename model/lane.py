@@ -104,7 +104,7 @@ def carrier_segments(enable, restarts, count):
 
 
 class Lane:
-    def __init__(self, width=16):
+    def __init__(self, width=14):
         assert 14 <= width <= 16
         self.width = width
         self.table = fft_engine.twiddles(width)

@@ -1,5 +1,5 @@
 module fft_engine #(
-  parameter int ENGINE_WIDTH = 16
+  parameter int ENGINE_WIDTH = 14
 ) (
   input  logic             clk,
   input  logic             rst,

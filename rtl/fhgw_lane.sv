@@ -1,5 +1,5 @@
 module fhgw_lane #(
-  parameter int ENGINE_WIDTH = 16
+  parameter int ENGINE_WIDTH = 14
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

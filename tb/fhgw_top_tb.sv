@@ -18,7 +18,12 @@ module fhgw_top_tb;
   localparam real SYMBOL_NS = 2192.0 / 30.72e-3;
   localparam real ORDER_SLACK_NS = 6000.0;
   localparam real CPRI_WORD_NS = 2.0 * CPRI_HALF_NS;
-  localparam int BACKOFF_TOLERANCE = 32;
+
+  // the lanes' ENGINE_WIDTH, for which the bins files were made
+  localparam int ENGINE_WIDTH = 14;
+
+  // twice the largest PRB deviation that lane 6's back-off gives in the model (16 at 16 bits, 64 at 14)
+  localparam int BACKOFF_TOLERANCE = 32 << (16 - ENGINE_WIDTH);
 
   localparam logic [15:0] TOP_ID = 16'h0000;
   localparam logic [15:0] TOP_CTRL = 16'h0004;
@@ -1257,12 +1262,13 @@ module fhgw_top_tb;
     return (!case_configuration && lane == 6) ? 32'd44 : 32'd36;
   endfunction
 
-  // at GAIN 1024 and ENGINE_WIDTH 16 a bin of stream a is Z = 4 * Y, so other gains give round(Y * GAIN, 8)
+  // stream a's bins at GAIN 1024 hold Z = Y << (18 - ENGINE_WIDTH) unsaturated, so another gain gives
+  // round(Y * GAIN, ENGINE_WIDTH - 8)
   function automatic int lane_bin(int lane, logic [11:0] field);
     int value = int'($signed(field));
     if (lane_gain(lane) == case_gain(lane))
       return value;
-    value = (value / 4 * int'(lane_gain(lane)) + 128) >>> 8;
+    value = ((value >>> (18 - ENGINE_WIDTH)) * int'(lane_gain(lane)) + (1 << (ENGINE_WIDTH - 9))) >>> (ENGINE_WIDTH - 8);
     return (value > 2047) ? 2047 : (value < -2048) ? -2048 : value;
   endfunction
 
