@@ -75,7 +75,8 @@
       "+test=core_reset",
       "+test=both_reset",
       "+test=clock_stop",
-      "+test=false_peak"
+      "+test=false_peak",
+      "+test=low_level"
     ]
   },
   "spec": "doc/spec.rst",

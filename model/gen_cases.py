@@ -56,10 +56,10 @@ class Scenario:
         self.events.sort()
 
 
-def settle(carrier, first_time, last_time):
+def settle(carrier, first_time, last_time, qshift=10):
     first, _ = carrier.symbol_at(first_time)
     last, _ = carrier.symbol_at(last_time)
-    settle_peaks(carrier, first, last)
+    settle_peaks(carrier, first, last, qshift=qshift)
 
 
 def stream_time(frame, hfn=START_HFN):
@@ -305,7 +305,30 @@ def false_peak():
     return s
 
 
-LANE_SCENARIOS = (workload, align, los, regs, reset, false_peak)
+def low_level():
+    frame = 2222
+    qshift = 7
+    carriers = [CarrierSignal("qpsk", 256, 150, seed=901, noise=3.0),
+                CarrierSignal("16qam", 256, -230, seed=902, noise=3.0)]
+    for carrier in carriers:
+        settle(carrier, stream_time(frame), stream_time(frame) + 32768, qshift)
+    s = Scenario("low_level", carriers)
+    s.summary = [
+        "Carrier 0 QPSK at offset 150 and carrier 1 16-QAM at offset -230, both at rms 256",
+        "in I and Q, 18 dB below the other scenarios, with white noise of rms 3. QSHIFT 7",
+        "(DETECT 0x718) and GAIN 4000 from the first word. The bins then use every bit of",
+        "bin_i and bin_q, including the lowest ones that GAIN 1024 leaves at zero.",
+    ]
+    s.event(0, REGISTER_WRITE, GAIN, 4000)
+    s.event(0, REGISTER_WRITE, DETECT, (qshift << 8) | 0x18)
+    s.segment(frame, 12)
+    run = s.simulate()
+    last = max(sent_of(run, c)[1].end for c in (0, 1))
+    s.builder.truncate(cut_after(run.entries, last))
+    return s
+
+
+LANE_SCENARIOS = (workload, align, los, regs, reset, false_peak, low_level)
 
 
 # checks
@@ -381,6 +404,22 @@ def check_false_peak(scenario, run):
     return [f"carrier 0: acquired on the burst at sample {run.entries.stream_sample(peak)}, "
             f"{len(counted)} empty updates of k != 0 and {len(missed) - len(counted)} of k == 0, "
             f"acquired again at sample {run.entries.stream_sample(real)} on the end of its first symbol"]
+
+
+def check_low_level(run):
+    """Every bit of bin_i and bin_q takes both values over the bin beats."""
+    seen_one = 0
+    seen_zero = 0
+    for window in run.sent:
+        for beat in bin_beats(window)[1:]:
+            bits = beat & 0xFFFFFF
+            seen_one |= bits
+            seen_zero |= ~bits & 0xFFFFFF
+    for name, shift in (("bin_i", 12), ("bin_q", 0)):
+        for bit in range(12):
+            mask = 1 << (shift + bit)
+            assert seen_one & mask and seen_zero & mask, f"{name}[{bit}] never toggles"
+    return ["every bit of bin_i and bin_q is 0 in some bin beat and 1 in another"]
 
 
 def check_events(run, scenario):
@@ -509,6 +548,8 @@ def write_lane_case(root, scenario):
         extra = check_restart(scenario, run)
     if scenario.name == "false_peak":
         extra = check_false_peak(scenario, run)
+    if scenario.name == "low_level":
+        extra = check_low_level(run)
     folder = root / "lane" / scenario.name
     folder.mkdir(parents=True, exist_ok=True)
     write_lines(folder / "cpri.hex", cpri_lines(scenario.builder))

@@ -1292,7 +1292,7 @@ module fhgw_lane_tb;
     if (!$value$plusargs("test=%s", test))
       fail("no +test= given");
     case (test)
-      "workload", "align", "regs": begin
+      "workload", "align", "regs", "low_level": begin
         scenario = test;
         by_tag = 1'b0;
       end
@@ -1331,7 +1331,7 @@ module fhgw_lane_tb;
 
     reset_lane();
     case (test)
-      "workload", "align":
+      "workload", "align", "low_level":
         run_in_order();
       "regs": begin
         register_test();
