@@ -214,7 +214,9 @@ A window is *complete* when its last word has been written. The engine must fini
 FFT engine
 ----------
 
-The engine transforms one window at a time, in order of window end, with carrier 0 first when both end on the same sample. It has one radix-2 decimation-in-frequency butterfly, whose internal sample width is the parameter ``ENGINE_WIDTH`` (``W``, 14 to 16).
+The engine transforms one window at a time, in order of window end, with carrier 0 first when both end on the same sample. It has one radix-2 decimation-in-frequency butterfly, whose internal sample width is the parameter ``ENGINE_WIDTH`` (``W``, 14 to 16). The design uses ``W`` = 14, the default wherever the parameter appears.
+
+Of the three widths, 14 brings the lane nearest the requirements' size estimate, with 40,345 cells after synthesis against 42,387 at 16 on the same RTL. With the present synthesis the lane has 40,918 cells and the top 40,852 with the lanes as blocks. The narrower engine costs bin accuracy. For a 16-QAM carrier at rms 2,048 in I and Q and ``GAIN`` 1,024, the bins have an EVM of -26.0 dB against the sent constellation at 14 bits, against -38.1 dB at 16.
 
 Twiddles
   ``wr(t) = round-to-nearest(cos(2*pi*t/2048) * 2^(W-2))`` and ``wi(t) = round-to-nearest(-sin(2*pi*t/2048) * 2^(W-2))`` for ``t`` from 0 to 2,047, so ``w(t) = exp(-2*pi*i*t/2048)`` scaled by ``2^(W-2)``. No value lies exactly halfway between two integers.
