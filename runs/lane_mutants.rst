@@ -79,3 +79,39 @@ Every assertion block now waits for a first reset (commit 8ac0d73). Assertions a
      - 19 of 20
 
 The survivors are ``cp_corr.sv:197``, ``fft_booth_encode.sv:22``, ``fft_divide_by_three.sv:18`` and ``clock_gate.sv:8`` over all modules and ``fft_butterfly.sv:295`` in control logic, each argued in the first table above. The claim for ``fft_divide_by_three.sv:18`` was checked again by enumeration: with bit 0 of ``{value, 3'd0} + {value, 1'b0}`` forced to 1 the quotient is unchanged for all 1,024 values of the 10-bit input. No test was added, because none of the five changes a port value, and the lane bench is unchanged. Its nine runs took 27 s together in that run (sum of the runs' own wall times, two at a time on a loaded machine), and ``signoff run signoff/fhgw_lane.toml --only design,bench --out build/signoff/h_bench_lane`` passes. Both bars are met, and the one failure of the run is that the row ``fhgw_lane:mutants`` in ``signoff/pending`` no longer covers anything and must be removed.
+
+Draw at ``ENGINE_WIDTH`` 14
+===========================
+
+With the engine at 14 bits and the ``low_level`` run added (commit 0876573), ``signoff run signoff/fhgw_lane.toml --only lock,design,bench,coverage,mutants --out build/so_lane -j 3`` gave the figures and survivors of ``h_mut_lane``. As there, ``sym_loop.sv:113`` is proved equivalent and replaced by ``sym_loop.sv:100``, which is caught.
+
+.. code-block:: text
+
+   PASS  bench        14 of 14 items passed, 178 s
+   PASS  mutants      2 of 2 items passed, 953 s
+           note: survivor 2 (all): rtl/cp_corr.sv:197: g_carrier[1].u_corr.q_b[4] inverted (Yosys's $dff, pin Q, bit 4 of 6)
+           note: survivor 16 (all): rtl/fft_booth_encode.sv:22: '!(triple[1] && triple[0])' stuck at 1, in the logic of u_engine.u_twiddle.u_im_encode.negative
+           note: survivor 19 (all): rtl/fft_divide_by_three.sv:18: bit 0 of '{value, 3'd0} + {value, 1'b0}' stuck at 1, in the logic of u_engine.u_address.u_x_divide.lower_terms (Yosys's $add, pin Y, bit 0 of 13)
+           note: survivor 27 (all): rtl/clock_gate.sv:8: u_engine.clock_enable stuck at 1 at pin ENA of u_engine.u_clock_gate.u_icg
+           note: survivor 106 (control): rtl/fft_butterfly.sv:295: '!write_readout' stuck at 1 in 'valid[11] && !write_readout', in the logic of u_engine.u_butterfly.slot_im
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``h_mut_lane`` (16 bits)
+     - ``so_lane`` (14 bits)
+   * - caught over all modules (bar 26)
+     - 26 of 30
+     - 26 of 30
+   * - caught in control logic (bar 14)
+     - 19 of 20
+     - 19 of 20
+   * - bench runs
+     - 9
+     - 10
+   * - the runs' own times, added up
+     - 27 s
+     - 33 s
+
+The five survivors are those argued above. Of the 45 caught mutants, 40 first fail in ``low_level``, the shortest run, and the rest in ``regs`` (2), ``workload``, ``cpri_reset`` and ``clock_stop``. The mutants on the lowest bin bits that the new run was added for are not in the draw and were made by hand, as the record Low bin bits describes.

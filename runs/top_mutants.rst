@@ -153,3 +153,32 @@ Both bars are met. The one failure of the run is that the row ``fhgw_top:mutants
      - equivalent at the ports: ``pr_new`` then loads in the cycle of ``valid[3]`` instead, from ``q_new`` and ``q_a``, which are loaded with ``valid[1]`` and hold until the next sample, so the value read with ``valid[5]`` is the same
    * - ``sym_loop.sv:293``, unlock after eight lost measurements held off (lane 6, control)
      - needs a locked loop to see eight measurements in a row more than 16 samples off, and the top streams keep their symbol timing
+
+Draw at ``ENGINE_WIDTH`` 14
+===========================
+
+At 14 bits the top bench derives lanes 0 and 2's bins at their own gains as ``round(Y * GAIN, 6)`` from ``Z = 16 * Y`` of stream a, and allows lane 6's PRB values after its back-off change to move by 128, twice the largest deviation that the model gives for stream a (64, against 16 and a tolerance of 32 at 16 bits). Lane 6 measured 64 in the ``workload`` run. ``signoff run signoff/fhgw_top.toml --only lock,design,bench,coverage,mutants --out build/so_top -j 3`` on commit 0876573 gave the figures and survivors of ``h_mut_top2``.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 228 s
+           note: the runs took 47 s in all; over 40 s makes gatesim and mutants slow
+   PASS  mutants      2 of 2 items passed, 2285 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``h_mut_top2`` (16 bits)
+     - ``so_top`` (14 bits)
+   * - caught over all modules (bar 26)
+     - 26 of 30
+     - 26 of 30
+   * - caught in control logic (bar 14)
+     - 17 of 20
+     - 17 of 20
+   * - time of all runs on this shared machine
+     - 60 s
+     - 47 s
+
+The survivors are the seven of the fourth run's survivor table (``cp_corr.sv:296``, ``fft_engine.sv:97``, ``fft_divide_by_three.sv:16`` and ``cfg_bridge.sv:127`` over all modules, ``cp_corr.sv:252``, ``fft_engine.sv:117`` and ``sym_loop.sv:293`` in control logic), each with the reason given there. The top bench still takes more than the 40 s that sign-off advises.
