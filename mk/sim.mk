@@ -139,7 +139,7 @@ sim-latency: $(SIM)/latency/rtl.log $(foreach run,$(LATENCY_RUNS),$(SIM)/latency
 
 # Each simulation must fail once on a bad input: the lane's bin_valid driven
 # by X, a lane chain with one flop taken out, and a bin bit stuck at 0. The
-# workload's bins are multiples of four, so the stuck bit is bit 4.
+# workload's bins are multiples of 16 at ENGINE_WIDTH 14, so the stuck bit is bit 4.
 FAULT_FLOP = $(shell $(SIM_PYTHON) -c 'import json; flops = json.load(open("$(LANE_CHAINS)"))[0]["flops"]; print(flops[len(flops) // 2])')
 
 $(SIM)/fault/lane_reset.v: FORCE
