@@ -114,4 +114,4 @@ With the engine at 14 bits and the ``low_level`` run added (commit 0876573), ``s
      - 27 s
      - 33 s
 
-The five survivors are those argued above. Of the 45 caught mutants, 40 first fail in ``low_level``, the shortest run, and the rest in ``regs`` (2), ``workload``, ``cpri_reset`` and ``clock_stop``. The mutants on the lowest bin bits that the new run was added for are not in the draw and were made by hand, as the record Low bin bits describes.
+The five survivors are those argued above. Of the 45 caught mutants, 40 first fail in ``low_level``, the shortest run, and the rest in ``regs`` (2), ``workload``, ``cpri_reset`` and ``clock_stop``. The mutants on the lowest bin bits that the new run was added for are not in the draw, and the record Low bin bits tests them on patched copies of the RTL.

@@ -1,6 +1,6 @@
-==============
+============
 Low bin bits
-==============
+============
 
 At ``GAIN`` 1024 the readout gives ``Z = Y << (18 - ENGINE_WIDTH)``, so at 14 bits the four lowest bits of ``bin_i`` and ``bin_q`` are 0 in every bin of the ``workload``, ``align``, ``los``, ``reset`` and ``false_peak`` cases (bits 0 and 1 at 16 bits). Only ``regs``, whose windows at ``GAIN`` 1100, 4095 and 300 set them, used those bits before. The ``low_level`` case now adds a second carrier pair whose bins use every bit: both carriers at rms 256 with white noise of rms 3, ``QSHIFT`` 7 and ``GAIN`` 4000. The generator asserts that each of the 24 bits is 0 in some bin beat and 1 in another.
 
@@ -39,7 +39,7 @@ At ``GAIN`` 1024 the readout gives ``Z = Y << (18 - ENGINE_WIDTH)``, so at 14 bi
 Mutants
 =======
 
-Two hand-made mutants force ``bin_i[0]`` to 0, each in a copy of the project under ``build/scratch`` taken with ``git archive`` and then patched, never in ``rtl/``. The first ties the lane's output port (``assign bin_i = {engine_bin_i[11:1], 1'b0}`` in ``fhgw_lane``), which also reaches the header beats. The second changes only the bin beats, in ``fft_readout`` (``bin_i <= {saturated_re[11:1], 1'b0}``). The design files name the RTL directly and the sign-off configuration has no variable for it, so each copy was run from its own root with
+Two mutants written into the RTL force ``bin_i[0]`` to 0, each in a copy of the project under ``build/scratch`` taken with ``git archive`` and then patched, never in ``rtl/``. The first ties the lane's output port (``assign bin_i = {engine_bin_i[11:1], 1'b0}`` in ``fhgw_lane``), which also reaches the header beats. The second changes only the bin beats, in ``fft_readout`` (``bin_i <= {saturated_re[11:1], 1'b0}``). The design files name the RTL directly and the sign-off configuration has no variable for it, so each copy was run from its own root with
 
 .. code-block:: text
 
