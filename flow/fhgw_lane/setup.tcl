@@ -26,6 +26,10 @@ set setup_margin 0
 # shift paths, -3.1 ps at a 10 ps margin in the run of a1bf9e4), and the ECO
 # that mended them took 31 minutes.
 set hold_margin 20
+# On the routed lane only real misses are mended, with the 4 to 6 ps that a
+# lane's hold loses in flat timing at the top. At 20 ps the ECO of the
+# first 14-bit lane buffered 189 endpoints whose worst slack was +13.5 ps.
+set eco_hold_margin 6
 
 # M3 carried 59% of its tracks at global route and M4 15% (a flat 0.25), and
 # the first pass of the detailed router left 14,143 violations, most of the

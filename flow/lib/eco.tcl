@@ -53,7 +53,10 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0 && [llength $far_sinks] == 0} 
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin $hold_margin
+}
+repair_timing -hold -hold_margin $eco_hold_margin
 run_hook eco
 
 # only new and resized cells move
