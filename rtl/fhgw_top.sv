@@ -64,13 +64,17 @@ module fhgw_top (
 );
 
   // resets
-  logic       core_rst_n_sync;
-  logic       mac_rst_n_sync;
-  logic       apb_rst_n_sync;
-  logic       core_rst;
-  logic       mac_rst;
-  logic       apb_rst;
-  logic [2:0] lane_rst_n;
+  logic            core_rst_n_sync;
+  logic            mac_rst_n_sync;
+  logic            apb_rst_n_sync;
+  logic            mac_rst;
+  logic            apb_rst;
+  logic            rst_bridge;
+  logic            rst_regs;
+  logic [7:0]      rst_bin;
+  logic            rst_uplane;
+  logic            rst_egress;
+  logic [7:0][2:0] lane_rst_n;
 
   reset_sync u_core_reset (
     .clk       (core_clk),
@@ -90,13 +94,24 @@ module fhgw_top (
     .rst_n_out (apb_rst_n_sync)
   );
 
-  assign core_rst = !core_rst_n_sync;
   assign mac_rst = !mac_rst_n_sync;
   assign apb_rst = !apb_rst_n_sync;
 
-  // every lane leaves reset in the same cycle, three cycles after the top
+  // One register a unit, so that each reset tree starts beside its unit. These registers
+  // hold equal values and must not be merged, which synthesis honours by keeping every register.
   always_ff @(posedge core_clk) begin
-    lane_rst_n <= {lane_rst_n[1:0], core_rst_n_sync};
+    rst_bridge <= !core_rst_n_sync;
+    rst_regs <= !core_rst_n_sync;
+    rst_bin <= {8{!core_rst_n_sync}};
+    rst_uplane <= !core_rst_n_sync;
+    rst_egress <= !core_rst_n_sync;
+  end
+
+  // three stages to each lane, all lanes leave reset in the same cycle
+  always_ff @(posedge core_clk) begin
+    for (int l = 0; l < 8; l++) begin
+      lane_rst_n[l] <= {lane_rst_n[l][1:0], core_rst_n_sync};
+    end
   end
 
   // lanes
@@ -116,7 +131,7 @@ module fhgw_top (
 
   fhgw_lane u_lane0 (
     .core_clk      (core_clk),
-    .core_rst_n    (lane_rst_n[2]),
+    .core_rst_n    (lane_rst_n[0][2]),
     .cpri_clk      (cpri0_clk),
     .cpri_rst_n    (cpri0_rst_n),
     .cpri_data     (cpri0_data),
@@ -141,7 +156,7 @@ module fhgw_top (
 
   fhgw_lane u_lane1 (
     .core_clk      (core_clk),
-    .core_rst_n    (lane_rst_n[2]),
+    .core_rst_n    (lane_rst_n[1][2]),
     .cpri_clk      (cpri1_clk),
     .cpri_rst_n    (cpri1_rst_n),
     .cpri_data     (cpri1_data),
@@ -166,7 +181,7 @@ module fhgw_top (
 
   fhgw_lane u_lane2 (
     .core_clk      (core_clk),
-    .core_rst_n    (lane_rst_n[2]),
+    .core_rst_n    (lane_rst_n[2][2]),
     .cpri_clk      (cpri2_clk),
     .cpri_rst_n    (cpri2_rst_n),
     .cpri_data     (cpri2_data),
@@ -191,7 +206,7 @@ module fhgw_top (
 
   fhgw_lane u_lane3 (
     .core_clk      (core_clk),
-    .core_rst_n    (lane_rst_n[2]),
+    .core_rst_n    (lane_rst_n[3][2]),
     .cpri_clk      (cpri3_clk),
     .cpri_rst_n    (cpri3_rst_n),
     .cpri_data     (cpri3_data),
@@ -216,7 +231,7 @@ module fhgw_top (
 
   fhgw_lane u_lane4 (
     .core_clk      (core_clk),
-    .core_rst_n    (lane_rst_n[2]),
+    .core_rst_n    (lane_rst_n[4][2]),
     .cpri_clk      (cpri4_clk),
     .cpri_rst_n    (cpri4_rst_n),
     .cpri_data     (cpri4_data),
@@ -241,7 +256,7 @@ module fhgw_top (
 
   fhgw_lane u_lane5 (
     .core_clk      (core_clk),
-    .core_rst_n    (lane_rst_n[2]),
+    .core_rst_n    (lane_rst_n[5][2]),
     .cpri_clk      (cpri5_clk),
     .cpri_rst_n    (cpri5_rst_n),
     .cpri_data     (cpri5_data),
@@ -266,7 +281,7 @@ module fhgw_top (
 
   fhgw_lane u_lane6 (
     .core_clk      (core_clk),
-    .core_rst_n    (lane_rst_n[2]),
+    .core_rst_n    (lane_rst_n[6][2]),
     .cpri_clk      (cpri6_clk),
     .cpri_rst_n    (cpri6_rst_n),
     .cpri_data     (cpri6_data),
@@ -291,7 +306,7 @@ module fhgw_top (
 
   fhgw_lane u_lane7 (
     .core_clk      (core_clk),
-    .core_rst_n    (lane_rst_n[2]),
+    .core_rst_n    (lane_rst_n[7][2]),
     .cpri_clk      (cpri7_clk),
     .cpri_rst_n    (cpri7_rst_n),
     .cpri_data     (cpri7_data),
@@ -366,7 +381,7 @@ module fhgw_top (
 
   cfg_bridge u_cfg_bridge (
     .clk            (core_clk),
-    .rst            (core_rst),
+    .rst            (rst_bridge),
     .request        (config_request),
     .request_addr   (request_addr),
     .request_wdata  (request_wdata),
@@ -406,7 +421,7 @@ module fhgw_top (
 
   top_regs u_top_regs (
     .clk            (core_clk),
-    .rst            (core_rst),
+    .rst            (rst_regs),
     .access_valid   (access_valid),
     .access_write   (access_write),
     .access_addr    (access_addr),
@@ -439,7 +454,7 @@ module fhgw_top (
   for (genvar l = 0; l < 8; l++) begin : g_bin
     bin_writer u_bin_writer (
       .clk           (core_clk),
-      .rst           (core_rst),
+      .rst           (rst_bin[l]),
       .bin_valid     (bin_valid[l]),
       .bin_carrier   (bin_carrier[l]),
       .bin_first     (bin_first[l]),
@@ -468,7 +483,7 @@ module fhgw_top (
 
   uplane_tx u_uplane_tx (
     .clk           (core_clk),
-    .rst           (core_rst),
+    .rst           (rst_uplane),
     .symbol_header (symbol_header),
     .symbol_done   (symbol_done),
     .symbol_tag    (symbol_tag),
@@ -495,7 +510,7 @@ module fhgw_top (
 
   egress_fifo u_egress_fifo (
     .wr_clk   (core_clk),
-    .wr_rst   (core_rst),
+    .wr_rst   (rst_egress),
     .wr_hold  (egress_hold),
     .wr_en    (egress_write),
     .wr_data  (egress_data),
