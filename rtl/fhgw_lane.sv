@@ -36,7 +36,14 @@ module fhgw_lane #(
 
   // core domain
   logic        core_rst_n_q;
-  logic        rst;
+  logic        rst_regs;
+  logic        rst_fifo;
+  logic        rst_link;
+  logic [1:0]  rst_corr;
+  logic [1:0]  rst_loop;
+  logic [1:0]  rst_buffer;
+  logic        rst_queue;
+  logic        rst_engine;
   logic        reg_valid_q;
   logic [7:0]  reg_wdata_q;
   logic        entry_valid;
@@ -121,7 +128,7 @@ module fhgw_lane #(
     .wr_valid (pair_valid),
     .wr_data  (pair),
     .core_clk (core_clk),
-    .core_rst (rst),
+    .core_rst (rst_fifo),
     .rd_valid (entry_valid),
     .rd_data  (entry)
   );
@@ -135,15 +142,27 @@ module fhgw_lane #(
   // core reset and register bus inputs
   always_ff @(posedge core_clk) begin
     core_rst_n_q <= core_rst_n;
+    rst_regs <= !core_rst_n;
     reg_valid_q <= reg_valid;
     reg_wdata_q <= reg_wdata;
   end
 
-  assign rst = !core_rst_n_q;
+  // One register a unit, so that each reset tree starts beside its unit. lane_regs takes
+  // rst_regs at the pin with the bus inputs to keep its timing against the bus, and the
+  // other units leave reset one cycle after it.
+  always_ff @(posedge core_clk) begin
+    rst_fifo <= !core_rst_n_q;
+    rst_link <= !core_rst_n_q;
+    rst_corr <= {2{!core_rst_n_q}};
+    rst_loop <= {2{!core_rst_n_q}};
+    rst_buffer <= {2{!core_rst_n_q}};
+    rst_queue <= !core_rst_n_q;
+    rst_engine <= !core_rst_n_q;
+  end
 
   link_monitor u_link (
     .clk             (core_clk),
-    .rst             (rst),
+    .rst             (rst_link),
     .entry_valid     (entry_valid),
     .entry           (entry),
     .restart         (restart),
@@ -157,7 +176,7 @@ module fhgw_lane #(
 
   lane_regs u_regs (
     .clk            (core_clk),
-    .rst            (rst),
+    .rst            (rst_regs),
     .bus_valid      (reg_valid_q),
     .bus_data       (reg_wdata_q),
     .resp_valid     (reg_rvalid),
@@ -187,7 +206,7 @@ module fhgw_lane #(
 
     cp_corr u_corr (
       .clk          (core_clk),
-      .rst          (rst || carrier_restart[c]),
+      .rst          (rst_corr[c] || carrier_restart[c]),
       .sample_valid (sample_valid),
       .sample_i     (slot[29:15]),
       .sample_q     (slot[14:0]),
@@ -200,7 +219,7 @@ module fhgw_lane #(
 
     sym_loop u_loop (
       .clk             (core_clk),
-      .rst             (rst || carrier_restart[c]),
+      .rst             (rst_loop[c] || carrier_restart[c]),
       .frame_valid     (frame_valid),
       .frame_idx       (frame_idx),
       .frame_fid       (frame_fid),
@@ -219,7 +238,7 @@ module fhgw_lane #(
 
     sample_buf #(.ENGINE_WIDTH(ENGINE_WIDTH)) u_buffer (
       .clk             (core_clk),
-      .rst             (rst),
+      .rst             (rst_buffer[c]),
       .restart         (carrier_restart[c]),
       .sample_valid    (sample_valid),
       .sample_i        (slot[29:15]),
@@ -248,7 +267,7 @@ module fhgw_lane #(
 
   win_queue u_queue (
     .clk             (core_clk),
-    .rst             (rst),
+    .rst             (rst_queue),
     .end_valid       (end_valid),
     .complete        (complete),
     .word            (window_start),
@@ -264,7 +283,7 @@ module fhgw_lane #(
 
   fft_engine #(.ENGINE_WIDTH(ENGINE_WIDTH)) u_engine (
     .clk             (core_clk),
-    .rst             (rst),
+    .rst             (rst_engine),
     .test_mode       (test_mode),
     .window_valid    (window_valid),
     .window_word     (window_word),
