@@ -37,8 +37,6 @@ module axis_tx (
   always_ff @(posedge clk) begin
     if (rst) begin
       m_axis_tvalid <= 1'b0;
-      m_axis_tdata <= '0;
-      m_axis_tkeep <= '0;
       m_axis_tlast <= 1'b0;
       m_axis_tuser <= 1'b0;
       in_frame <= 1'b0;
@@ -48,15 +46,11 @@ module axis_tx (
       if (free) begin
         if (abort_pending) begin
           m_axis_tvalid <= 1'b1;
-          m_axis_tdata <= '0;
-          m_axis_tkeep <= 8'hFF;
           m_axis_tlast <= 1'b1;
           m_axis_tuser <= 1'b1;
           abort_pending <= 1'b0;
         end else if (pass) begin
           m_axis_tvalid <= 1'b1;
-          m_axis_tdata <= beat_data;
-          m_axis_tkeep <= beat_keep;
           m_axis_tlast <= beat_last;
           m_axis_tuser <= beat_user;
           in_frame <= !beat_last;
@@ -74,6 +68,16 @@ module axis_tx (
           abort_pending <= 1'b1;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (free && abort_pending) begin
+      m_axis_tdata <= '0;
+      m_axis_tkeep <= 8'hFF;
+    end else if (free && pass) begin
+      m_axis_tdata <= beat_data;
+      m_axis_tkeep <= beat_keep;
     end
   end
 

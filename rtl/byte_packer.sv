@@ -40,8 +40,6 @@ module byte_packer (
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       beat_valid <= 1'b0;
-      beat_data <= '0;
-      beat_keep <= '0;
       beat_last <= 1'b0;
       beat_user <= 1'b0;
       beat_sof <= 1'b0;
@@ -51,8 +49,6 @@ module byte_packer (
       sof_armed <= 1'b0;
     end else if (abort) begin
       beat_valid <= 1'b1;
-      beat_data <= '0;
-      beat_keep <= 8'hFF;
       beat_last <= 1'b1;
       beat_user <= 1'b1;
       beat_sof <= abort_sof;
@@ -72,23 +68,17 @@ module byte_packer (
           sof_armed <= 1'b0;
         end
         if (tail) begin
-          beat_data <= {16'd0, pending};
-          beat_keep <= keep_of({1'b0, pending_halves});
           beat_last <= 1'b1;
           pending <= '0;
           pending_halves <= '0;
           tail <= 1'b0;
         end else if (chunk_valid) begin
           if (total >= 3'd4) begin
-            beat_data <= merged[63:0];
-            beat_keep <= 8'hFF;
             beat_last <= chunk_last && (total == 3'd4);
             pending <= merged[111:64];
             pending_halves <= 2'(total - 3'd4);
             tail <= chunk_last && (total != 3'd4);
           end else if (chunk_last) begin
-            beat_data <= merged[63:0];
-            beat_keep <= keep_of(total);
             beat_last <= 1'b1;
             pending <= '0;
             pending_halves <= '0;
@@ -97,6 +87,25 @@ module byte_packer (
             pending_halves <= total[1:0];
           end
         end
+      end
+    end
+  end
+
+  // data and keep are read only with beat_valid
+  always_ff @(posedge clk) begin
+    if (abort) begin
+      beat_data <= '0;
+      beat_keep <= 8'hFF;
+    end else if (advance) begin
+      if (tail) begin
+        beat_data <= {16'd0, pending};
+        beat_keep <= keep_of({1'b0, pending_halves});
+      end else if (chunk_valid && (total >= 3'd4)) begin
+        beat_data <= merged[63:0];
+        beat_keep <= 8'hFF;
+      end else if (chunk_valid && chunk_last) begin
+        beat_data <= merged[63:0];
+        beat_keep <= keep_of(total);
       end
     end
   end

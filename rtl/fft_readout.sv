@@ -143,31 +143,34 @@ module fft_readout #(
   always_ff @(posedge clk) begin
     if (rst) begin
       bin_valid <= 1'b0;
-      bin_carrier <= 1'b0;
       bin_first <= 1'b0;
       bin_last <= 1'b0;
-      bin_i <= '0;
-      bin_q <= '0;
     end else if (partial_valid && partial_first) begin
       bin_valid <= 1'b1;
-      bin_carrier <= carrier;
       bin_first <= 1'b1;
       bin_last <= 1'b0;
+    end else if (product_valid) begin
+      bin_valid <= 1'b1;
+      bin_first <= 1'b0;
+      bin_last <= product_last;
+    end else begin
+      bin_valid <= 1'b0;
+      bin_first <= 1'b0;
+      bin_last <= 1'b0;
+    end
+  end
+
+  // the carrier holds from the header, since the next window's tag may already be loaded
+  always_ff @(posedge clk) begin
+    if (partial_valid && partial_first) begin
+      bin_carrier <= carrier;
       bin_i <= {fid, subframe};
       bin_q <= {symbol, 8'h00};
     end else if (product_valid) begin
-      // the carrier holds from the header, since the next window's tag may already be loaded
-      bin_valid <= 1'b1;
-      bin_carrier <= bin_carrier;
-      bin_first <= 1'b0;
-      bin_last <= product_last;
       bin_i <= saturated_re;
       bin_q <= saturated_im;
     end else begin
-      bin_valid <= 1'b0;
       bin_carrier <= 1'b0;
-      bin_first <= 1'b0;
-      bin_last <= 1'b0;
       bin_i <= '0;
       bin_q <= '0;
     end

@@ -98,9 +98,7 @@ module lane_regs (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      resp_data <= 8'd0;
-    end else if (state == REPLY) begin
+    if (state == REPLY) begin
       resp_data <= shift_data[7:0];
     end
   end

@@ -214,14 +214,15 @@ module top_regs (
   always_ff @(posedge clk) begin
     if (rst) begin
       response_valid <= 1'b0;
-      response_rdata <= '0;
-      response_error <= 1'b0;
     end else begin
       response_valid <= check_valid;
-      if (check_valid) begin
-        response_rdata <= check_rdata;
-        response_error <= check_error;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_valid) begin
+      response_rdata <= check_rdata;
+      response_error <= check_error;
     end
   end
 
