@@ -40,7 +40,44 @@ Clocks, resets and modes
 
 All clocks are mutually asynchronous. In mode ``func`` the inputs ``scan_en`` and ``test_mode`` are 0. In mode ``shift`` both are 1 and every clock port carries a 200 MHz shift clock. Scan chains never mix clock domains.
 
-Each domain has an active-low reset input: ``core_rst_n``, ``cpriN_rst_n``, ``mac_rst_n`` and ``apb_presetn``. A reset input only feeds a reset synchronizer (``reset_sync``), which asserts asynchronously and releases on the second rising clock edge after the input rises. Every other flip-flop has a synchronous reset or none. The top synchronizes ``core_rst_n`` once and sends the result to every lane's ``core_rst_n`` through three register stages, so all lanes leave reset in the same cycle, three cycles after the top's own core logic.
+Each domain has an active-low reset input: ``core_rst_n``, ``cpriN_rst_n``, ``mac_rst_n`` and ``apb_presetn``. A reset input only feeds a reset synchronizer (``reset_sync``), which asserts asynchronously and releases on the second rising clock edge after the input rises. Every other flip-flop has a synchronous reset or none. Only registers whose value after reset matters are reset: control state, valid flags, pointers, counters and the registers that firmware reads. Data registers (samples, bins, pipeline data words, message bytes, RAM write data and read responses) have no reset. Their value is undefined until they are first loaded, and it is used only under a valid flag or state that says it has been.
+
+Core reset distribution
+-----------------------
+
+The top synchronizes ``core_rst_n`` once. The synchronizer output ``core_rst_n_sync`` feeds one reset register for each core unit of the top and a separate three-stage pipeline for each lane, so all lanes leave reset in the same cycle. Inside the lane, ``core_rst_n`` is registered twice at the pin. ``rst_regs`` resets ``lane_regs`` and keeps it in step with the register bus inputs, which are registered beside it. ``core_rst_n_q`` feeds one reset register for each other unit. A reset register feeds only its unit, and synthesis keeps each as a separate flop although several hold equal values.
+
+Edge 1 is the first rising edge of ``core_clk`` that samples ``core_rst_n`` high at the pin of the block in question. A unit leaves reset at the edge listed, the first edge at which its registers are no longer held at their reset values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - reset register
+     - leaves reset at edge, from the top's pin
+     - from the lane's pin
+   * - ``cfg_bridge`` (core side), ``top_regs``, bin writer ``l``, ``uplane_tx``, ``egress_fifo`` (write side)
+     - ``rst_bridge``, ``rst_regs``, ``rst_bin[l]``, ``rst_uplane``, ``rst_egress``
+     - 4
+     -
+   * - lane ``l`` (its ``core_rst_n`` port)
+     - ``lane_rst_n[l][2]``
+     - high after edge 5
+     -
+   * - ``lane_regs``
+     - ``rst_regs``
+     - 7
+     - 2
+   * - ``cpri_fifo`` (core side), ``link_monitor``, ``win_queue``, ``fft_engine``
+     - ``rst_fifo``, ``rst_link``, ``rst_queue``, ``rst_engine``
+     - 8
+     - 3
+   * - ``cp_corr``, ``sym_loop`` and ``sample_buf`` of carrier ``c``
+     - ``rst_corr[c]``, ``rst_loop[c]``, ``rst_buffer[c]``
+     - 8
+     - 3
+
+Assertion passes the same registers but not the synchronizer. Counted from the first edge after ``core_rst_n`` falls at the top's pin, the top's units are first reset at edge 2, ``lane_regs`` at edge 5 and the other lane units at edge 6. At the lane's pin, assertion and release take the same number of edges. The units on ``mac_clk`` and ``apb_pclk`` take their domain's synchronizer output directly.
 
 Reset lengths
 -------------
@@ -59,7 +96,7 @@ Reset lengths
    * - ``apb_presetn``
      - 4 cycles of ``apb_pclk``
 
-These lengths cover the synchronizer, the longest synchronous reset path (three pipeline stages to the lanes plus one input register) and the start of every reset handshake. A shorter pulse on an asynchronous reset input still resets its synchronizer, but is outside the specification. At power-on every reset input is held active until each clock has run for its own minimum length, so every flop of a crossing has been reset before either side leaves reset. Released any earlier, the handshake settles within a cycle in silicon, but a four-state simulation carries an unknown from the not yet reset side.
+These lengths cover the synchronizer, the longest synchronous reset path (three pipeline stages to the lanes, the lane's input register and its unit register) and the start of every reset handshake. A shorter pulse on an asynchronous reset input still resets its synchronizer, but is outside the specification. At power-on every reset input is held active until each clock has run for its own minimum length, so every flop of a crossing has been reset before either side leaves reset. Released any earlier, the handshake settles within a cycle in silicon, but a four-state simulation carries an unknown from the not yet reset side.
 
 Reset handshake
 ---------------
@@ -87,7 +124,7 @@ What a reset of one domain alone does
    * - ``cpriN_rst_n``
      - Lane N's CPRI receiver loses sync and its FIFO is emptied on both sides. The core side sees no entry until the link is in sync again, and the first entry after that carries the discontinuity mark, so both carriers of the lane restart (see link supervision). Nothing else changes.
    * - ``core_rst_n``
-     - Every ``core_clk`` register of the top and the lanes returns to its reset value, including the configuration. The CPRI FIFOs and the egress FIFO are emptied on both sides through the handshake. CPRI sync is kept. A frame that ``axis_tx`` has started is ended with an abort beat. APB accesses complete with an error until the bridge has finished its handshake.
+     - Every ``core_clk`` register of the top and the lanes that has a reset returns to its reset value, including the configuration. The CPRI FIFOs and the egress FIFO are emptied on both sides through the handshake. CPRI sync is kept. A frame that ``axis_tx`` has started is ended with an abort beat. APB accesses complete with an error until the bridge has finished its handshake.
    * - ``mac_rst_n``
      - ``axis_tx`` and the egress FIFO are emptied, and ``m_axis_tvalid`` is low. A frame that the core side was writing is dropped from there on and counted in ``CUT_COUNT``. After the reset ``axis_tx`` discards FIFO beats until a start of frame.
    * - ``apb_presetn``
