@@ -88,11 +88,45 @@ foreach net [$block getNets] {
 global_route -end_incremental
 puts "eco: $touched nets rerouted"
 
-detailed_route -output_drc $out_dir/reports/eco_drc.rpt -verbose 1
+# The router can stop with DRT-1231 on a pin of an untouched cell beside a
+# new one, whose old wire now blocks its last access point. The wires of
+# those pins' nets are destroyed and the route run again. The pins are read
+# back from this stage's log, where make sends the router's messages.
+proc pins_without_access {} {
+  set channel [open $::out_dir/eco.log]
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  lsort -unique [lmap {line pin} $pins {string map {\\ {}} $pin}]
+}
+
+set rerouted_for_access {}
+for {set attempt 0} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $out_dir/reports/eco_drc.rpt -verbose 1} message]} break
+  set pins [pins_without_access]
+  set nets {}
+  foreach pin $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  if {$attempt >= 3 || ![string match *DRT-1231* $message] || [llength $nets] == 0} {
+    fail "eco route: $message"
+  }
+  foreach net [lsort -unique $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend rerouted_for_access [$net getName]
+  }
+  puts "eco: rerouting [llength $nets] nets whose pins had no access point: [join $pins { }]"
+}
 check_placement -verbose
 report_to eco.txt {
   puts "setup [format %.1f $::setup] ps, hold [format %.1f $::hold] ps, $::electrical electrical violations before the ECO"
   puts "$::touched nets rerouted"
+  puts "[llength [lsort -unique $::rerouted_for_access]] nets rerouted again for pin access"
   puts "[llength $::far_sinks] register clock pins moved to a nearer leaf"
 }
 save_stage eco
