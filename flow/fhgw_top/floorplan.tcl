@@ -2,6 +2,10 @@ set channel 8.64
 set rail_margin 1.08
 set pin_channel 10.8
 set lane_x_grid 1.728
+# Lanes stand on the grid at least this far apart. With the full channel
+# the 67.50 um lane of the 14-bit engine took a pitch of 77.76 um, and the
+# bounding box came to 411,432 um2 against the 410,000 um2 goal.
+set lane_gap 8.0
 
 # lane row along the bottom, lane N above CPRI port N
 set lanes [instances_of fhgw_lane]
@@ -14,9 +18,9 @@ set x $channel
 foreach lane $lanes {
   set x [snap_up $x $lane_x_grid]
   lappend lane_x $x
-  set x [expr {$x + $lane_width + $channel}]
+  set x [expr {$x + $lane_width + $lane_gap}]
 }
-set die_width [snap_up $x $lane_x_grid]
+set die_width [snap_up [expr {$x - $lane_gap + $channel}] $lane_x_grid]
 set lane_y $channel
 set lane_top [expr {$lane_y + $lane_height}]
 
