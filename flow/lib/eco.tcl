@@ -91,12 +91,13 @@ puts "eco: $touched nets rerouted"
 # The router can stop with DRT-1231 on a pin of an untouched cell beside a
 # new one, whose old wire now blocks its last access point. The wires of
 # those pins' nets are destroyed and the route run again. The pins are read
-# back from this stage's log, where make sends the router's messages.
+# back from this stage's log, where make sends the router's messages, with
+# the escaped brackets that the database's names hold.
 proc pins_without_access {} {
   set channel [open $::out_dir/eco.log]
   set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
   close $channel
-  lsort -unique [lmap {line pin} $pins {string map {\\ {}} $pin}]
+  lsort -unique [lmap {line pin} $pins {set pin}]
 }
 
 set rerouted_for_access {}
