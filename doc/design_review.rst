@@ -215,3 +215,43 @@ Cases 4, 9 and 12 and findings R16a, R16b, R16d, R16e and R16g were also run on 
      - minor
      - Open. Swap every commit in the cycle after its ``COMMIT`` write and remove the silence count, so that ``COMMIT`` reads pending for one cycle and firmware reads ``ACTIVE`` to see the new sections. This relies on the one access in flight at the bridge, as the silence rule already does for silent carriers.
      - The ``top:silence``, ``top:workload`` and ``top:apb`` runs, with their expectations changed to a swap at the write.
+
+Closure findings
+================
+
+The first full sign-off pass left misses whose fixes changed the design or its tests. Each is listed with the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The synchronized core reset fed about 3,578 register bits across the top in one cycle, and setup missed by 73.4 ps at SS into ``u_top_regs`` at global route. An early clock on the synchronizer only moved the miss.
+     - serious
+     - One reset register for each unit at both levels, data registers read only under a valid without reset, and the specification's reset table. ``reset_early`` is removed.
+     - ``lane:core_reset``, ``lane:both_reset``, every top run, and the four-state reset simulation on both synthesized netlists (``runs/reset_fanout.rst``). Timing at the top is not yet measured on this RTL.
+   * - C2
+     - The lane's ``rtl`` check left ``u_cpri_rx.boundary_bfn`` unmatched, because the receiver carried four BFN bits that nothing reads, which the flow keeps and the check's reference side removes.
+     - minor
+     - The receiver stores only the low 8 bits of the BFN, and the CPRI FIFO entry is 70 bits.
+     - Sign-off's ``rtl`` check on the synthesized lane (``runs/lane_rtl_bfn.rst``) and on the routed lane's sign-off run.
+   * - C3
+     - The workload leaves ``bin_i`` bits 0 and 1 and ``bin_q`` bit 0 almost constant, so a fault there would depend on other runs to be seen.
+     - minor
+     - A case in which every bin bit takes both values, checked against the model. The design is unchanged.
+     - ``lane:low_level``, which catches ``bin_i[0]`` stuck at 0 at the port and on bin beats (``runs/low_bits.rst``).
+   * - C4
+     - The lane's skew stage fed two history macros from the lane's clock input and the root net through long wires, so their arrivals moved by up to 113 ps from the mean between corners.
+     - serious
+     - A tap qualifies only within 40 um of its pin.
+     - The lane's skew and offsets checks on the routed lane (``runs/lane_w14_trial.rst`` for the taps).
+   * - C5
+     - With the full 8.64 um channel between lanes the 67.50 um lane took a 77.76 um pitch on the 1.728 um grid, and the bounding box came to 411,432 um2 against the 410,000 um2 goal.
+     - minor
+     - Lanes stand at least 8 um apart on the grid (a 76.03 um pitch), which gives 618.62 by 652.32 um.
+     - The top's floorplan stage and the channels check.
