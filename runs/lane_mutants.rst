@@ -115,3 +115,61 @@ With the engine at 14 bits and the ``low_level`` run added (commit 0876573), ``s
      - 33 s
 
 The five survivors are those argued above. Of the 45 caught mutants, 40 first fail in ``low_level``, the shortest run, and the rest in ``regs`` (2), ``workload``, ``cpri_reset`` and ``clock_stop``. The mutants on the lowest bin bits that the new run was added for are not in the draw, and the record Low bin bits tests them on patched copies of the RTL.
+
+Draw after the reset change
+===========================
+
+The reset change (one reset register a unit, data registers without reset, merged in 53be5de) moved the draw. CI's mutant run then caught 25 of 30 over all modules and 19 of 20 in control logic, so the check fails the bar of 26 by one. The run below, ``signoff run signoff/fhgw_lane.toml --only lock,design,bench,coverage,mutants --out build/so_lane -j 6`` on commit 3aee404, repeats that result.
+
+.. code-block:: text
+
+   PASS  bench        14 of 14 items passed, 111 s
+           note: the runs took 50 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 135 s
+   FAIL  mutants      1 of 2 items passed, 792 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent); see /var/cache/wt-build/mutants/so_lane/mutants/mutants.csv
+           note: survivor 16 (all): rtl/fft_address.sv:49: u_engine.u_address.rst stuck at 0 as the condition of 'if (rst) begin', in the logic of u_engine.u_address.split_busy
+   SIGNOFF FAIL fhgw_lane (not signed off): 4 passed; failed: mutants; ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``so_lane`` at 0876573 (14 bits)
+     - ``so_lane`` at 3aee404 (after the reset change)
+   * - caught over all modules (bar 26)
+     - 26 of 30
+     - 25 of 30
+   * - caught in control logic (bar 14)
+     - 19 of 20
+     - 19 of 20
+   * - survivors over all modules
+     - 4
+     - 5
+   * - bench runs, their own times added up
+     - 10, 33 s
+     - 10, 50 s
+
+Four survivors are the earlier ones, ``cp_corr.sv:197``, ``fft_booth_encode.sv:22``, ``fft_divide_by_three.sv:18`` and ``clock_gate.sv:8``, and ``fft_butterfly.sv:295`` still survives in control logic. The new one is ``fft_address.sv:49``: ``split_busy`` in the engine's address unit loses its reset. Each survivor was read again against the RTL as it now stands, and none changes a port value under a stimulus that the specification allows, so no new case or bench check was added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no port value changes
+   * - ``cp_corr.sv:197``, ``q_b[4]`` inverted
+     - The inverted output also feeds the register's hold path, so the bit flips on every edge without ``valid[2]``. Its only readers, the products under ``valid[4]``, come exactly two edges after each load and see the loaded value. Sample pairs arrive at most one a ``cpri_clk`` cycle, so no second load falls in between.
+   * - ``fft_address.sv:49``, ``split_busy`` not reset
+     - ``split_busy`` copies ``access_busy``, which is low from the first reset edge on because the sequencer clears ``active`` there. Any reset that the engine sees on two edges therefore leaves the same state as the design. The specification asks for 8 cycles of ``core_rst_n``, and at the top the synchronizer already stretches any pulse to at least two edges. Only a one-cycle reset during a transform, in a read or write-back step, would keep the bit; it then waits in ``divide_busy`` until the engine clock next runs and holds the sample buffers' writes off for one cycle, which delays one buffer write but no sample or bin.
+   * - ``fft_booth_encode.sv:22``, stuck at 1
+     - It only marks a zero digit (triple ``111``) as negative. The inverted zero row with its correction bit adds up to the same value as the positive zero row. A model of the row generator gives equal sums for every 14-bit twiddle value whose encoding changes, with 45 multiplicands each and both settings of ``negate``.
+   * - ``fft_divide_by_three.sv:18``, bit 0 stuck at 1
+     - It adds 1 to 683v only for even v, and that changes the quotient only for v congruent to 2045 modulo 2048, which is odd. Checked for all 1,024 values of the 10-bit input.
+   * - ``clock_gate.sv:8``, enable stuck at 1
+     - A window is taken under ``clock_enable`` itself, not under the gated clock, so every window starts on the same edge. While the engine is idle, each of its registers either holds by its own enable (the sequencer's counters and tag, the butterfly's slot registers) or is a pipeline stage fed from held registers or from RAM data masked off while idle, which has settled before the clock stops, because the clock runs until the butterfly's eleven valid stages and the readout are empty. The bin port is then zero in both. A reset that arrives while the engine is idle reaches the gated engine one edge later, with the same result.
+   * - ``fft_butterfly.sv:295``, readout write of ``slot_im``
+     - As before: every slot register is refilled before each write-back.
+
+The natural test for ``fft_address.sv:49`` is a core reset in the middle of a transform, and the ``core_reset`` run already has one. By the timing of the ``reset`` case, its first 8-cycle pulse, at word 27,136, comes about 15,400 core cycles after the first windows end, in the third of the eleven passes of carrier 1's window, and that run passes. The mutant survives that run because the second reset edge clears the bit. A one-cycle pulse is outside the specification, so a case with one was not added.
+
+The mutants check therefore still fails, 25 of 30 against 26, and the miss is not on the pending list. The arguments for ``fft_address.sv:49`` and ``clock_gate.sv:8`` come from reading the RTL. Neither a proof nor a simulation of a one-cycle reset was run, and the place of the ``core_reset`` run's first pulse in the transform is worked out from the case's timing, not observed. The bench took 50 s over its ten runs in this run, with six jobs on the machine, against the tool's aim of 40 s.
