@@ -4,16 +4,26 @@
 set planned_lane_latency 350.0
 
 proc lane_latency {corner} {
+  lindex [lane_window $corner] 1
+}
+
+# earliest and latest register of the lane after its clock pin, from the
+# view's min_clock_tree_path and max_clock_tree_path
+proc lane_window {corner} {
   global planned_lane_latency
   set channel [open [block_view fhgw_lane $corner]]
   set text [read $channel]
   close $channel
-  set pattern {pin\("core_clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
-  if {![regexp $pattern $text -> latency] || $latency > 1000.0} {
-    puts "clock: no lane insertion delay in the $corner view, taking the planned $planned_lane_latency ps"
-    return $planned_lane_latency
+  set window {}
+  foreach kind {min max} {
+    set pattern [string map [list KIND $kind] {pin\("core_clk"\).*?KIND_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $text -> latency] || $latency > 1000.0} {
+      puts "clock: no lane insertion delay in the $corner view, taking the planned $planned_lane_latency ps"
+      return [list $planned_lane_latency $planned_lane_latency]
+    }
+    lappend window $latency
   }
-  return $latency
+  return $window
 }
 
 # A lane view written before the lane's tree loads its clock pin with every

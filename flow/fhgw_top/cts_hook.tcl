@@ -95,63 +95,81 @@ proc branch {net level first last} {
 set lane_pins [lsort -command {apply {{a b} {string compare -nocase [[$a getInst] getName] [[$b getInst] getName]}}} $lane_pins]
 branch $middle_net 1 0 7
 
-# The top's registers hang on their own tree, rooted at the middle of the
-# row behind a delay chain that brings them level with the lanes' registers.
-set register_root [place_cell BUFx12f_ASAP7_75t_L clock_registers_root $middle_x $trunk_y]
-set register_net [new_net core_clk_registers]
-$register_net setSigType CLOCK
-[$register_root findITerm Y] connect $register_net
-foreach iterm $register_pins {
-  $iterm connect $register_net
+# The top's registers hang on trees of their own, each rooted at the middle
+# of the row behind a delay chain that brings it level with the lanes' registers.
+proc register_group {iterm} {
+  return registers
 }
+
+set group_pins [dict create]
+set pin_group [dict create]
+foreach iterm $register_pins {
+  set group [register_group $iterm]
+  dict lappend group_pins $group $iterm
+  dict set pin_group [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $group
+}
+set groups [lsort [dict keys $group_pins]]
+set group_roots {}
+set group_nets {}
+set delay_cells [dict create]
+foreach group $groups {
+  set root [place_cell BUFx12f_ASAP7_75t_L clock_${group}_root $middle_x $trunk_y]
+  set net [new_net core_clk_$group]
+  $net setSigType CLOCK
+  [$root findITerm Y] connect $net
+  foreach iterm [dict get $group_pins $group] {
+    $iterm connect $net
+  }
+  lappend group_roots clock_${group}_root
+  lappend group_nets core_clk_$group
+  dict set delay_cells $group {}
+  puts "clock: [llength [dict get $group_pins $group]] registers on core_clk_$group"
+}
+
 set delay_cell BUFx4_ASAP7_75t_L
-set delay_cells {}
-proc set_delay_chain {count} {
-  global delay_cells delay_cell middle_x trunk_y middle_net register_root
-  set input [$register_root findITerm A]
-  set old [$input getNet]
-  if {$old ne "NULL"} {
+proc set_delay_chain {group count} {
+  global delay_cells delay_cell middle_x trunk_y middle_net groups
+  set block [ord::get_db_block]
+  set input [[$block findInst clock_${group}_root] findITerm A]
+  if {[$input getNet] ne "NULL"} {
     $input disconnect
   }
-  foreach name $delay_cells {
-    set inst [[ord::get_db_block] findInst $name]
+  foreach name [dict get $delay_cells $group] {
+    set inst [$block findInst $name]
     set output [[$inst findITerm Y] getNet]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
   }
-  set delay_cells {}
+  set names {}
   set net $middle_net
+  set row [lsearch -exact $groups $group]
   for {set index 0} {$index < $count} {incr index} {
-    set name clock_delay_$index
-    set net [clock_buffer $delay_cell $name [expr {$middle_x - 6.0 - 0.3 * $index}] [expr {$trunk_y + 2.0}] $net]
-    lappend delay_cells $name
+    set name clock_${group}_delay_$index
+    set net [clock_buffer $delay_cell $name [expr {$middle_x - 6.0 - 0.3 * $index}] [expr {$trunk_y + 2.0 + 0.6 * $row}] $net]
+    lappend names $name
   }
+  dict set delay_cells $group $names
   $input connect $net
 }
-set_delay_chain 0
+foreach group $groups {
+  set_delay_chain $group 0
+}
 
 # legalize the hand-placed cells, then hold them
 detailed_placement
-foreach name [concat $trunk_cells clock_registers_root] {
+foreach name [concat $trunk_cells $group_roots] {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
-# Double-spaced wire on the trunk and branches, but not on the nets into
-# the lane pins, whose gcells the lane abstract blocks up to the pin. The
-# kit allows only the widths of each layer's width table (0.024 and 0.12 um
-# on M4 and M5, 0.032 and 0.16 um on M6 and M7), and a wire wider than the
-# minimum needs 0.072 um to its neighbours (spacing table). The double width
-# and spacing used before (0.048 and 0.048 um on M4) met neither: sign-off's
-# routing check found 23 M4 spacing errors along the trunk in the run of
-# a1bf9e4. The next legal width, 0.12 and 0.16 um at 0.072 um, brought the
-# lane pins to 263 to 265 ps at SS on the global route's parasitics, 35 ps
-# ahead of the placement estimate on which the tree is balanced, and the
-# lanes' paths into the top then missed hold by 93.5 ps at FF before repair.
-# The trunk therefore keeps the minimum width, which the estimate models, at
-# twice the minimum spacing (runs/top_tree_grid.rst).
+# Wide wire on the trunk and branches, but not on the nets into the lane
+# pins, whose gcells the lane abstract blocks up to the pin. The kit's width
+# tables allow 0.024, 0.12, 0.216 um and up on M4 and M5, and 0.032, 0.16 um
+# and up on M6 and M7; any wire wider than the minimum needs 0.072 um to its
+# neighbours. The double rule used before (0.048 um wide and apart) met
+# neither table: 23 M4 spacing errors along the trunk at sign-off.
 create_ndr -name clock_spaced \
-  -width {M4 0.024 M5 0.024 M6 0.032 M7 0.032} \
-  -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+  -width {M4 0.12 M5 0.12 M6 0.16 M7 0.16} \
+  -spacing {M4 0.072 M5 0.072 M6 0.072 M7 0.072}
 foreach net $trunk_nets {
   if {[lsearch -exact [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}] fhgw_lane] >= 0} continue
   assign_ndr -ndr clock_spaced -net [$net getName]
@@ -163,7 +181,7 @@ foreach net $trunk_nets {
 # the tree's buffers also moved towards their loads, the register tree
 # spread from 615 to 774 ps at SS, so the builder keeps its own spacing
 # (runs/top_tree_grid.rst).
-set tree_nets [list core_clk_registers [[[$block findBTerm mac_clk] getNet] getName] [[[$block findBTerm apb_pclk] getNet] getName]]
+set tree_nets [concat $group_nets [[[$block findBTerm mac_clk] getNet] getName] [[[$block findBTerm apb_pclk] getNet] getName]]
 clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -sink_clustering_enable -apply_ndr none \
   -repair_clock_nets
@@ -172,7 +190,7 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx16f_ASAP7_75t_L \
 # others (lanes 0 to 3 took their clock 24 ps after lanes 4 to 7). Those
 # buffers come out again, so every lane keeps the same wire and buffer count.
 # Held as dont_touch, the trunk nets stop the repair instead (RSZ-3006).
-set built [concat $trunk_cells $delay_cells clock_registers_root]
+set built [concat $trunk_cells $group_roots]
 set removed 0
 foreach net $trunk_nets {
   set repaired 1
@@ -197,58 +215,101 @@ foreach net $trunk_nets {
 }
 puts "clock: $removed repair buffers taken off the trunk"
 
-# lane register arrival: the pin's arrival plus the lane's own insertion delay
+# arrivals at the slow corner
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-set lane_latency_slow [lane_latency slow]
 sta::set_cmd_scene [sta::find_scene slow]
-
-proc register_arrival {} {
-  set total 0.0
-  set pins [top_register_clock_pins]
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  expr {$total / [llength $pins]}
-}
-
-proc lane_arrival {} {
-  global lane_latency_slow ideal_lane
-  set total 0.0
-  for {set lane 0} {$lane < 8} {incr lane} {
-    set total [expr {$total + [lane_pin_arrival $lane $ideal_lane]}]
-  }
-  expr {$total / 8 + $lane_latency_slow}
-}
+set lane_window [lane_window slow]
 set ideal_lane [expr {[lane_latency slow] == $planned_lane_latency}]
-foreach pin [list clock_trunk_0/A clock_trunk_$hops/A clock_registers_root/A clock_registers_root/Y u_lane0/core_clk u_lane7/core_clk] {
-  puts [format "clock: slow arrival at %-24s %7.1f ps" $pin [get_property [get_pins $pin] arrival_max_rise]]
+
+proc group_arrival {group} {
+  global pin_group
+  set total 0.0
+  set count 0
+  foreach pin [top_register_clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {![dict exists $pin_group $key] || [dict get $pin_group $key] ne $group} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  expr {$total / $count}
 }
 
-# Lengthen the chain until the two means meet at the slow corner. The
-# buffers' delay is learnt from the first pass.
-set delay_count 0
-set step 18.0
-for {set pass 0} {$pass < 4} {incr pass} {
-  set before [register_arrival]
-  set gap [expr {[lane_arrival] - $before}]
-  puts [format "clock: pass %d, %d delay cells, top registers %.1f ps, lane registers %.1f ps" $pass $delay_count $before [lane_arrival]]
-  set change [expr {int(round($gap / $step))}]
-  if {$change == 0 || $delay_count + $change < 0} break
-  incr delay_count $change
-  set_delay_chain $delay_count
-  detailed_placement
-  estimate_parasitics -placement
-  set moved [expr {[register_arrival] - $before}]
-  if {abs($moved) > 5.0} {
-    set step [expr {$moved / $change}]
+proc lane_pin_arrivals {} {
+  global ideal_lane
+  set arrivals {}
+  for {set lane 0} {$lane < 8} {incr lane} {
+    lappend arrivals [lane_pin_arrival $lane $ideal_lane]
+  }
+  return $arrivals
+}
+
+# middle of the span of the lanes' registers, from their mean pin arrival
+proc lane_target {} {
+  global lane_window
+  set pins [lane_pin_arrivals]
+  expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + ([lindex $lane_window 0] + [lindex $lane_window 1]) / 2.0}
+}
+
+proc report_arrivals {label} {
+  global groups
+  set pins [lsort -real [lane_pin_arrivals]]
+  set line [format "clock: %s, lane pins %.1f to %.1f ps, lane target %.1f ps" $label [lindex $pins 0] [lindex $pins end] [lane_target]]
+  foreach group $groups {
+    append line [format ", %s %.1f ps" $group [group_arrival $group]]
+  }
+  puts $line
+}
+
+# Balance on a global route. Placement parasitics take every clock wire at
+# M7's resistance, and the trunk's wide rule is faster still, so a chain set
+# on them left the lanes' paths into the top 93.5 ps short of hold at FF.
+# This route only measures: its guides are dropped, and the global_route
+# stage routes the final tree from scratch.
+detailed_placement
+set_global_routing_layer_adjustment $signal_layers 0.0
+global_route -allow_congestion -congestion_iterations 5
+estimate_parasitics -global_routing
+report_arrivals "global route, no delay cells"
+set target [lane_target]
+set gaps [dict create]
+foreach group $groups {
+  dict set gaps $group [expr {$target - [group_arrival $group]}]
+}
+
+# The chain's delay is read on placement parasitics, where its short wires
+# are modelled well enough. Each buffer's delay is learnt from the pass before.
+estimate_parasitics -placement
+foreach group $groups {
+  set gap [dict get $gaps $group]
+  set base [group_arrival $group]
+  set count 0
+  set step 18.0
+  for {set pass 0} {$pass < 5} {incr pass} {
+    set shift [expr {[group_arrival $group] - $base}]
+    set change [expr {int(round(($gap - $shift) / $step))}]
+    if {$change == 0 || $count + $change < 0} break
+    set before [group_arrival $group]
+    incr count $change
+    set_delay_chain $group $count
+    detailed_placement
+    estimate_parasitics -placement
+    set moved [expr {[group_arrival $group] - $before}]
+    if {abs($moved) > 5.0} {
+      set step [expr {$moved / $change}]
+    }
+  }
+  puts [format "clock: core_clk_%s %.1f ps from the lanes' target on the global route, %d delay cells add %.1f ps" \
+    $group $gap $count [expr {[group_arrival $group] - $base}]]
+  foreach name [dict get $delay_cells $group] {
+    [$block findInst $name] setPlacementStatus FIRM
   }
 }
-foreach name $delay_cells {
-  [$block findInst $name] setPlacementStatus FIRM
+report_arrivals "placement, with delay cells"
+foreach net [$block getNets] {
+  $net clearGuides
 }
 
 # supplies of the hand-placed cells, which global_connect skips once they are dont_touch
 global_connect
-set_dont_touch [get_cells [concat $trunk_cells $delay_cells]]
+set_dont_touch [get_cells [concat $trunk_cells {*}[dict values $delay_cells]]]

@@ -33,7 +33,7 @@ if {$antennas > 0} {
   repair_antennas -iterations 5 -ratio_margin 30
   check_placement -verbose
 }
-estimate_parasitics -global_routing
+estimate_parasitics -global_routing -spef_file $out_dir/global_route.spef
 save_stage global_route
 
 report_to global_route_timing.txt {
