@@ -97,7 +97,27 @@ branch $middle_net 1 0 7
 
 # The top's registers hang on trees of their own, each rooted at the middle
 # of the row behind a delay chain that brings it level with the lanes' registers.
+# Register groups, each with a tree over its own box. A single tree spanned
+# the whole upper-left quarter and the channel above lanes 4 to 7, and hung
+# the bin writers' row registers in the pin channels between the bin buffers
+# on leaf buffers 85 to 145 um from their parent below the macros (160 to
+# 250 ps of slew). The groups: the registers right of the notch, those level
+# with the bin buffers west and east of the gap between the two columns of
+# pairs, and the rest below the bin buffers.
+set buffers [instances_of fakeram7_256x256]
+set buffer_bottom [tcl::mathfunc::min {*}[lmap inst $buffers {microns [[$inst getBBox] yMin]}]]
+set buffer_edges [lsort -real [concat {*}[lmap inst $buffers {list [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] xMax]]}]]]
+set buffer_split [expr {([lindex $buffer_edges 7] + [lindex $buffer_edges 8]) / 2.0}]
+set notch_x [expr {[microns [[$block getDieArea] xMax]] / 2.0}]
 proc register_group {iterm} {
+  global buffer_bottom buffer_split notch_x
+  lassign [iterm_centre $iterm] x y
+  if {$x > $notch_x} {
+    return lane_channel
+  }
+  if {$y >= $buffer_bottom} {
+    return [expr {$x < $buffer_split ? "bins_west" : "bins_east"}]
+  }
   return registers
 }
 
@@ -214,6 +234,20 @@ foreach net $trunk_nets {
   }
 }
 puts "clock: $removed repair buffers taken off the trunk"
+
+# The register trees' nets above their leaves take the trunk's wide rule. On
+# the global route's parasitics the single tree's registers arrived 163 ps
+# after the lanes' target, 48 ps later than on placement parasitics: its
+# long H-tree segments land on M4 and M5 at minimum width.
+set spine_nets 0
+foreach group $groups {
+  foreach net [tree_nets [$block findNet core_clk_$group]] {
+    if {[drives_registers $net]} continue
+    assign_ndr -ndr clock_spaced -net [$net getName]
+    incr spine_nets
+  }
+}
+puts "clock: $spine_nets register tree nets on the wide rule"
 
 # arrivals at the slow corner
 set_propagated_clock [all_clocks]
