@@ -56,7 +56,9 @@ set free [lsort -real $free]
 set all [lsort -real $all]
 set lane_pins [lsort -real $lane_pins]
 set mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
-set sinks [lsort -real [concat $free $window]]
+set latest [lmap pin $lane_pins {expr {$pin + $lane_last}}]
+set sinks [lsort -real [concat $free $latest]]
+set span [lsort -real [concat $free $window]]
 set insertion [tcl::mathfunc::max [lindex $all end] {*}$window]
 
 report_to clock_${stage}_$corner.txt {
@@ -68,8 +70,10 @@ report_to clock_${stage}_$corner.txt {
   puts [format "lane pins          %8.1f to %8.1f" [lindex $::lane_pins 0] [lindex $::lane_pins end]]
   puts [format "top registers      %d outside the schedule, min %8.1f mean %8.1f max %8.1f" [llength $::free] [lindex $::free 0] $::mean [lindex $::free end]]
   puts [format "insertion delay    %8.1f" $::insertion]
-  puts [format "skew across block  %8.1f (top registers outside the schedule and the lanes' span from their views)" \
+  puts [format "skew across block  %8.1f (top registers outside the schedule and the lanes' latest registers)" \
     [expr {[lindex $::sinks end] - [lindex $::sinks 0]}]]
+  puts [format "                   %8.1f (with the lanes' earliest registers, early analysis)" \
+    [expr {[lindex $::span end] - [lindex $::span 0]}]]
   foreach clock {mac_clk apb_pclk} {
     set pins [all_registers -clock $clock -clock_pins]
     set values [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]

@@ -129,6 +129,10 @@ foreach iterm $register_pins {
   dict set pin_group [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $group
 }
 set groups [lsort [dict keys $group_pins]]
+
+# One small buffer takes the register trees off the trunk. Their four roots
+# on the middle hop made the lane pins 4 ps later.
+set register_tap [clock_buffer BUFx4_ASAP7_75t_L clock_registers_tap $middle_x [expr {$trunk_y + 1.0}] $middle_net]
 set group_roots {}
 set group_nets {}
 set delay_cells [dict create]
@@ -148,7 +152,7 @@ foreach group $groups {
 
 set delay_cell BUFx4_ASAP7_75t_L
 proc set_delay_chain {group count} {
-  global delay_cells delay_cell middle_x trunk_y middle_net groups
+  global delay_cells delay_cell middle_x trunk_y register_tap groups
   set block [ord::get_db_block]
   set input [[$block findInst clock_${group}_root] findITerm A]
   if {[$input getNet] ne "NULL"} {
@@ -161,7 +165,7 @@ proc set_delay_chain {group count} {
     odb::dbNet_destroy $output
   }
   set names {}
-  set net $middle_net
+  set net $register_tap
   set row [lsearch -exact $groups $group]
   for {set index 0} {$index < $count} {incr index} {
     set name clock_${group}_delay_$index
@@ -177,7 +181,7 @@ foreach group $groups {
 
 # legalize the hand-placed cells, then hold them
 detailed_placement
-foreach name [concat $trunk_cells $group_roots] {
+foreach name [concat $trunk_cells clock_registers_tap $group_roots] {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
@@ -210,7 +214,7 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx16f_ASAP7_75t_L \
 # others (lanes 0 to 3 took their clock 24 ps after lanes 4 to 7). Those
 # buffers come out again, so every lane keeps the same wire and buffer count.
 # Held as dont_touch, the trunk nets stop the repair instead (RSZ-3006).
-set built [concat $trunk_cells $group_roots]
+set built [concat $trunk_cells clock_registers_tap $group_roots]
 set removed 0
 foreach net $trunk_nets {
   set repaired 1
@@ -333,6 +337,24 @@ foreach group $groups {
       set step [expr {$moved / $change}]
     }
   }
+  # the last cell's size trims what a whole cell can't
+  if {$count > 0} {
+    set last [get_cells [lindex [dict get $delay_cells $group] end]]
+    set best $delay_cell
+    set best_error [expr {abs($gap - [group_arrival $group] + $base)}]
+    foreach cell {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
+      replace_cell $last $cell
+      estimate_parasitics -placement
+      set error [expr {abs($gap - [group_arrival $group] + $base)}]
+      if {$error < $best_error} {
+        set best $cell
+        set best_error $error
+      }
+    }
+    replace_cell $last $best
+    detailed_placement
+    estimate_parasitics -placement
+  }
   puts [format "clock: core_clk_%s %.1f ps from the lanes' target on the global route, %d delay cells add %.1f ps" \
     $group $gap $count [expr {[group_arrival $group] - $base}]]
   foreach name [dict get $delay_cells $group] {
@@ -346,4 +368,4 @@ foreach net [$block getNets] {
 
 # supplies of the hand-placed cells, which global_connect skips once they are dont_touch
 global_connect
-set_dont_touch [get_cells [concat $trunk_cells {*}[dict values $delay_cells]]]
+set_dont_touch [get_cells [concat $trunk_cells clock_registers_tap {*}[dict values $delay_cells]]]
