@@ -259,18 +259,28 @@ sta::set_cmd_scene [sta::find_scene slow]
 set lane_window [lane_window slow]
 set ideal_lane [expr {[lane_latency slow] == $planned_lane_latency}]
 
-proc group_arrival {group} {
+proc group_arrivals {group} {
   global pin_group
-  set total 0.0
-  set count 0
+  set arrivals {}
   foreach pin [top_register_clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    if {![dict exists $pin_group $key] || [dict get $pin_group $key] ne $group} continue
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    incr count
+    if {[dict exists $pin_group $key] && [dict get $pin_group $key] eq $group} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
   }
-  expr {$total / $count}
+  lsort -real $arrivals
+}
+
+proc group_arrival {group} {
+  set arrivals [group_arrivals $group]
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+# the 99th percentile, so that one far leaf doesn't set the group
+proc group_tail {group} {
+  set arrivals [group_arrivals $group]
+  lindex $arrivals [expr {int(0.99 * ([llength $arrivals] - 1))}]
 }
 
 proc lane_pin_arrivals {} {
@@ -282,19 +292,24 @@ proc lane_pin_arrivals {} {
   return $arrivals
 }
 
-# middle of the span of the lanes' registers, from their mean pin arrival
+# The lanes' latest register less a margin. Each group's late tail is set
+# there, so that the top's registers fall inside the lanes' own span. At the
+# middle of the view's span (pin plus the mean of min_clock_tree_path and
+# max_clock_tree_path) their mean came 50 ps ahead of the lanes' latest at SS
+# and 67 ps at FF, since the view's min path is an early-analysis figure.
+set lane_margin 20.0
 proc lane_target {} {
-  global lane_window
+  global lane_window lane_margin
   set pins [lane_pin_arrivals]
-  expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + ([lindex $lane_window 0] + [lindex $lane_window 1]) / 2.0}
+  expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + [lindex $lane_window 1] - $lane_margin}
 }
 
 proc report_arrivals {label} {
   global groups
   set pins [lsort -real [lane_pin_arrivals]]
-  set line [format "clock: %s, lane pins %.1f to %.1f ps, lane target %.1f ps" $label [lindex $pins 0] [lindex $pins end] [lane_target]]
+  set line [format "clock: %s, lane pins %.1f to %.1f ps, lane target %.1f ps, groups' mean/tail" $label [lindex $pins 0] [lindex $pins end] [lane_target]]
   foreach group $groups {
-    append line [format ", %s %.1f ps" $group [group_arrival $group]]
+    append line [format ", %s %.1f/%.1f ps" $group [group_arrival $group] [group_tail $group]]
   }
   puts $line
 }
@@ -312,7 +327,7 @@ report_arrivals "global route, no delay cells"
 set target [lane_target]
 set gaps [dict create]
 foreach group $groups {
-  dict set gaps $group [expr {$target - [group_arrival $group]}]
+  dict set gaps $group [expr {$target - [group_tail $group]}]
 }
 
 # The chain's delay is read on placement parasitics, where its short wires
@@ -337,24 +352,33 @@ foreach group $groups {
       set step [expr {$moved / $change}]
     }
   }
-  # the last cell's size trims what a whole cell can't
+  # The size of the last delay cell, or of the root where there is none,
+  # trims what a whole delay cell can't: the first one adds about 40 ps.
   if {$count > 0} {
-    set last [get_cells [lindex [dict get $delay_cells $group] end]]
-    set best $delay_cell
-    set best_error [expr {abs($gap - [group_arrival $group] + $base)}]
-    foreach cell {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
-      replace_cell $last $cell
-      estimate_parasitics -placement
-      set error [expr {abs($gap - [group_arrival $group] + $base)}]
-      if {$error < $best_error} {
-        set best $cell
-        set best_error $error
-      }
-    }
-    replace_cell $last $best
-    detailed_placement
-    estimate_parasitics -placement
+    set trim [lindex [dict get $delay_cells $group] end]
+    set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f}
+  } else {
+    set trim clock_${group}_root
+    set sizes {BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
   }
+  set best [[[$block findInst $trim] getMaster] getName]
+  set best_error [expr {abs($gap - [group_arrival $group] + $base)}]
+  foreach size $sizes {
+    replace_cell [get_cells $trim] ${size}_ASAP7_75t_L
+    estimate_parasitics -placement
+    set error [expr {abs($gap - [group_arrival $group] + $base)}]
+    if {$error < $best_error} {
+      set best ${size}_ASAP7_75t_L
+      set best_error $error
+    }
+  }
+  replace_cell [get_cells $trim] $best
+  set status [[$block findInst $trim] getPlacementStatus]
+  [$block findInst $trim] setPlacementStatus PLACED
+  detailed_placement
+  [$block findInst $trim] setPlacementStatus $status
+  estimate_parasitics -placement
+  puts [format "clock: core_clk_%s %s %s" $group $trim $best]
   puts [format "clock: core_clk_%s %.1f ps from the lanes' target on the global route, %d delay cells add %.1f ps" \
     $group $gap $count [expr {[group_arrival $group] - $base}]]
   foreach name [dict get $delay_cells $group] {
