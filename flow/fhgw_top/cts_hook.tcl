@@ -199,12 +199,11 @@ foreach net $trunk_nets {
   assign_ndr -ndr clock_spaced -net [$net getName]
 }
 
-# ordinary trees for the top's registers and the MAC and APB clocks. A
-# buffer spacing of 100 um (5 to 6 buffers a path instead of 10 to 11)
-# looked better on placement parasitics, but on the global route's, with
-# the tree's buffers also moved towards their loads, the register tree
-# spread from 615 to 774 ps at SS, so the builder keeps its own spacing
-# (runs/top_tree_grid.rst).
+# trees for the register groups and the MAC and APB clocks. A buffer spacing
+# of 100 um (5 to 6 buffers a path instead of 10 to 11) looked better on
+# placement parasitics, but on the global route's, with the tree's buffers
+# also moved towards their loads, the single register tree spread from 615
+# to 774 ps at SS, so the builder keeps its own spacing.
 set tree_nets [concat $group_nets [[[$block findBTerm mac_clk] getNet] getName] [[[$block findBTerm apb_pclk] getNet] getName]]
 clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -sink_clustering_enable -apply_ndr none \
@@ -239,10 +238,10 @@ foreach net $trunk_nets {
 }
 puts "clock: $removed repair buffers taken off the trunk"
 
-# The register trees' nets above their leaves take the trunk's wide rule. On
-# the global route's parasitics the single tree's registers arrived 163 ps
-# after the lanes' target, 48 ps later than on placement parasitics: its
-# long H-tree segments land on M4 and M5 at minimum width.
+# The register trees' nets above their leaves take the trunk's wide rule.
+# The single tree's registers arrived 48 ps later on the global route's
+# parasitics than on placement parasitics, since its long H-tree segments
+# land on M4 and M5 at minimum width.
 set spine_nets 0
 foreach group $groups {
   foreach net [tree_nets [$block findNet core_clk_$group]] {

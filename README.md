@@ -12,7 +12,7 @@ The picture is one routed lane, as rebuilt with single-bit flops (69.0 by 308.9 
 
 - Lane: rebuilt with main's synthesis (single-bit flops for every register, 57a8717) and signed off with `--record` from the project's checkout: SIGNOFF OPEN, 27 checks passing and only `rtl` open, now on one register, `u_cpri_rx.boundary_bfn`, whose cause is not explained; setup +4.2 ps at SS, hold +9.2 ps at FF, power 56.2 mW (`runs/lane_signoff_record.txt`, figures in `runs/signoff.csv`). Its project checks (`runs/lane_checks_new.txt`): insertion 319.8 ps, hold buffers 2.70%, SLVT 0.30%, starting utilization 52.85% pass; skew 98.1 ps against 80 ps and offsets 113.0 ps against 90 ps fail, because the skew stage tapped the two history macros' clocks from nets ahead of the tree through long wires. The lane of the clean run at a1bf9e4 had passed every project check (skew 69.9 ps) with `rtl` open on 3 registers and 24 macro inputs.
 - Top (clean run, a1bf9e4): routed to 0 router violations with its ECO; sign-off SIGNOFF FAIL with 20 checks passing, drc and lvs among them (`runs/top_signoff_release.txt`). It misses: `routing`, 23 M4 spacing errors along the clock trunk, whose rule broke the kit's width and spacing tables; `ir`, 4.46% on VDD at bin buffer 7 and 4.90% on VSS at lane 7 against 2%; `slack`, -5.2 ps at SS in `u_uplane_tx` (besides the func-mode scan budget of that commit); `clocks`, port-register skew 89.5 ps against 45.2 ps at a scan chain's first flop; `levels` (the lane's report) and `record` (no top row in `runs/signoff.csv` yet). `rtl` and `electrical` failed only on pending rows that main had already removed. The project's checks: flat timing -109.2 ps (the same scan budget), insertion from the top pin 713.8 ps, block skew 155.4 ps and 310 unlisted offsets, all set by bin writers 6 and 7's row registers, whose leaf buffers hang 85 to 145 um from their parent.
-- Main's changes (`runs/top_tree_grid.rst`): the top's chains run as rings that end at their ports' height; `u_uplane_tx`'s message-select registers are clocked 50 ps early; M8 and M9 carry a 2.0 um strap of each net every 5.4 um instead of 1.6 um every 21.6 um; the trunk keeps minimum width at twice the minimum spacing. At global route (development top on the clean run's lane, trial C) there is no overflow, setup -73.4 ps at SS on the reset fan-out and hold -1.4 ps at FF; the lane pins lie within 1.7 ps, and the register tree spreads from 485 to 682 ps at SS. A register-tree change that looked better on placement parasitics (buffers 100 um apart and moved to their loads) spread the tree to 774 ps on global-route parasitics and stopped the global router's repair pass, and was taken back.
+- Main's changes (`runs/top_tree_grid.rst`): the top's chains run as rings that end at their ports' height; `u_uplane_tx`'s message-select registers are clocked 50 ps early; M8 and M9 carry a 2.0 um strap of each net every 5.4 um instead of 1.6 um every 21.6 um; the trunk keeps minimum width at twice the minimum spacing. At global route (development top on the clean run's lane, trial C) there is no overflow, setup -73.4 ps at SS on the reset fan-out and hold -1.4 ps at FF; the lane pins lie within 1.7 ps, and the register tree spreads from 485 to 682 ps at SS. A register-tree change that looked better on placement parasitics (buffers 100 um apart and moved to their loads) spread the tree to 774 ps on global-route parasitics and stopped the global router's repair pass, and was taken back. On branch `topclk` (`runs/top_clock_gr.rst`) the trunk takes the kit's next legal wide rule, the top's registers grow as four trees by region, and each tree's delay chain is set on a measurement global route; on a saved placement of main the lane pins arrive at 262.1 to 263.6 ps, the top's registers at 515.4 to 549.4 ps, insertion 563.9 ps and block skew 48.5 ps at SS (69.6 ps at FF) on global-route parasitics, with no overflow and hold +0.6 ps at FF after repair. The figures recorded before for the register tree at global route were placement estimates.
 
 RTL freeze was declared at commit d378ba2. One change followed, for a failing test: every RTL assertion now waits for a first reset (8ac0d73), because the top's gate-level runs start the lanes' RTL from a random state, where they fired at once. Synthesis ignores assertions, and the register that arms them appears in neither synthesized netlist. The RTL has not changed since.
 
