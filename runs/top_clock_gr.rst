@@ -197,7 +197,7 @@ Trials
      - 528 (0.56%)
      - 0
 
-Trial E was stopped by hand during the global-route stage's hold repair, as trial A had been. In F, G and H the setup misses left after repair are data paths inside ``u_cfg_bridge`` (``access_addr[8]`` to ``read_shift``) and ``u_top_regs`` (``take_read`` to ``take_section``), with launch and capture on the same register tree: about 870 ps of data path with 100 to 170 ps long-wire stages, and 36 ps of the tree's early/late derate left after reconvergence credit.
+Trial E's global-route stage was stopped during its hold repair, as trial A's had been, to leave the machine to the next trials. In F, G and H the setup misses left after repair are data paths inside ``u_cfg_bridge`` (``access_addr[8]`` to ``read_shift``) and ``u_top_regs`` (``take_read`` to ``take_section``), with launch and capture on the same register tree: in trial F about 870 ps of data path with stages of 100 to 170 ps on long wires, and 32 ps of the tree's early and late derates beyond the reconvergence credit.
 
 Budget
 ======
@@ -208,30 +208,72 @@ Budget
    * - figure
      - limit
      - SS
+     - TT
      - FF
    * - top pin to lane pins (ps)
      - 265 at SS
      - 262.1 to 263.6
+     - 199.1 to 200.8
      - 164.4 to 166.1
    * - inside a lane, view's latest register (ps)
      - 330 at SS
      - 300.3
+     - 244.5
      - 214.1
+   * - top registers min / mean / max (ps)
+     -
+     - 515.4 / 531.1 / 549.4
+     - 385.0 / 397.3 / 411.1
+     - 310.5 / 322.9 / 334.8
    * - insertion from the top pin (ps)
      - 600
      - 563.9
+     - 445.3
      - 380.1
    * - block skew outside the schedule (ps)
      - 100
      - 48.5
+     - 60.3
      - 69.6
 
-All four are met at global route on the lanes' views. The lane figure is the view's; the clean run's flat check measured 334.8 ps inside the lane, over the 330 ps share, and the lanes were not changed here. The typical corner was not run, since the flow loads the slow and fast views only.
+All are met at global route on the lanes' views. The typical figures come from the report run on the slow SPEF, which is the fast one too (the kit has one set of layer RC, and the stage's two files are identical). The lane figure is the view's; the clean run's flat check measured 334.8 ps inside the lane, over the 330 ps share, and the lanes were not changed here.
 
 Global router's incremental pass
 ================================
 
-F, G and H finished the global-route stage's incremental pass after repair with no overflow. In them the tree is built and its geometry is final before the first route that counts; the measurement route in the CTS stage is thrown away, and nothing moves a tree buffer after CTS. GRT_REDUCTION
+F, G and H finished the global-route stage's incremental pass after repair with no overflow. In them nothing moves a tree buffer after the tree is built, and the measurement route in the CTS stage is thrown away, so the route that counts starts from the final tree.
+
+Trial D's stop was taken apart on its own skew-stage database (two leaf drivers moved after CTS), each case in a session of its own: the stage's ``global_route``, ``global_route -start_incremental``, the repair steps listed, ``global_route -end_incremental``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - steps between start and end
+     - end of the incremental pass
+   * - none
+     - finished
+   * - ``repair_design``, ``detailed_placement``
+     - finished
+   * - ``repair_timing -setup``
+     - finished
+   * - ``repair_design``, ``repair_timing -setup``
+     - finished
+   * - ``repair_design``, ``repair_timing -hold``, ``detailed_placement``
+     - finished
+   * - ``repair_timing -setup``, ``detailed_placement``
+     - stopped
+   * - ``repair_design``, ``repair_timing -setup``, ``detailed_placement``
+     - stopped
+   * - all four, as in the stage
+     - stopped
+
+Each stop is at the same edge::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (110, 707) usage=65535 limit=3300
+
+Gcell (110, 707) spans 62.70 to 63.27 um by 402.99 to 403.56 um, among ``u_top_regs`` logic and bank registers, about 140 um and 430 um from the two moved buffers (at 179.8, 476.0 and 482.1, 319.4 um). The smallest case is setup repair followed by legalization inside the incremental window; either alone passes. The moves therefore did not break the router where they stood: they changed the tree's timing, hence what setup repair edited, and legalizing those edits left an edge whose usage reads 65535, a 16-bit count taken below zero. Trial C's database, the same flow without the moves, finished the same stage.
+
+In the smallest case legalization moved 14 cells, nine of them buffers that setup repair had just inserted (``rebuffer12222`` to ``rebuffer12245``), none within 8 um of that gcell; the nearest, ``u_top_regs/rebuffer12234`` and ``rebuffer12236`` on ``u_top_regs/net6621``, moved 0.1 and 0.3 um at 55 um, 442 to 458 um. This points at a net that the window handled twice, once for the repair and once for the move, rather than at the cell under the edge; which net was not pinned down.
 
 Running a trial
 ===============

@@ -62,7 +62,7 @@ set span [lsort -real [concat $free $window]]
 set insertion [tcl::mathfunc::max [lindex $all end] {*}$window]
 
 report_to clock_${stage}_$corner.txt {
-  puts "core_clk at $::corner, $::stage, late arrivals (ps)[expr {$::spef ne "" ? ", [file tail $::spef]" : ", placement parasitics"}]"
+  puts "core_clk at $::corner, $::stage, late arrivals (ps)[expr {$::spef ne "" ? ", [file tail $::spef]" : ", placement parasitics"}][expr {$::ideal_lane ? ", lane pins from their drivers' inputs plus $::planned_driver_delay ps" : ""}]"
   puts [format "%-18s %8s %8s %8s %8s" pin early late "lane min" "lane max"]
   foreach line $::lines {
     puts $line
