@@ -95,15 +95,13 @@ proc branch {net level first last} {
 set lane_pins [lsort -command {apply {{a b} {string compare -nocase [[$a getInst] getName] [[$b getInst] getName]}}} $lane_pins]
 branch $middle_net 1 0 7
 
-# The top's registers hang on trees of their own, each rooted at the middle
-# of the row behind a delay chain that brings it level with the lanes' registers.
-# Register groups, each with a tree over its own box. A single tree spanned
-# the whole upper-left quarter and the channel above lanes 4 to 7, and hung
-# the bin writers' row registers in the pin channels between the bin buffers
-# on leaf buffers 85 to 145 um from their parent below the macros (160 to
-# 250 ps of slew). The groups: the registers right of the notch, those level
-# with the bin buffers west and east of the gap between the two columns of
-# pairs, and the rest below the bin buffers.
+# The top's registers hang on four trees by region, each rooted at the middle
+# of the row behind a delay chain that brings it level with the lanes. One
+# tree over the whole upper-left quarter and the channel above lanes 4 to 7
+# hung the bin writers' row registers on leaf buffers 85 to 145 um from their
+# parent below the bin buffers (160 to 250 ps of slew). The regions: right of
+# the notch, level with the bin buffers west and east of the gap between the
+# two columns of pairs, and the rest below the bin buffers.
 set buffers [instances_of fakeram7_256x256]
 set buffer_bottom [tcl::mathfunc::min {*}[lmap inst $buffers {microns [[$inst getBBox] yMin]}]]
 set buffer_edges [lsort -real [concat {*}[lmap inst $buffers {list [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] xMax]]}]]]
