@@ -41,3 +41,7 @@ lane-trial-tap-limit-skew,working tree of 2151630,fhgw_lane,skew stage,7.6,0,7.6
 top-trial-D-global-route,working tree of 3fdc4e0,fhgw_top,global route (stopped in repair),-106.5,-5603.6,-57.0,0,not routed,not recorded,"main's flow on trial C's placement with the drivers of two far leaf groups moved: GRT-0228 in the incremental pass; figures before repair (runs/top_tree_grid.rst)"
 lane-rtl-probe-bfn,670f0fe,fhgw_lane,floorplan (synthesized netlist),not judged,not judged,not judged,not judged,not routed,not recorded,"signoff --only rtl on the synthesized lane with the 8-bit BFN: 7 of 7 items pass, boundary_bfn matched (runs/lane_rtl_bfn.rst)"
 handoff-views-a1bf9e4,a8e1316 on the clean run of a1bf9e4,both,hand-off views and read-back on copies of the final databases,not judged,not judged,not judged,not judged,not judged,not recorded,runs/handoff_views.rst
+top-trial-E-global-route,2515c78 (flow) on a saved placement of main,fhgw_top,global route (stopped in hold repair),-105.9,-5731.4,-93.5,0,not routed,not recorded,"single register tree, wide trunk, balanced on a measurement route: tree 163 ps late, no delay cell; lane pins 263.1 to 265.0 ps, top registers 645.2/673.8/761.2 ps at SS on global-route parasitics; figures before repair (runs/top_clock_gr.rst)"
+top-trial-F-global-route,3cbb667 (flow) on a saved placement of main,fhgw_top,global route,-47.9,-476.0,0.6,0,not routed,not recorded,"four register trees by region, wide rule above their leaves: lane pins 263.6 to 265.0 ps, top registers 494.5/512.5/538.5 ps, insertion 565.3 ps, block skew 70.8 ps at SS, 79.7 ps at FF (runs/top_clock_gr.rst)"
+top-trial-G-global-route,76d95fc (flow) on a saved placement of main,fhgw_top,global route,-47.8,-397.9,0.6,0,not routed,not recorded,"register trees tapped off the trunk by one buffer: lane pins 262.1 to 263.5 ps, top registers 490.0/513.2/532.2 ps, insertion 563.8 ps, block skew 73.8 ps at SS, 79.7 ps at FF (runs/top_clock_gr.rst)"
+top-trial-H-global-route,a7315f0 (flow) on a saved placement of main,fhgw_top,global route,-47.2,-296.6,0.6,0,not routed,not recorded,"register trees' tails 20 ps before the lanes' latest register: lane pins 262.1 to 263.6 ps, top registers 515.4/531.1/549.4 ps, insertion 563.9 ps, block skew 48.5 ps at SS, 69.6 ps at FF against the lanes' latest registers (runs/top_clock_gr.rst)"
