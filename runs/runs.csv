@@ -43,3 +43,4 @@ top-trial-E-global-route,2515c78 (flow) on a saved placement of main,fhgw_top,gl
 top-trial-F-global-route,3cbb667 (flow) on a saved placement of main,fhgw_top,global route,-47.9,-476.0,0.6,0,not routed,not recorded,"four register trees by region, wide rule above their leaves: lane pins 263.6 to 265.0 ps, top registers 494.5/512.5/538.5 ps, insertion 565.3 ps, block skew 70.8 ps at SS, 79.7 ps at FF (runs/top_clock_gr.rst)"
 top-trial-G-global-route,76d95fc (flow) on a saved placement of main,fhgw_top,global route,-47.8,-397.9,0.6,0,not routed,not recorded,"register trees tapped off the trunk by one buffer: lane pins 262.1 to 263.5 ps, top registers 490.0/513.2/532.2 ps, insertion 563.8 ps, block skew 73.8 ps at SS, 79.7 ps at FF (runs/top_clock_gr.rst)"
 top-trial-H-global-route,a7315f0 (flow) on a saved placement of main,fhgw_top,global route,-47.2,-296.6,0.6,0,not routed,not recorded,"register trees' tails 20 ps before the lanes' latest register: lane pins 262.1 to 263.6 ps, top registers 515.4/531.1/549.4 ps, insertion 563.9 ps, block skew 48.5 ps at SS, 69.6 ps at FF against the lanes' latest registers (runs/top_clock_gr.rst)"
+top-trial-I-global-route,7dac86c (flow) on a saved placement of main,fhgw_top,global route,-47.2,-296.6,0.6,0,not routed,not recorded,"trial H's flow rerun at the commit of its record: the same figures as H (runs/top_clock_gr.rst)"

@@ -197,7 +197,7 @@ Trials
      - 528 (0.56%)
      - 0
 
-Trial E's global-route stage was stopped during its hold repair, as trial A's had been, to leave the machine to the next trials. In F, G and H the setup misses left after repair are data paths inside ``u_cfg_bridge`` (``access_addr[8]`` to ``read_shift``) and ``u_top_regs`` (``take_read`` to ``take_section``), with launch and capture on the same register tree: in trial F about 870 ps of data path with stages of 100 to 170 ps on long wires, and 32 ps of the tree's early and late derates beyond the reconvergence credit.
+Run I, of the flow at 7dac86c (trial H's flow with comments and the report's header changed), gave the same figures as H to the tenth of a picosecond in every row above. Trial E's global-route stage was stopped during its hold repair, as trial A's had been, to leave the machine to the next trials. In F, G and H the setup misses left after repair are data paths inside ``u_cfg_bridge`` (``access_addr[8]`` to ``read_shift``) and ``u_top_regs`` (``take_read`` to ``take_section``), with launch and capture on the same register tree: in trial F about 870 ps of data path with stages of 100 to 170 ps on long wires, and 32 ps of the tree's early and late derates beyond the reconvergence credit.
 
 Budget
 ======
