@@ -11,3 +11,8 @@ The clean run of a1bf9e4 needed about 8 h 20 min end to end (``runs/release.rst`
 To finish it in a later session, if the machine and ``/var/cache`` are kept: ``cd /var/cache/rel2/main && git pull --ff-only && make signoff``. Every stage whose inputs' content is unchanged is kept; the sign-off steps, checks and simulations run again. If the folder is gone, the run starts again from a fresh clone.
 
 At about 8 h 20 min the run cannot reach its verdict within the session that started it; how far it got is in the issue's closing note and in the README.
+
+Not finished
+============
+
+The run stopped with the session: the lane had reached its ECO stage and the top its synthesis. It was not resumed, because the next session changed the RTL (the reset distribution, the 8-bit BFN, the R16 commit rule and ``ENGINE_WIDTH`` 14) and the flow (skew taps, the lane's routing settings and ECO margin, the top's lane pitch and clock trees), so every stage it had saved was out of date. It gave no figure.

@@ -36,7 +36,7 @@ top-trial-A-global-route,working tree of 44cdb9b,fhgw_top,global route (stopped 
 top-trial-B-global-route,working tree of 44cdb9b,fhgw_top,global route (stopped in repair),-101.5,-5829.7,-89.3,0,not routed,not recorded,"buffers moved to their loads, trunk 0.12/0.16 um rule; GRT-0228 in the incremental pass; figures before repair (runs/top_tree_grid.rst)"
 top-trial-C-global-route,b87b28c (flow) on the clean run's lane,fhgw_top,global route,-73.4,-5150.3,-1.4,0,not routed,not recorded,"main's top flow: lane pins 297.1 to 298.8 ps, top registers 485.3/590.7/681.9 ps at SS, block skew 196.5 ps; worst setup on the reset fan-out (runs/top_tree_grid.rst)"
 lane-record-57a8717,57a8717 (flow),fhgw_lane,sign-off --record on the lane rebuilt with single-bit flops,4.2,0,9.2,0,0,6243.5,"SIGNOFF OPEN: 27 pass, rtl open on u_cpri_rx.boundary_bfn only; figures written to runs/signoff.csv (runs/lane_signoff_record.txt); project checks: insertion 319.8 ps pass, skew 98.1 ps and offsets 113.0 ps fail (runs/lane_checks_new.txt)"
-release2-main,a5e61aa then 9942422 (records only),both,started 05:40 on 2026-12-26,not reached,not reached,not reached,not reached,not reached,not recorded,"clean make signoff of main left to finish in the next session (runs/release2.rst)"
+release2-main,a5e61aa then 9942422 (records only),both,lane ECO and top synthesis when the session stopped; not resumed,not reached,not reached,not reached,not reached,not reached,not recorded,"clean make signoff of main; abandoned once the RTL and flow changed (runs/release2.rst)"
 lane-trial-tap-limit-skew,working tree of 2151630,fhgw_lane,skew stage,7.6,0,7.6,not judged,not routed,not recorded,"skew-stage taps bounded to 40 um from the pin: history macros fed from level-2 nets instead of the root and input nets; sram_early mean -35.8 ps at SS, -15.3 ps at FF on placement parasitics; not on main (README)"
 top-trial-D-global-route,working tree of 3fdc4e0,fhgw_top,global route (stopped in repair),-106.5,-5603.6,-57.0,0,not routed,not recorded,"main's flow on trial C's placement with the drivers of two far leaf groups moved: GRT-0228 in the incremental pass; figures before repair (runs/top_tree_grid.rst)"
 lane-rtl-probe-bfn,670f0fe,fhgw_lane,floorplan (synthesized netlist),not judged,not judged,not judged,not judged,not routed,not recorded,"signoff --only rtl on the synthesized lane with the 8-bit BFN: 7 of 7 items pass, boundary_bfn matched (runs/lane_rtl_bfn.rst)"
