@@ -12,7 +12,7 @@ The picture is the routed 14-bit lane that was signed off with `--record` (67.50
 
 - **RTL** (each change tested before the flow used it): `ENGINE_WIDTH` 14, the width nearest the planned size, with -26.0 dB bin EVM on 16-QAM in the model's self-test (`runs/size.rst`); the core reset reaches each unit through one register of its own at both levels, and data registers read only under a valid have no reset (`runs/reset_fanout.rst`); the CPRI receiver keeps only the 8 BFN bits that the lane reads, which clears the lane's `rtl` check (`runs/lane_rtl_bfn.rst`); a pending commit also swaps while its carrier is silent, so a carrier without link no longer holds it (review case R16, `runs/r16_bench.rst`). Both benches pass on the merged RTL (lane 14 runs, top 17), and a new lane case, `low_level`, makes every bin bit toggle (`runs/low_bits.rst`).
 - **Lane** (inputs as at 17ea360): `signoff run signoff/fhgw_lane.toml --record` gives **SIGNOFF OPEN**, 27 checks passing, `rtl`, `drc`, `lvs`, `ir` and `goals` among them, and only `mutants` open at 25 of 30 (bar 26): the reset change moved the draw, and the five survivors change no port value under any stimulus that the specification allows (`runs/lane_mutants.rst`). Setup +6.2 ps at SS, hold +12.6 ps at FF, die 20,849 um2 (goal 21,000), power 56.1 mW. The project's checks (`runs/lane_checks_final.txt`): insertion 316.1 ps at SS (budget 330), offsets 56.6 ps, hold buffers 8.10%, utilization 52.95% and SLVT 0.24% pass; skew is 85.9 ps at FF against 80 ps, set by one bin-buffer macro whose skew tap found no net above the leaf level within 40 um.
-- **Top**: the wide-rule trunk and four register trees by region, each balanced on a measurement global route, meet the clock budget at global route on a saved placement with the lane views of the clean run (trial H, `runs/top_clock_gr.rst`): lane pins 262.1 to 263.6 ps, insertion 563.9 ps at SS and 380.1 ps at FF, block skew 48.5 ps at SS and 69.6 ps at FF, no overflow, hold +0.6 ps at FF after repair, setup -47.2 ps at SS after repair inside `u_cfg_bridge` and `u_top_regs`. The far leaves at bin writers 6 and 7 are gone. Lanes now stand 76.03 um apart, which brings the bounding box to 618.62 by 652.32 um (403,543 um2, goal 410,000), and the bump points follow that floorplan. The top has not been routed on main's flow, so `ir` (the dense M8 and M9 mesh), `routing` (the legal wide rule), `clocks` (ring-ordered scan chains), `slack`, flat timing, `levels` and `record` stay open.
+- **Top**: the wide-rule trunk and four register trees by region, each balanced on a measurement global route, meet the clock budget at global route on a saved placement with the lane views of the clean run (trial H, `runs/top_clock_gr.rst`): lane pins 262.1 to 263.6 ps, insertion 563.9 ps at SS and 380.1 ps at FF, block skew 48.5 ps at SS and 69.6 ps at FF, no overflow, hold +0.6 ps at FF after repair, setup -47.2 ps at SS after repair inside `u_cfg_bridge` and `u_top_regs`. The far leaves at bin writers 6 and 7 are gone. Main's top, built on the signed-off 14-bit lane to its global route (`runs/top_main_gr.rst`), gives lane pins 259.7 to 261.1 ps, insertion 544.1 ps and block skew 57.0 ps at SS (358.9 and 68.8 ps at FF), no overflow and hold +2.8 ps at FF after repair. The reset fan-out miss is gone there (-2.6 ps at the worst reset path), and setup is set by func-mode paths from lane 7's scan outputs to `scan_out` at the die's left edge (-252.9 ps against the 20 ps budget), with -10.2 ps the worst internal path. Lanes now stand 76.03 um apart, which brings the bounding box to 618.62 by 652.32 um (403,543 um2, goal 410,000), and the bump points follow that floorplan. The top has not been routed on main's flow, so `ir` (the dense M8 and M9 mesh), `routing` (the legal wide rule), `clocks` (ring-ordered scan chains), `slack`, flat timing, `levels` and `record` stay open.
 - **Run time**: thread counts are pinned by level (lane 14, top 11, the top's sign-off 13), the lane's global route holds fewer tracks on M2 and M3, and its ECO mends only real hold misses. A 14-bit lane then routed in 53 minutes at 14 threads on a loaded machine and needed no ECO, against 66 and 31 minutes in the clean run of a1bf9e4. Sign-off steps record their start and end, and `scripts/stage_times.py` tabulates a clean run; the 6.5 h target has not been measured.
 - **Hand-off**: `make views` builds both levels' GDS, LEF, Liberty at SS, TT and FF (one corner a session, no driving cell on the clock port), netlist, SPEF and each mode's SDC, and `make views-readback` reads each back, failing on a bad file (`runs/handoff_views.rst`). `make skew-table` writes `doc/skew_schedule.rst` from the schedule files and the final databases. `doc/integration.rst` gives the integration notes, with figures from the clean run of a1bf9e4.
 
@@ -20,11 +20,11 @@ The picture is the routed 14-bit lane that was signed off with `--record` (67.50
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| core clock, setup at SS with OCV and 25 ps uncertainty | 904 ps | lane +6.2 ps; top -5.2 ps in sign-off at a1bf9e4 besides -89.5 ps on that commit's scan budget; main's clock trees -47.2 ps at global route | lane sign-off (17ea360); top: clean run (a1bf9e4), trial H (a7315f0) |
-| hold at FF, 10 ps uncertainty | 0 ps | lane +12.6 ps; top +0.1 ps at a1bf9e4, +0.6 ps at global route (trial H) | as above |
+| core clock, setup at SS with OCV and 25 ps uncertainty | 904 ps | lane +6.2 ps; top -5.2 ps in sign-off at a1bf9e4 besides -89.5 ps on that commit's scan budget; main's top -252.9 ps at global route on the scan-out port paths, -10.2 ps inside | lane sign-off (17ea360); top: clean run (a1bf9e4), main at global route (2ced757) |
+| hold at FF, 10 ps uncertainty | 0 ps | lane +12.6 ps; top +0.1 ps at a1bf9e4, +2.8 ps at global route on main | as above |
 | slew (Liberty and SDC, 320 ps) | 0 misses | lane 0; top 0 at a1bf9e4 | lane sign-off; clean run |
-| core insertion delay | 330 ps in a lane, 265 ps to a lane pin, 600 ps from the top pin | lane 316.1 ps at SS; lane pins 262.1 to 263.6 ps and 563.9 ps from the top pin at global route (713.8 ps routed at a1bf9e4) | `check-lane-insertion` (17ea360); trial H |
-| skew outside scheduled offsets | 80 ps in a lane, 100 ps block-wide | lane 85.9 ps at FF (open); block 48.5 ps at SS, 69.6 ps at FF at global route (155.4 ps routed at a1bf9e4) | `check-lane-skew` (17ea360); trial H |
+| core insertion delay | 330 ps in a lane, 265 ps to a lane pin, 600 ps from the top pin | lane 316.1 ps at SS; lane pins 259.7 to 261.1 ps and 544.1 ps from the top pin at global route (713.8 ps routed at a1bf9e4) | `check-lane-insertion` (17ea360); main at global route (2ced757) |
+| skew outside scheduled offsets | 80 ps in a lane, 100 ps block-wide | lane 85.9 ps at FF (open); block 57.0 ps at SS, 68.8 ps at FF at global route (155.4 ps routed at a1bf9e4) | `check-lane-skew` (17ea360); main at global route (2ced757) |
 | scheduled offsets | within 90 ps, all listed | lane 56.6 ps, nothing unlisted; top not judged on main's trees (310 unlisted at a1bf9e4) | `check-lane-offsets` (17ea360); clean run |
 | hold buffers | 10% of cell area | lane 8.10%; top 4.59% at a1bf9e4 | `check-lane-hold-buffers` (17ea360); clean run |
 | SLVT share | 25% of cells | lane 0.24%; top 0.67% at a1bf9e4 | `check-lane-slvt` (17ea360); clean run |
@@ -49,7 +49,7 @@ Open, each also in `signoff/pending` where it is a sign-off item:
 - A clean `make signoff` of main, and its stage times against the 6.5 h target.
 - Lane `mutants`: 25 of 30 after the reset change moved the draw. The survivors are argued equivalent under legal stimulus in `runs/lane_mutants.rst`; no case was found that catches one.
 - Lane skew, 85.9 ps at FF: bank 2 of carrier 1 sits at the top of its column, where no tree net above the leaf level lies within the skew stage's 40 um bound, so it is fed from a level-4 net and arrives 56.9 ps after the mean instead of 40 ps before it.
-- Top: routing, sign-off and flat timing of main's flow with the 14-bit lane. Until then `ir`, `routing`, `clocks`, `slack`, `levels` (the lane is OPEN), `record`, flat timing, insertion, skew and offsets keep the figures of the clean run of a1bf9e4 and of trial H at global route. Setup at global route misses by 47.2 ps inside `u_cfg_bridge` and `u_top_regs` on the old RTL; the reset change has not yet been placed.
+- Top: routing, sign-off and flat timing of main's flow with the 14-bit lane. Until then `ir`, `routing`, `clocks`, `slack`, `levels` (the lane is OPEN), `record`, flat timing, insertion, skew and offsets keep the figures of the clean run of a1bf9e4 and of trial H at global route. At global route on main, setup misses by 252.9 ps on the func-mode scan-out port paths from lane 7 and by 10.2 ps inside `u_uplane_tx`.
 - Seven minor findings on the R16 commit rule (R16a to R16g in the design review).
 - The top bench's four runs take about 67 to 80 s, over the 40 s that the sign-off tool advises.
 - Hold buffers in the lane rose to 8.10% of cell area with the 20 ps hold margin (2.70% at 10 ps).
