@@ -53,4 +53,9 @@ After routing, setup was -0.8 ps at SS, hold +13.5 ps at FF and 14 electrical vi
 
     [ERROR DRT-1231] Pin u_cpri_fifo/rd_data\[57\]$_DFFE_PP_/SE does not have access point
 
-The ECO now mends hold below 6 ps only (dd3744b), and on DRT-1231 destroys the wires of the named pins' nets and routes again (1058894, 17ea360). Rerun on this trial's routed database with those changes, the ECO inserted 3 slew buffers and no hold buffer and rerouted 14 nets. Its first rerun stopped at the same pin, because the retry looked the pin up without the escape characters that the database's names hold; the run with that corrected is recorded in ``runs/runs.csv``.
+The ECO now mends hold below 6 ps only (dd3744b), and on DRT-1231 destroys the wires of the named pins' nets and routes again (1058894, 17ea360). Rerun on this trial's routed database with those changes, the ECO inserted 3 slew buffers and no hold buffer and rerouted 14 nets. Its first rerun stopped at the same pin, because the retry looked the pin up without the escape characters that the database's names hold. With that corrected (17ea360, 8 threads) the router stopped at the same pin after its second pass (19 violations), and the ECO went on::
+
+    [ERROR DRT-1231] Pin u_cpri_fifo/rd_data\[57\]$_DFFE_PP_/SE does not have access point
+    eco: rerouting 1 nets whose pins had no access point: u_cpri_fifo/rd_data\[57\]$_DFFE_PP_/SE
+
+The route started again and left 279 violations after its first pass. The session ended before that route finished, so whether the retry clears the stop is not known. The signed-off lane needed no ECO.
