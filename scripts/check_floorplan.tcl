@@ -106,7 +106,7 @@ if {$design eq "fhgw_lane"} {
 } else {
   set sides {
     cpri* bottom {scan_in\[[4-9]\]} bottom {scan_out\[[4-9]\]} bottom {scan_in\[1[01]\]} bottom
-    {scan_out\[1[01]\]} bottom m_axis_* inner core_* left mac_* left apb_* left scan_* left test_mode left
+    {scan_out\[1[01]\]} bottom {scan_out\[[0-3]\]} right m_axis_* inner core_* left mac_* left apb_* left scan_* left test_mode left
   }
 }
 foreach bterm [$block getBTerms] {

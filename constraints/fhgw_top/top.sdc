@@ -96,8 +96,9 @@ set_output_delay {*}$apb_clock -min 0 $apb_outputs
 # 0 to 3 run through every lane's core_clk flops, 4 to 11 through one lane's
 # cpri_clk flops, 12 to 15 through the top's core_clk flops, then mac_clk and apb_pclk.
 # In func the tester neither drives scan_in nor samples scan_out, so the
-# scan ports take only 20 ps of the core period there. The core chains end
-# at lane 7, about 600 um from the left-edge pins (-217 ps against 300 ps).
+# scan ports take only 20 ps of the core period there. The core chains'
+# ports stand at the row's ends, beside the pins of lanes 0 and 7 that they
+# meet, so the top adds only a port buffer to the lanes' own arcs.
 set scan_budget [expr {$shift ? 2000 : 20}]
 set core_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]

@@ -141,10 +141,37 @@ place_pin_column_on_tracks $stream_ports $notch_x M4 $stream_bottom [expr {$stre
 set left_ports [concat core_clk core_rst_n mac_clk mac_rst_n apb_pclk apb_presetn apb_psel apb_penable apb_pwrite \
   [bus_bits apb_paddr*] [bus_bits apb_pwdata*] [bus_bits apb_pstrb*] [bus_bits apb_pprot*] \
   [bus_bits apb_prdata*] apb_pready apb_pslverr scan_en test_mode]
-foreach bit {0 1 2 3 12 13 14 15 16 17} {
+foreach bit {12 13 14 15 16 17} {
   lappend left_ports scan_in\[$bit\] scan_out\[$bit\]
 }
 place_pin_column_on_tracks $left_ports 0 M4 [expr {$half_height + 2.0}] [expr {$die_height - 4.0}]
+
+# The core-clock chains run through the lanes from lane 0 to lane 7, so their
+# ports stand at the row's two ends, level with the lane pins that they meet:
+# scan_in[0:3] on the left edge beside the first lane's scan_core_in, and
+# scan_out[0:3] on the right edge beside the last lane's scan_core_out. From
+# the left edge's upper half, lane 7's outputs crossed about 900 um of die
+# and missed the func-mode budget by 252.9 ps at global route of 2ced757.
+proc place_pin_beside_lane {port x layer} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set lane_pin ""
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "fhgw_lane"} {
+      set lane_pin $iterm
+    }
+  }
+  if {$lane_pin eq ""} {
+    fail "$port reaches no lane pin"
+  }
+  set y [microns [[$lane_pin getBBox] yCenter]]
+  set y [expr {0.012 + round(($y - 0.012) / 0.048) * 0.048}]
+  place_pin -pin_name $port -layer $layer -location [list $x $y] -placed_status
+}
+foreach bit {0 1 2 3} {
+  place_pin_beside_lane scan_in\[$bit\] 0 M4
+  place_pin_beside_lane scan_out\[$bit\] $die_width M4
+}
 
 # power: M8 and M9 mesh, M7 straps down to the lanes' M6 pins, M5 and M6 over the top's own rows
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
