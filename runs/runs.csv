@@ -49,3 +49,4 @@ top-trial-I-global-route,7dac86c (flow) on a saved placement of main,fhgw_top,gl
 lane-w14-trial,8cbd697 (RTL) with 8afd75e (flow),fhgw_lane,detailed route (ECO stopped on DRT-1231),-0.8,-0.8,13.5,0,0,5744,"14-bit trial lane: 20,816 um2, taps from level-2 nets, route 55.2 min at 8 threads (first-pass violations 12,025 against 14,143); ECO at 20 ps hold margin stopped on a pin without access point (runs/lane_w14_trial.rst)"
 lane-record-w14,17ea360 (lane inputs),fhgw_lane,sign-off with --record,6.2,0,12.6,0,0,5757,"SIGNOFF OPEN, 27 pass, mutants 25 of 30 open; die 20,849 um2; checks: insertion 316.1 ps, offsets 56.6 ps pass, skew 85.9 ps at FF fails, hold buffers 8.10% (runs/lane_signoff_record.txt, runs/lane_checks_final.txt)"
 top-main-gr-w14,2ced757 (flow and RTL) on the 14-bit lane,fhgw_top,global route,-252.9,-683.1,2.8,0,not routed,not recorded,"main's top on the signed-off 14-bit lane: lane pins 259.7 to 261.1 ps, insertion 544.1 ps, block skew 57.0 ps at SS (68.8 at FF); reset fan-out gone; setup set by func-mode scan-out port paths from lane 7 (runs/top_main_gr.rst)"
+lane-skew-tap,laneskew branch (flow/lib/skew_schedule.tcl) on 17ea360's lane inputs,fhgw_lane,final GDS and extracted parasitics,12.5,0,15.0,0,0,5757,"bank 2 of carrier 1 tapped one level above the 40 um bound: lane skew 73.4 ps at FF (85.9 before) passes, insertion 314.0 ps, hold buffers 7.78%; flow slack before the ECO, which changed nothing; whole sign-off not run (runs/lane_skew_tap.rst)"

@@ -86,7 +86,11 @@ proc entry_offset {clock scheduled corner pins} {
 # A net qualifies only while its nearest load lies within tap_limit_um of
 # the pin: a tap further away hangs the pin on a long wire whose delay moves
 # between corners (the lane rebuilt at 57a8717 fed two macros from ahead of
-# the root, 98.1 ps of skew at SS).
+# the root, 98.1 ps of skew at SS). A pin that finds only one net within the
+# limit also tries the next net up, wherever its nearest load stands: in the
+# lane signed off at 17ea360's inputs, bank 2 of carrier 1 found only a leaf
+# net within 40 um, arrived 56.9 ps after the mean at FF instead of before
+# it, and set the lane's skew at 85.9 ps against 80.
 set tap_limit_um 40.0
 
 proc tap_pins_early {pins target name measure} {
@@ -104,7 +108,14 @@ proc tap_pins_early {pins target name measure} {
       if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} break
       set net [[[$driver getInst] findITerm A] getNet]
       lassign [nearest_load $net $iterm] location distance
-      if {$distance > $tap_limit_um} break
+      if {$distance > $tap_limit_um} {
+        if {[llength $candidates] == 1} {
+          lappend candidates [list $net $location]
+          puts [format "skew: %s also tries %s, nearest load %.1f um away" \
+            [get_full_name $pin] [$net getName] $distance]
+        }
+        break
+      }
       lappend candidates [list $net $location]
     }
     if {[llength $candidates] == 0} {
