@@ -13,3 +13,10 @@ fhgw_lane,setup_slack_ns,0.006198
 fhgw_lane,synth_cells,41257
 fhgw_lane,timed_endpoints,25860
 fhgw_lane,wire_length_um,310901
+fhgw_top,bench_cycles,635847
+fhgw_top,bench_frames,32
+fhgw_top,bench_stated_mbps,3976
+fhgw_top,bench_stream_mbps,3980
+fhgw_top,bench_traffic_start_ns,444325
+fhgw_top,bench_workload_ns,574806
+fhgw_top,synth_cells,42323
