@@ -50,3 +50,5 @@ lane-w14-trial,8cbd697 (RTL) with 8afd75e (flow),fhgw_lane,detailed route (ECO s
 lane-record-w14,17ea360 (lane inputs),fhgw_lane,sign-off with --record,6.2,0,12.6,0,0,5757,"SIGNOFF OPEN, 27 pass, mutants 25 of 30 open; die 20,849 um2; checks: insertion 316.1 ps, offsets 56.6 ps pass, skew 85.9 ps at FF fails, hold buffers 8.10% (runs/lane_signoff_record.txt, runs/lane_checks_final.txt)"
 top-main-gr-w14,2ced757 (flow and RTL) on the 14-bit lane,fhgw_top,global route,-252.9,-683.1,2.8,0,not routed,not recorded,"main's top on the signed-off 14-bit lane: lane pins 259.7 to 261.1 ps, insertion 544.1 ps, block skew 57.0 ps at SS (68.8 at FF); reset fan-out gone; setup set by func-mode scan-out port paths from lane 7 (runs/top_main_gr.rst)"
 lane-skew-tap,laneskew branch (flow/lib/skew_schedule.tcl) on 17ea360's lane inputs,fhgw_lane,final GDS and extracted parasitics,12.5,0,15.0,0,0,5757,"bank 2 of carrier 1 tapped one level above the 40 um bound: lane skew 73.4 ps at FF (85.9 before) passes, insertion 314.0 ps, hold buffers 7.78%; flow slack before the ECO, which changed nothing; whole sign-off not run (runs/lane_skew_tap.rst)"
+top-main-0921733,0921733 (flow and RTL) on the 14-bit lane of 17ea360's inputs,fhgw_top,global route,-22.3,-356.9,2.9,0,not routed,not recorded,"core-clock scan ports at the lane row's ends: the scan-out port paths (-252.9 ps at 2ced757) are gone, worst path u_top_regs/take_read fan-out; lane pins 259.2 to 262.4 ps, insertion 558.9 ps, block skew 78.0 ps at SS (69.3 at FF) (runs/top_main_route.rst)"
+top-main-0921733-route,0921733,fhgw_top,detailed route (flow extraction),-54.8,-362.0,-64.9,0,0,not recorded,"1 h 28 min at 11 threads to 0 violations (nine M4 Rect Only markers on wide-rule clock nets stood from the 4th to the 40th iteration); hold misses in the bin writers' row_data shift, where the west bin tree arrived up to 150 ps late; wide-rule clock nets extracted at 2 to 5 times the global route's resistance; 273 electrical violations (runs/top_main_route.rst)"

@@ -11,8 +11,8 @@ The picture is the routed 14-bit lane that was signed off with `--record` (67.50
 **Not signed off.** The figures below come from the commits named in each row. The last clean `make signoff` is that of a1bf9e4 (`runs/release.rst`, verdict `overall FAIL`); main has changed its RTL and flow since, and no clean run of main has been made. A second clean run, started on the previous day at a5e61aa, stopped with its session and was not resumed once the RTL changed (`runs/release2.rst`).
 
 - **RTL** (each change tested before the flow used it): `ENGINE_WIDTH` 14, the width nearest the planned size, with -26.0 dB bin EVM on 16-QAM in the model's self-test (`runs/size.rst`); the core reset reaches each unit through one register of its own at both levels, and data registers read only under a valid have no reset (`runs/reset_fanout.rst`); the CPRI receiver keeps only the 8 BFN bits that the lane reads, which clears the lane's `rtl` check (`runs/lane_rtl_bfn.rst`); a pending commit also swaps while its carrier is silent, so a carrier without link no longer holds it (review case R16, `runs/r16_bench.rst`). Both benches pass on the merged RTL (lane 14 runs, top 17), and a new lane case, `low_level`, makes every bin bit toggle (`runs/low_bits.rst`).
-- **Lane** (inputs as at 17ea360): `signoff run signoff/fhgw_lane.toml --record` gives **SIGNOFF OPEN**, 27 checks passing, `rtl`, `drc`, `lvs`, `ir` and `goals` among them, and only `mutants` open at 25 of 30 (bar 26): the reset change moved the draw, and the five survivors change no port value under any stimulus that the specification allows (`runs/lane_mutants.rst`). Setup +6.2 ps at SS, hold +12.6 ps at FF, die 20,849 um2 (goal 21,000), power 56.1 mW. The project's checks (`runs/lane_checks_final.txt`): insertion 316.1 ps at SS (budget 330), offsets 56.6 ps, hold buffers 8.10%, utilization 52.95% and SLVT 0.24% pass; skew is 85.9 ps at FF against 80 ps, set by one bin-buffer macro whose skew tap found no net above the leaf level within 40 um.
-- **Top**: the wide-rule trunk and four register trees by region, each balanced on a measurement global route, meet the clock budget at global route on a saved placement with the lane views of the clean run (trial H, `runs/top_clock_gr.rst`): lane pins 262.1 to 263.6 ps, insertion 563.9 ps at SS and 380.1 ps at FF, block skew 48.5 ps at SS and 69.6 ps at FF, no overflow, hold +0.6 ps at FF after repair, setup -47.2 ps at SS after repair inside `u_cfg_bridge` and `u_top_regs`. The far leaves at bin writers 6 and 7 are gone. Main's top, built on the signed-off 14-bit lane to its global route (`runs/top_main_gr.rst`), gives lane pins 259.7 to 261.1 ps, insertion 544.1 ps and block skew 57.0 ps at SS (358.9 and 68.8 ps at FF), no overflow and hold +2.8 ps at FF after repair. The reset fan-out miss is gone there (-2.6 ps at the worst reset path), and setup is set by func-mode paths from lane 7's scan outputs to `scan_out` at the die's left edge (-252.9 ps against the 20 ps budget), with -10.2 ps the worst internal path. Lanes now stand 76.03 um apart, which brings the bounding box to 618.62 by 652.32 um (403,543 um2, goal 410,000), and the bump points follow that floorplan. The top has not been routed on main's flow, so `ir` (the dense M8 and M9 mesh), `routing` (the legal wide rule), `clocks` (ring-ordered scan chains), `slack`, flat timing, `levels` and `record` stay open.
+- **Lane** (inputs as at 17ea360): `signoff run signoff/fhgw_lane.toml --record` gives **SIGNOFF OPEN**, 27 checks passing, `rtl`, `drc`, `lvs`, `ir` and `goals` among them, and only `mutants` open at 25 of 30 (bar 26): the reset change moved the draw, and the five survivors change no port value under any stimulus that the specification allows (`runs/lane_mutants.rst`). Setup +6.2 ps at SS, hold +12.6 ps at FF, die 20,849 um2 (goal 21,000), power 56.1 mW. The project's checks (`runs/lane_checks_final.txt`): insertion 316.1 ps at SS (budget 330), offsets 56.6 ps, hold buffers 8.10%, utilization 52.95% and SLVT 0.24% pass; skew is 85.9 ps at FF against 80 ps, set by one sample-buffer macro whose skew tap found no net above the leaf level within 40 um. Main's skew stage now lets such a pin try the next net up; a trial lane built with it from the clock-tree database gives 73.4 ps at FF, and every other lane check passes (`runs/lane_skew_tap.rst`), but that lane has not been through a whole sign-off or under the top.
+- **Top** (0921733 on the lane of 17ea360's inputs, `runs/top_main_route.rst`): the core-clock scan chains' ports now stand at the lane row's ends, beside the lane pins they meet, which removes the func-mode scan-out misses (-252.9 ps at global route of 2ced757). At global route: setup -22.3 ps at SS after repair on the `u_top_regs/take_read` fan-out, hold +2.9 ps at FF, no overflow, lane pins 259.2 to 262.4 ps, insertion 558.9 ps at SS and 360.3 ps at FF, block skew 78.0 and 69.3 ps. The detailed route ended clean in 1 h 28 min, but on the flow's extraction the routed clock was far from the global route's: wide-rule clock nets carry two to five times the resistance, the west bin tree arrived up to 150 ps late at FF, and hold missed by 64.9 ps in the bin writers' `row_data` shift (560 endpoints), setup by 54.8 ps, with 273 slew misses. The ECO stage's repair (451 slew buffers, 947 hold buffers, 31 resized cells) brought setup to +0.6 ps and hold to +5.0 ps on the flow's estimate before its route, and, after a pin without an access point (DRT-1231), destroyed that net's wires and routed again. The top's RTL-level sign-off checks pass (lock, design, bench, coverage, mutants, size; `runs/top_rtl_checks.txt`) and wrote its first figures to `runs/signoff.csv`. The routed top's own sign-off (`ir` on the dense mesh, `routing` on the wide rule, `clocks`, `slack`, `drc`, `lvs`, `levels`), flat timing and the project's top checks had not run when this README was last changed. The lanes stand 76.03 um apart, a bounding box of 618.62 by 652.32 um (403,543 um2, goal 410,000).
 - **Run time**: thread counts are pinned by level (lane 14, top 11, the top's sign-off 13), the lane's global route holds fewer tracks on M2 and M3, and its ECO mends only real hold misses. A 14-bit lane then routed in 53 minutes at 14 threads on a loaded machine and needed no ECO, against 66 and 31 minutes in the clean run of a1bf9e4. Sign-off steps record their start and end, and `scripts/stage_times.py` tabulates a clean run; the 6.5 h target has not been measured.
 - **Hand-off**: `make views` builds both levels' GDS, LEF, Liberty at SS, TT and FF (one corner a session, no driving cell on the clock port), netlist, SPEF and each mode's SDC, and `make views-readback` reads each back, failing on a bad file (`runs/handoff_views.rst`). `make skew-table` writes `doc/skew_schedule.rst` from the schedule files and the final databases. `doc/integration.rst` gives the integration notes, with figures from the clean run of a1bf9e4.
 
@@ -20,23 +20,23 @@ The picture is the routed 14-bit lane that was signed off with `--record` (67.50
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| core clock, setup at SS with OCV and 25 ps uncertainty | 904 ps | lane +6.2 ps; top -5.2 ps in sign-off at a1bf9e4 besides -89.5 ps on that commit's scan budget; main's top -252.9 ps at global route on the scan-out port paths, -10.2 ps inside | lane sign-off (17ea360); top: clean run (a1bf9e4), main at global route (2ced757) |
-| hold at FF, 10 ps uncertainty | 0 ps | lane +12.6 ps; top +0.1 ps at a1bf9e4, +2.8 ps at global route on main | as above |
+| core clock, setup at SS with OCV and 25 ps uncertainty | 904 ps | lane +6.2 ps; top -5.2 ps in sign-off at a1bf9e4; main's top -22.3 ps at global route, -54.8 ps routed on the flow's extraction before the ECO | lane sign-off (17ea360); top: clean run (a1bf9e4), `top-main-0921733` |
+| hold at FF, 10 ps uncertainty | 0 ps | lane +12.6 ps; top +0.1 ps at a1bf9e4; main's top +2.9 ps at global route, -64.9 ps routed before the ECO | as above |
 | slew (Liberty and SDC, 320 ps) | 0 misses | lane 0; top 0 at a1bf9e4 | lane sign-off; clean run |
-| core insertion delay | 330 ps in a lane, 265 ps to a lane pin, 600 ps from the top pin | lane 316.1 ps at SS; lane pins 259.7 to 261.1 ps and 544.1 ps from the top pin at global route (713.8 ps routed at a1bf9e4) | `check-lane-insertion` (17ea360); main at global route (2ced757) |
-| skew outside scheduled offsets | 80 ps in a lane, 100 ps block-wide | lane 85.9 ps at FF (open); block 57.0 ps at SS, 68.8 ps at FF at global route (155.4 ps routed at a1bf9e4) | `check-lane-skew` (17ea360); main at global route (2ced757) |
+| core insertion delay | 330 ps in a lane, 265 ps to a lane pin, 600 ps from the top pin | lane 316.1 ps at SS; lane pins 259.2 to 262.4 ps and 558.9 ps from the top pin at global route (713.8 ps routed at a1bf9e4) | `check-lane-insertion` (17ea360); `top-main-0921733` at global route |
+| skew outside scheduled offsets | 80 ps in a lane, 100 ps block-wide | lane 85.9 ps at FF (open; 73.4 ps on the trial with main's skew stage); block 78.0 ps at SS, 69.3 ps at FF at global route (155.4 ps routed at a1bf9e4) | `check-lane-skew` (17ea360, `lane-skew-tap`); `top-main-0921733` at global route |
 | scheduled offsets | within 90 ps, all listed | lane 56.6 ps, nothing unlisted; top not judged on main's trees (310 unlisted at a1bf9e4) | `check-lane-offsets` (17ea360); clean run |
 | hold buffers | 10% of cell area | lane 8.10%; top 4.59% at a1bf9e4 | `check-lane-hold-buffers` (17ea360); clean run |
 | SLVT share | 25% of cells | lane 0.24%; top 0.67% at a1bf9e4 | `check-lane-slvt` (17ea360); clean run |
 | lane starting utilization | 53% | 52.95% | `check-lane-utilization` (17ea360) |
-| die area (goals) | lane 21,000 um2, top 410,000 um2 | lane 20,849 um2; top bounding box 403,543 um2 at floorplan | lane sign-off `goals`; top floorplan (3aee404) |
-| top channels | 12 um | 8.53 um between lanes, 10.26 um at the row's right end, by construction at floorplan; 10.87 um beside a bin buffer at a1bf9e4 | top floorplan (3aee404); `check-top-channels` (a1bf9e4) |
+| die area (goals) | lane 21,000 um2, top 410,000 um2 | lane 20,849 um2; top bounding box 403,543 um2 at floorplan | lane sign-off `goals`; top floorplan (0921733) |
+| top channels | 12 um | 8.53 um between lanes, 8.64 and 10.26 um at the row's ends, 8.64 um above the row, 10.87 um beside a bin buffer | floorplan check of 0921733 |
 | R5, channel above lanes 4 to 7 | no overflow | 0 overflow at every global route since 89c5be0, trial H included | top `global_route` |
 | bin latency, two windows ending together | 30,000 cycles | 25,418 cycles | lane bench `workload` (lane sign-off) |
 | lane cells | 25,000 planned, 50,000 locked | 41,257 synthesized | lane sign-off `size` (17ea360) |
-| top cells | 17,000 planned, 34,000 locked | 40,852 synthesized with lanes as blocks (before the R16 counters) | `runs/size.rst` (f782e45) |
+| top cells | 17,000 planned, 34,000 locked | 42,323 synthesized with lanes as blocks | top sign-off `size` (0921733, `runs/top_rtl_checks.txt`) |
 | coverage, lines and branches | 90% | lane 98.9% / 98.5%, top 98.3% / 97.3% | `runs/coverage.rst`, `runs/reset_fanout.rst` |
-| mutants caught | 26 of 30, 14 of 20 | lane 25 of 30 (open), 19 of 20; top 26 of 30, 17 of 20 at 0876573 | `runs/lane_mutants.rst`, `runs/top_mutants.rst` |
+| mutants caught | 26 of 30, 14 of 20 | lane 25 of 30 (open), 19 of 20; top passes at 0921733 | `runs/lane_mutants.rst`, `runs/top_rtl_checks.txt` |
 | static IR drop | 1% lane, 2% top | lane passes; top 4.46% VDD, 4.90% VSS at a1bf9e4 (open; the dense mesh not yet routed) | lane sign-off; clean run |
 | power | | lane 56.1 mW; top 537.9 mW at a1bf9e4 (all eight lanes included) | lane sign-off; clean run |
 
@@ -48,8 +48,8 @@ Open, each also in `signoff/pending` where it is a sign-off item:
 
 - A clean `make signoff` of main, and its stage times against the 6.5 h target.
 - Lane `mutants`: 25 of 30 after the reset change moved the draw. The survivors are argued equivalent under legal stimulus in `runs/lane_mutants.rst`; no case was found that catches one.
-- Lane skew, 85.9 ps at FF: bank 2 of carrier 1 sits at the top of its column, where no tree net above the leaf level lies within the skew stage's 40 um bound, so it is fed from a level-4 net and arrives 56.9 ps after the mean instead of 40 ps before it.
-- Top: routing, sign-off and flat timing of main's flow with the 14-bit lane. Until then `ir`, `routing`, `clocks`, `slack`, `levels` (the lane is OPEN), `record`, flat timing, insertion, skew and offsets keep the figures of the clean run of a1bf9e4 and of trial H at global route. At global route on main, setup misses by 252.9 ps on the func-mode scan-out port paths from lane 7 and by 10.2 ps inside `u_uplane_tx`.
+- Lane skew, 85.9 ps at FF on the lane under main's top: bank 2 of carrier 1 sits at the top of its column, where no tree net above the leaf level lies within the skew stage's 40 um bound. Main's skew stage now tries the next net up for such a pin (73.4 ps at FF on a trial lane, `runs/lane_skew_tap.rst`); a lane built with it still needs its whole sign-off and a top built on it.
+- Top: sign-off of the routed top of 0921733, its flat timing and the project's top checks. Until they run, `ir`, `routing`, `clocks`, `slack`, `levels` (the lane is OPEN), flat timing, insertion, skew and offsets keep the figures of the clean run of a1bf9e4 and of global route. The routed clock differs from the global route on which the register trees were balanced: the wide-rule clock nets extract at two to five times the estimated resistance, and the trunk takes M2 and M3 doglegs in the channel above the lanes (`runs/top_main_route.rst`). Whether the extraction reads the rule's width, and balancing the trees on routed parasitics, are the next steps.
 - Seven minor findings on the R16 commit rule (R16a to R16g in the design review).
 - The top bench's four runs take about 67 to 80 s, over the 40 s that the sign-off tool advises.
 - Hold buffers in the lane rose to 8.10% of cell area with the 20 ps hold margin (2.70% at 10 ps).
