@@ -53,3 +53,4 @@ lane-skew-tap,laneskew branch (flow/lib/skew_schedule.tcl) on 17ea360's lane inp
 top-main-0921733,0921733 (flow and RTL) on the 14-bit lane of 17ea360's inputs,fhgw_top,global route,-22.3,-356.9,2.9,0,not routed,not recorded,"core-clock scan ports at the lane row's ends: the scan-out port paths (-252.9 ps at 2ced757) are gone, worst path u_top_regs/take_read fan-out; lane pins 259.2 to 262.4 ps, insertion 558.9 ps, block skew 78.0 ps at SS (69.3 at FF) (runs/top_main_route.rst)"
 top-main-0921733-route,0921733,fhgw_top,detailed route (flow extraction),-54.8,-362.0,-64.9,0,0,not recorded,"1 h 28 min at 11 threads to 0 violations (nine M4 Rect Only markers on wide-rule clock nets stood from the 4th to the 40th iteration); hold misses in the bin writers' row_data shift, where the west bin tree arrived up to 150 ps late; wide-rule clock nets extracted at 2 to 5 times the global route's resistance; 273 electrical violations (runs/top_main_route.rst)"
 top-main-0921733-final,0921733,fhgw_top,ECO and final (flow extraction),-86.8,-2301.3,-20.6,0,23,not recorded,"ECO: 451 slew buffers, 947 hold buffers, 31 resized; DRT-1231 retry and a second 55-minute route stopping at 23 markers around u_uplane_tx; after the final stage setup -86.8 ps on the u_uplane_tx/serial fan-outs, hold -20.6 ps in bin writers 2 and 3, hold buffers 1.28% (runs/top_main_route.rst)"
+top-main-0921733-signoff,0921733,fhgw_top,sign-off without drc (--record),-86.8,-2301.3,-20.6,0,"routing: 3 opens, 236 spacing markers",7216.9 (final cell area),"SIGNOFF FAIL: ir passes (VDD 1.47%, VSS 1.71%), clocks passes, 13 pass; slack, routing, lvs, parasitics, electrical, gatesim and levels miss; project checks: hold buffers 2.01%, SLVT 1.19%, channels pass, flat checks unrun on the open nets (runs/top_signoff_main.txt, runs/top_checks_main.txt)"

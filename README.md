@@ -12,7 +12,7 @@ The picture is the routed 14-bit lane that was signed off with `--record` (67.50
 
 - **RTL** (each change tested before the flow used it): `ENGINE_WIDTH` 14, the width nearest the planned size, with -26.0 dB bin EVM on 16-QAM in the model's self-test (`runs/size.rst`); the core reset reaches each unit through one register of its own at both levels, and data registers read only under a valid have no reset (`runs/reset_fanout.rst`); the CPRI receiver keeps only the 8 BFN bits that the lane reads, which clears the lane's `rtl` check (`runs/lane_rtl_bfn.rst`); a pending commit also swaps while its carrier is silent, so a carrier without link no longer holds it (review case R16, `runs/r16_bench.rst`). Both benches pass on the merged RTL (lane 14 runs, top 17), and a new lane case, `low_level`, makes every bin bit toggle (`runs/low_bits.rst`).
 - **Lane** (inputs as at 17ea360): `signoff run signoff/fhgw_lane.toml --record` gives **SIGNOFF OPEN**, 27 checks passing, `rtl`, `drc`, `lvs`, `ir` and `goals` among them, and only `mutants` open at 25 of 30 (bar 26): the reset change moved the draw, and the five survivors change no port value under any stimulus that the specification allows (`runs/lane_mutants.rst`). Setup +6.2 ps at SS, hold +12.6 ps at FF, die 20,849 um2 (goal 21,000), power 56.1 mW. The project's checks (`runs/lane_checks_final.txt`): insertion 316.1 ps at SS (budget 330), offsets 56.6 ps, hold buffers 8.10%, utilization 52.95% and SLVT 0.24% pass; skew is 85.9 ps at FF against 80 ps, set by one sample-buffer macro whose skew tap found no net above the leaf level within 40 um. Main's skew stage now lets such a pin try the next net up; a trial lane built with it from the clock-tree database gives 73.4 ps at FF, and every other lane check passes (`runs/lane_skew_tap.rst`), but that lane has not been through a whole sign-off or under the top.
-- **Top** (0921733 on the lane of 17ea360's inputs, `runs/top_main_route.rst`): the core-clock scan chains' ports now stand at the lane row's ends, beside the lane pins they meet, which removes the func-mode scan-out misses (-252.9 ps at global route of 2ced757). At global route: setup -22.3 ps at SS after repair on the `u_top_regs/take_read` fan-out, hold +2.9 ps at FF, no overflow, lane pins 259.2 to 262.4 ps, insertion 558.9 ps at SS and 360.3 ps at FF, block skew 78.0 and 69.3 ps. The detailed route ended clean in 1 h 28 min, but on the flow's extraction the routed clock was far from the global route's: wide-rule clock nets carry two to five times the resistance, the west bin tree arrived up to 150 ps late at FF, and hold missed by 64.9 ps in the bin writers' `row_data` shift (560 endpoints), setup by 54.8 ps, with 273 slew misses. The ECO stage's repair (451 slew buffers, 947 hold buffers, 31 resized cells) brought setup to +0.6 ps and hold to +5.0 ps on the flow's estimate before its route, and, after a pin without an access point (DRT-1231), destroyed that net's wires and routed again; that second route stopped with 23 markers around `u_uplane_tx`, 15 of them on wide-rule register-tree nets. After the final stage, on the flow's extraction, setup misses by 86.8 ps at SS on the `u_uplane_tx/serial` fan-outs and hold by 20.6 ps at FF in bin writers 2 and 3 (layout picture `runs/img/fhgw_top_final.png`). The platform's extraction rules give each layer one width, so the wide-rule clock wires are extracted at minimum-width resistance, about five times the global route's estimate, which is why the register trees' balance did not hold. The top's RTL-level sign-off checks pass (lock, design, bench, coverage, mutants, size; `runs/top_rtl_checks.txt`) and wrote its first figures to `runs/signoff.csv`. The routed top's sign-off, every check but `drc` (`runs/top_signoff_main.txt`, partial at the time of writing): `ir` passes on the dense M8 and M9 mesh (VDD 1.47%, VSS 1.71%, limit 2%), `clocks` passes with the ring-ordered chains (port-register skew), and `equiv`, `rtl`, `structure`, `crossings`, `placement`, `grid`, `macros`, `corners`, `power`, `sdc`, `constrained` and `exceptions` pass. `slack` misses as above, `lvs` and `parasitics` find three register-tree clock nets left open by the ECO's second route, `electrical` 83 slew misses in `u_uplane_tx`, and `gatesim` fails on the final netlist from one random start on a lane-model assertion two cycles in (not yet diagnosed; the synthesized netlist passes). `drc` was not run. The project's top checks (`runs/top_checks_main.txt`): hold buffers 2.01%, SLVT 1.19% and channels 10.87 um pass; flat timing, insertion, skew, offsets and clock-pin slew could not run, because the three open clock nets have no parasitics. The lanes stand 76.03 um apart, a bounding box of 618.62 by 652.32 um (403,543 um2, goal 410,000).
+- **Top** (0921733 on the lane of 17ea360's inputs, `runs/top_main_route.rst`): the core-clock scan chains' ports now stand at the lane row's ends, beside the lane pins they meet, which removes the func-mode scan-out misses (-252.9 ps at global route of 2ced757). At global route: setup -22.3 ps at SS after repair on the `u_top_regs/take_read` fan-out, hold +2.9 ps at FF, no overflow, lane pins 259.2 to 262.4 ps, insertion 558.9 ps at SS and 360.3 ps at FF, block skew 78.0 and 69.3 ps. The detailed route ended clean in 1 h 28 min, but on the flow's extraction the routed clock was far from the global route's: wide-rule clock nets carry two to five times the resistance, the west bin tree arrived up to 150 ps late at FF, and hold missed by 64.9 ps in the bin writers' `row_data` shift (560 endpoints), setup by 54.8 ps, with 273 slew misses. The ECO stage's repair (451 slew buffers, 947 hold buffers, 31 resized cells) brought setup to +0.6 ps and hold to +5.0 ps on the flow's estimate before its route, and, after a pin without an access point (DRT-1231), destroyed that net's wires and routed again; that second route stopped with 23 markers around `u_uplane_tx`, 15 of them on wide-rule register-tree nets. After the final stage, on the flow's extraction, setup misses by 86.8 ps at SS on the `u_uplane_tx/serial` fan-outs and hold by 20.6 ps at FF in bin writers 2 and 3 (layout picture `runs/img/fhgw_top_final.png`). The platform's extraction rules give each layer one width, so the wide-rule clock wires are extracted at minimum-width resistance, about five times the global route's estimate, which is why the register trees' balance did not hold. The top's RTL-level sign-off checks pass (lock, design, bench, coverage, mutants, size; `runs/top_rtl_checks.txt`) and wrote its first figures to `runs/signoff.csv`. The routed top's sign-off, every check but `drc` (`runs/top_signoff_main.txt`, SIGNOFF FAIL): `ir` passes on the dense M8 and M9 mesh (VDD 1.47%, VSS 1.71%, limit 2%), `clocks` passes with the ring-ordered chains (port-register skew), and `equiv`, `rtl`, `structure`, `crossings`, `placement`, `grid`, `macros`, `corners`, `power`, `sdc`, `constrained` and `exceptions` pass. `slack` misses as above, `lvs`, `parasitics` and `routing` find three register-tree clock nets left open by the ECO's second route, `routing` also 236 spacing markers along the wide-rule clock nets that the router's own check did not report, `electrical` 83 slew misses in `u_uplane_tx`, and `gatesim` fails on the final netlist from one random start on a lane-model assertion two cycles in (not yet diagnosed; the synthesized netlist passes). `drc` was not run. The project's top checks (`runs/top_checks_main.txt`): hold buffers 2.01%, SLVT 1.19% and channels 10.87 um pass; flat timing, insertion, skew, offsets and clock-pin slew could not run, because the three open clock nets have no parasitics. The lanes stand 76.03 um apart, a bounding box of 618.62 by 652.32 um (403,543 um2, goal 410,000).
 - **Run time**: thread counts are pinned by level (lane 14, top 11, the top's sign-off 13), the lane's global route holds fewer tracks on M2 and M3, and its ECO mends only real hold misses. A 14-bit lane then routed in 53 minutes at 14 threads on a loaded machine and needed no ECO, against 66 and 31 minutes in the clean run of a1bf9e4. Sign-off steps record their start and end, and `scripts/stage_times.py` tabulates a clean run; the 6.5 h target has not been measured.
 - **Hand-off**: `make views` builds both levels' GDS, LEF, Liberty at SS, TT and FF (one corner a session, no driving cell on the clock port), netlist, SPEF and each mode's SDC, and `make views-readback` reads each back, failing on a bad file (`runs/handoff_views.rst`). `make skew-table` writes `doc/skew_schedule.rst` from the schedule files and the final databases. `doc/integration.rst` gives the integration notes, with figures from the clean run of a1bf9e4.
 
@@ -49,7 +49,7 @@ Open, each also in `signoff/pending` where it is a sign-off item:
 - A clean `make signoff` of main, and its stage times against the 6.5 h target.
 - Lane `mutants`: 25 of 30 after the reset change moved the draw. The survivors are argued equivalent under legal stimulus in `runs/lane_mutants.rst`; no case was found that catches one.
 - Lane skew, 85.9 ps at FF on the lane under main's top: bank 2 of carrier 1 sits at the top of its column, where no tree net above the leaf level lies within the skew stage's 40 um bound. Main's skew stage now tries the next net up for such a pin (73.4 ps at FF on a trial lane, `runs/lane_skew_tap.rst`); a lane built with it still needs its whole sign-off and a top built on it.
-- Top of 0921733: `slack` (setup -86.8 ps at SS on the `u_uplane_tx/serial` fan-outs, hold -20.6 ps at FF in the bin writers' row-data shift), `routing`, `lvs` and `parasitics` (23 markers and three open clock nets left by the ECO's second route), `electrical` (83 slew misses), `gatesim` (one random start on the final netlist), `drc` (not run), `levels` (the lane is OPEN), and the project's top checks. The routed clock differs from the global route on which the register trees were balanced: the platform's extraction rules give wide-rule wires minimum-width resistance, two to five times the estimate, and the trunk takes M2 and M3 doglegs in the channel above the lanes (`runs/top_main_route.rst`). Drawing the trees at minimum width with the wide spacing, and balancing them on matching estimates, are the next steps.
+- Top of 0921733: `slack` (setup -86.8 ps at SS on the `u_uplane_tx/serial` fan-outs, hold -20.6 ps at FF in the bin writers' row-data shift), `routing`, `lvs` and `parasitics` (23 markers and three open clock nets left by the ECO's second route), `electrical` (83 slew misses), `gatesim` (one random start on the final netlist), `drc` (not run), `levels` (the lane is OPEN), and the project's top checks. The routed clock differs from the global route on which the register trees were balanced: the platform's extraction rules give wide-rule wires minimum-width resistance, two to five times the estimate, and the trunk takes M2 and M3 doglegs in the channel above the lanes (`runs/top_main_route.rst`). Drawing the trunk and trees at minimum width with the wide spacing, which the extraction, the router and the checker would then agree on, and balancing the trees on matching estimates, are the next steps.
 - Seven minor findings on the R16 commit rule (R16a to R16g in the design review).
 - The top bench's four runs take about 67 to 80 s, over the 40 s that the sign-off tool advises.
 - Hold buffers in the lane rose to 8.10% of cell area with the 20 ps hold margin (2.70% at 10 ps).
