@@ -324,9 +324,10 @@ FORCE:
 include $(wildcard mk/*.mk)
 
 # continuous integration: the model's self-test and its cases, function and
-# coverage at both levels (mutants at the lane), the lane through placement with its floorplan
-# check, and early sign-off of both levels. The top's mutants take over half an
-# hour on this machine, so they run in make signoff and not here.
+# coverage at both levels, the lane through placement with its floorplan
+# check, and early sign-off of both levels. Mutants run in each level's
+# sign-off run of make signoff and not here: the lane's took 17 min (1,026 s)
+# in CI at 6f7d838, the longest step, and the top's over half an hour.
 SIGNOFF := signoff run
 SIGNOFF_JOBS ?= 5
 CI_OUT := build/signoff
@@ -346,7 +347,7 @@ ci-model:
 	diff -r tests/cases build/cases --exclude=README.rst
 
 ci-lane:
-	$(SIGNOFF) signoff/fhgw_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_lane -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) signoff/fhgw_lane.toml --only lock,design,bench,coverage --out $(CI_OUT)/ci_lane -j $(SIGNOFF_JOBS)
 
 ci-top:
 	$(SIGNOFF) signoff/fhgw_top.toml --only lock,design,bench,coverage --out $(CI_OUT)/ci_top -j 3
