@@ -42,25 +42,44 @@ report_to eco_before.txt {
 }
 
 # repair_design judges slew on estimated wire, so a net whose routed wire
-# leaves its far loads over the limit passes it. Those loads get a buffer of
-# their own beside them, read from the extracted timing.
-proc routed_slew_loads {} {
+# leaves pins over the limit passes it. Those nets are read from the
+# extracted timing. Where only loads are over the limit, they get a buffer of
+# their own beside them. A driver that is itself over the limit, or within a
+# tenth of it, cannot drive the wire to such a buffer either (fd5d648's top:
+# a scan flop's QN at 307 ps fed a buffer 107 um away, whose input was then at
+# 362 ps), so its buffer stands beside the driver and takes all the net's
+# loads.
+proc routed_slew_nets {} {
   tee -quiet -variable text {report_check_types -max_slew -violators}
   set loads [dict create]
+  set limits [dict create]
   foreach line [split $text "\n"] {
-    if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    if {![regexp {^\s*(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name limit]} continue
     set pin [get_pins -quiet $name]
-    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
-    set net [get_nets -of_objects $pin]
-    dict lappend loads [get_full_name $net] $pin
+    if {$pin eq ""} continue
+    set net [get_full_name [get_nets -of_objects $pin]]
+    dict set limits $net $limit
+    if {[get_property $pin direction] eq "input"} {
+      dict lappend loads $net $pin
+    }
   }
-  return $loads
+  set plans {}
+  dict for {net limit} $limits {
+    set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+    if {[llength $driver] == 1 && [get_property $driver slew_max] >= 0.9 * $limit} {
+      set pins [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+      lappend plans $net driver $pins $driver
+    } elseif {[dict exists $loads $net]} {
+      lappend plans $net loads [dict get $loads $net] {}
+    }
+  }
+  return $plans
 }
-set slew_loads [routed_slew_loads]
+set slew_plans [routed_slew_nets]
 
 # Nothing to mend: the routed database goes on unchanged, copied
 # rather than written again.
-if {$setup >= 0 && $hold >= 0 && $electrical == 0 && [llength $far_sinks] == 0 && [dict size $slew_loads] == 0} {
+if {$setup >= 0 && $hold >= 0 && $electrical == 0 && [llength $far_sinks] == 0 && [llength $slew_plans] == 0} {
   report_to eco.txt {
     puts "no setup, hold or electrical violation after routing, so the ECO changes nothing"
   }
@@ -71,19 +90,27 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0 && [llength $far_sinks] == 0 &
 global_route -start_incremental
 # after the incremental route starts, so that it routes the new nets
 set slew_buffers 0
-dict for {net pins} $slew_loads {
-  set x 0.0
-  set y 0.0
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
-    set x [expr {$x + $px / 1000.0 / [llength $pins]}]
-    set y [expr {$y + $py / 1000.0 / [llength $pins]}]
+set slew_at_driver 0
+foreach {net side pins driver} $slew_plans {
+  if {$side eq "driver"} {
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found px py
+    set x [expr {$px / 1000.0}]
+    set y [expr {$py / 1000.0}]
+    incr slew_at_driver
+  } else {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
+      set x [expr {$x + $px / 1000.0 / [llength $pins]}]
+      set y [expr {$y + $py / 1000.0 / [llength $pins]}]
+    }
   }
   insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $net -load_pins $pins -location [list $x $y] \
     -buffer_name eco_slew_$slew_buffers -net_name eco_slew_${slew_buffers}_net
   incr slew_buffers
 }
-puts "eco: $slew_buffers buffers for loads over the slew limit on routed wire"
+puts "eco: $slew_buffers buffers for pins over the slew limit on routed wire, $slew_at_driver of them beside the driver"
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 if {![info exists eco_hold_margin]} {
@@ -159,7 +186,7 @@ for {set attempt 0} {1} {incr attempt} {
 check_placement -verbose
 report_to eco.txt {
   puts "setup [format %.1f $::setup] ps, hold [format %.1f $::hold] ps, $::electrical electrical violations before the ECO"
-  puts "$::slew_buffers buffers for loads over the slew limit on routed wire"
+  puts "$::slew_buffers buffers for pins over the slew limit on routed wire, $::slew_at_driver of them beside the driver"
   puts "$::touched nets rerouted"
   puts "[llength [lsort -unique $::rerouted_for_access]] nets rerouted again for pin access"
   puts "[llength $::far_sinks] register clock pins moved to a nearer leaf"
