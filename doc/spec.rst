@@ -491,15 +491,15 @@ Measured figures
      - ``top-main-ac787b2`` floorplan (lane positions)
    * - top pin to lane pin at SS
      - 265 ps
-     - 271.2 to 273.8 ps at global route (missed)
-     - ``top-main-ac787b2``
+     - 270.8 to 273.4 ps at global route (missed)
+     - ``top-main-fd5d648``
    * - insertion from the top pin at SS / TT / FF
      - 600 ps
-     - 544.9 / 432.8 / 396.6 ps at global route
-     - ``top-main-ac787b2``
-   * - block skew at SS / TT / FF (late arrivals)
+     - 525.9 ps at SS, flat, on the final layout of a sign-off trial (544.5 / 432.8 / 395.2 ps at global route)
+     - ``runs/top_checks_trial.txt``; ``top-main-fd5d648``
+   * - block skew at SS / TT / FF
      - 100 ps
-     - 63.3 / 65.2 / 64.6 ps at global route
-     - ``top-main-ac787b2``
+     - 112.6 / 110.6 / 108.2 ps flat on the trial's final layout, with the scheduled offsets taken out (missed); 61.8 / 65.2 / 63.4 ps at global route over the registers outside the schedule
+     - ``runs/top_checks_trial.txt``; ``top-main-fd5d648``
 
-The lane's insertion, skew and offset figures are from the lane before 27e1f2d; those of the lane at 27e1f2d are in its records. The top's clock figures are taken on the global route's parasitics. On 0921733, whose trunk was drawn wide, routing moved them far (``runs/top_main_route.rst``); with minimum-width wire the global route and the extraction model the same wire, and the routed figures of ac787b2 are in its route record.
+The lane's insertion, skew and offset figures are from the lane before 27e1f2d; those of the lane at 27e1f2d are in its records. The top's figures at global route are taken on its parasitics, and the flat figures by the project's checks on a sign-off trial's extraction of the final layout. On 0921733, whose trunk was drawn wide, routing moved them far (``runs/top_main_route.rst``); with minimum-width wire the global route and the extraction model the same wire. The flat skew miss comes from the ``message_onehot`` registers, which arrive 117 ps before the mean against their scheduled 50 ps.
