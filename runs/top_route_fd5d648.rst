@@ -55,3 +55,5 @@ The VSS drop
 ============
 
 The trial's ``ir`` check put the worst VSS drop, 21.3 mV (3.04% against 2%), at ``clkbuf_2_3_0_core_clk_bins_west`` (159.1, 558.4 um); VDD passed. Its worst 25 cells all sit on the row at y = 558.36 um, most between x = 150 and 166 um, with the bins' upper clock buffers ``clkbuf_2_3_0`` and ``clkbuf_2_2_0`` of ``core_clk_bins_west``, ``clkbuf_0`` of the same tree and ``clkbuf_2_3__f`` of ``core_clk_bins_east`` (each a BUFx16f SLVT). Read from the final database: that row lies in the 8.88 um channel between the lower row of bin buffers (y 466.56 to 550.56 um) and the upper one (y 559.44 to 643.44 um). The core grid's M5 straps are cut over each macro and its halo, so inside the channel they cross the rails only in the gaps between macro columns (VSS at x = 173.04 and 216.24 um, none between 136.6 and 169.8 um). The rail there is fed from its ends across a whole macro's width, and it carries the trees' largest buffers. The drop was 1.71% on 0921733, whose trees were RVT and stood elsewhere. Not fixed in this session; the fix belongs in the floorplan (straps or a placement blockage for clock buffers in that channel), which reruns the top from its floorplan.
+
+Of the 82 cells over 14 mV in the trial's VSS drop file (``ir/VSS.voltage.csv``), 67 stand on that channel row (y = 558.36 um) and 15 on the row at y = 631.80 um between x = 176.5 and 179.5 um, in the 10.8 um gap between bin buffers 2 and 3, where the gap's one VSS strap (x = 173.04 um) is up to 6.5 um away along the rail and the register tree's leaf buffer ``clkbuf_leaf_31_core_clk_bins_west`` (16.8 mV) stands at the row's end. Both spots are SLVT clock buffers at the end of a long run of rail, so a fix has to cover the gaps as well as the channel: straps over the channel and a denser pitch in the gaps, or clock buffers kept beside a strap. Neither was tried here.
