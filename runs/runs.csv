@@ -65,3 +65,4 @@ lane-dc1069d-signoff,3584b65 (lane flow of dc1069d),fhgw_lane,sign-off (--record
 top-main-ac787b2-route,ac787b2 on the lane of 27e1f2d,fhgw_top,detailed route (flow extraction),-100.1,-215.2,-13.3,0,0,not recorded,"1 h 47 min at 11 threads to 0 violations; hold TNS -63.8 ps against -2677.3 ps on 0921733; setup miss on one long-wire path in bin writer 6; 64 electrical violations; ECO running (runs/top_route_ac787b2.rst)"
 top-main-fd5d648,fd5d648 on the signed-off lane,fhgw_top,global route,-8.6,-33.7,4.2,0,not routed,not recorded,"the timing-driven placer's writer buffers follow their writer: setup at placement +24.3 ps (ac787b2: -162.3 ps); remaining misses on the rst_egress fan-out (runs/top_writer_buffers.rst)"
 top-main-25d65af,25d65af (placement of fd5d648) on the signed-off lane,fhgw_top,final GDS,18.7,0,5.1,0,0,not recorded,"route 1 h 12 min to 0 violations (setup -4.1 ps, hold -13.0 ps on the flow extraction); ECO with driver-side slew buffers and the clock-pin slew hook; no slew, capacitance or fanout miss in the flow report; VSS drop 3.04% in a sign-off trial of the first final layout (runs/top_route_fd5d648.rst)"
+top-main-25d65af-signoff,25d65af (placement of fd5d648) on the signed-off lane,fhgw_top,sign-off (--record),18.7,0,5.1,0,0,7088.3 (final cell area),"SIGNOFF OPEN, open only on ir (VSS 3.04% against 2%); 28 checks pass, drc (819 of 4,092 windows) and levels among them; power 537.7 mW (runs/top_signoff_25d65af.txt)"

@@ -8,11 +8,11 @@ The picture is the routed 14-bit lane that signed off with `--record` (67.392 by
 
 ## Status
 
-**Not signed off.** The figures below come from the commits named in each row. The last clean `make signoff` is that of a1bf9e4 (`runs/release.rst`, verdict `overall FAIL`); main has changed its RTL and flow since, and no clean run of main has been made. A second clean run, started on the previous day at a5e61aa, stopped with its session and was not resumed once the RTL changed (`runs/release2.rst`).
+**Not signed off.** The lane is at SIGNOFF PASS; the top of 25d65af on that lane is at **SIGNOFF OPEN with only `ir` open** (VSS drop 3.04% against 2%; 28 checks passed, drc and levels among them; `runs/top_signoff_25d65af.txt`). The figures below come from the commits named in each row. The last clean `make signoff` is that of a1bf9e4 (`runs/release.rst`, verdict `overall FAIL`); main has changed its RTL and flow since, and no clean run of main has been made, so release 1.0 has not been made. A second clean run, started on an earlier day at a5e61aa, stopped with its session and was not resumed once the RTL changed (`runs/release2.rst`).
 
 - **RTL** (each change tested before the flow used it): `ENGINE_WIDTH` 14, the width nearest the planned size, with -26.0 dB bin EVM on 16-QAM in the model's self-test (`runs/size.rst`); the core reset reaches each unit through one register of its own at both levels, and data registers read only under a valid have no reset (`runs/reset_fanout.rst`); the CPRI receiver keeps only the 8 BFN bits that the lane reads, which clears the lane's `rtl` check (`runs/lane_rtl_bfn.rst`); a pending commit also swaps while its carrier is silent, so a carrier without link no longer holds it (review case R16, `runs/r16_bench.rst`). Both benches pass on the merged RTL (lane 14 runs, top 17), and a lane case, `low_level`, makes every bin bit toggle (`runs/low_bits.rst`). The units' assertions now arm only after a reset of the specification's minimum length (`check_arm`), and synthesis removes that module, so the lane's 11 simulation-only flops are gone; with it the top's `gatesim` passes on 0921733's final netlist from every start (`runs/gatesim_arming.rst`).
 - **Lane** (27e1f2d, 41,007 cells, 67.392 by 308.88 um, `runs/lane_eco_slew.rst`): rebuilt from synthesis with main's skew stage at 14 threads, setup +29.4 ps at SS and hold +14.0 ps at FF after the final stage, hold buffers 7.02%, route 37 minutes. Its `--record` sign-off gave SIGNOFF FAIL on `electrical`: 30 far loads of one butterfly net over the 320 ps slew limit (329 ps), which the ECO's `repair_design`, judging estimated wire, had not seen. Every other check passed, and `mutants` caught 26 of 30 (bar 26), because the draw moved with `check_arm`, not because of a new test; its pending row is removed. The ECO now buffers loads that routed wire leaves over the slew limit, and the lane rebuilt from its ECO stage has no slew miss in the flow's report. Rebuilt so, the lane's `--record` sign-off gives **SIGNOFF PASS** (28 checks, `runs/lane_signoff_27e1f2d.txt`), and the project's lane checks pass: insertion 305.8 ps at SS, skew 74.1 ps at FF, largest offset 54.4 ps, hold buffers 8.49%, SLVT 0.26%, utilization 52.90% (`runs/lane_checks_27e1f2d.txt`). Main's top of 25d65af stands on this lane: main's lane build holds that run's databases, views and GDS.
-- **Top** (main's build at 25d65af, `runs/top_writer_buffers.rst`, `runs/top_route_fd5d648.rst`): rebuilt from its global placement on the signed-off lane. The routed setup miss of ac787b2 (-100.1 ps in bin writer 6) came from the timing-driven placer's buffers, which the stage that pulls each bin writer's cells into its column had left where the spread placement put them (318 of them with a pin over 50 um away). They now follow their writer: setup at placement +24.3 ps (ac787b2: -162.3 ps), -8.6 ps at global route on the `rst_egress` fan-out, no overflow; the detailed route took 1 h 12 min to no violation, setup -4.1 ps and hold -13.0 ps on the flow's extraction. After the ECO the final stage reads setup +18.7 ps at SS, hold +5.1 ps at FF and no slew, capacitance or fanout miss. A sign-off trial on the first final layout (`build/signoff/top_try`, twelve checks) passed `slack`, `parasitics`, `lvs`, `routing`, `placement`, `grid` and `macros`, and found three misses: two routed-slew pins (a weak driver feeding a far buffer, and a driver over the limit itself), the MAC reset synchroniser's clock-pin slew (72.1 ps at TT against 60 ps, its two registers 124 um from their repeater) and the VSS drop (3.04% against 2%). The ECO now buffers a net beside its driver when the driver is within a tenth of the slew limit, and the top's ECO hook buffers register clock pins over 60 ps; both were in the ECO of the final layout. The VSS drop is not fixed: the bins' upper clock buffers (BUFx16f SLVT) stand in the 8.88 um channel between the two rows of bin buffers, where the core grid's M5 straps are cut by the macros' halos, so that channel's rails are fed only from the gaps between macro columns (`signoff/pending`, `fhgw_top:ir`). The top's `--record` sign-off of this final layout was started at 07:44 and had not ended when this was written. At global route the lane pins are at 270.8 to 273.4 ps at SS (the project's 265 ps share missed by 8.4 ps), insertion 544.5, 432.8 and 395.2 ps at SS, TT and FF (600 ps), block skew 61.8, 65.2 and 63.4 ps (100 ps).
+- **Top** (main's build at 25d65af, `runs/top_writer_buffers.rst`, `runs/top_route_fd5d648.rst`): rebuilt from its global placement on the signed-off lane. The routed setup miss of ac787b2 (-100.1 ps in bin writer 6) came from the timing-driven placer's buffers, which the stage that pulls each bin writer's cells into its column had left where the spread placement put them (318 of them with a pin over 50 um away). They now follow their writer: setup at placement +24.3 ps (ac787b2: -162.3 ps), -8.6 ps at global route on the `rst_egress` fan-out, no overflow; the detailed route took 1 h 12 min to no violation, setup -4.1 ps and hold -13.0 ps on the flow's extraction. After the ECO the final stage reads setup +18.7 ps at SS, hold +5.1 ps at FF and no slew, capacitance or fanout miss. A sign-off trial on the first final layout (`build/signoff/top_try`, twelve checks) passed `slack`, `parasitics`, `lvs`, `routing`, `placement`, `grid` and `macros`, and found three misses: two routed-slew pins (a weak driver feeding a far buffer, and a driver over the limit itself), the MAC reset synchroniser's clock-pin slew (72.1 ps at TT against 60 ps, its two registers 124 um from their repeater) and the VSS drop (3.04% against 2%). The ECO now buffers a net beside its driver when the driver is within a tenth of the slew limit, and the top's ECO hook buffers register clock pins over 60 ps; both were in the ECO of the final layout. The VSS drop is not fixed: the bins' upper clock buffers (BUFx16f SLVT) stand in the 8.88 um channel between the two rows of bin buffers, where the core grid's M5 straps are cut by the macros' halos, so that channel's rails are fed only from the gaps between macro columns (`signoff/pending`, `fhgw_top:ir`). The top's `--record` sign-off of this final layout, every check run, gives **SIGNOFF OPEN**, open only on `ir` (`runs/top_signoff_25d65af.txt`): setup +18.7 ps at SS and hold +5.1 ps at FF (timed by the lane's views), no electrical miss, `drc` passed on the 819 of 4,092 windows that the tool draws (it does not judge 597,271 markers in 20 rules that stock blocks also break), `lvs`, `routing`, `parasitics`, `clocks`, `gatesim` and `levels` passed, power 537.7 mW with the eight lanes. `mutants` passed with seven survivors that no test catches yet (listed in the record). At global route the lane pins are at 270.8 to 273.4 ps at SS (the project's 265 ps share missed by 8.4 ps), insertion 544.5, 432.8 and 395.2 ps at SS, TT and FF (600 ps), block skew 61.8, 65.2 and 63.4 ps (100 ps).
 - **Run time**: thread counts are pinned by level (lane 14, top 11, the top's sign-off 13), the lane's global route holds fewer tracks on M2 and M3, and its ECO mends only real hold misses. A 14-bit lane then routed in 53 minutes at 14 threads on a loaded machine and needed no ECO, against 66 and 31 minutes in the clean run of a1bf9e4. Sign-off steps record their start and end, and `scripts/stage_times.py` tabulates a clean run; the 6.5 h target has not been measured.
 - **Hand-off**: `make views` builds both levels' GDS, LEF, Liberty at SS, TT and FF (one corner a session, no driving cell on the clock port), netlist, SPEF and each mode's SDC, and `make views-readback` reads each back, failing on a bad file (`runs/handoff_views.rst`). `make skew-table` writes `doc/skew_schedule.rst` from the schedule files and the final databases. `doc/integration.rst` gives the integration notes, with figures from the clean run of a1bf9e4.
 
@@ -20,25 +20,25 @@ The picture is the routed 14-bit lane that signed off with `--record` (67.392 by
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| core clock, setup at SS with OCV and 25 ps uncertainty | 904 ps | lane +31.8 ps; top +18.7 ps after the final stage of 25d65af (flow's extraction), +18.7 ps flat at SS on the trial layout, `slack` passed in its sign-off trial | lane sign-off of dc1069d's lane flow (`lane-dc1069d-signoff`); `top-main-25d65af`, `runs/top_checks_trial.txt` |
-| hold at FF, 10 ps uncertainty | 0 ps | lane +14.0 ps; top +5.1 ps after the final stage of 25d65af, `slack` passed in the trial (top timed by the lane's views); flat timing -2.5 ps at FF on two lane-input paths (`u_cfg_bridge/reg_valid[2]` to `u_lane2/reg_valid_q`) | as above |
-| slew (Liberty and SDC, 320 ps) | 0 misses | lane 0; top 0 in the flow's report of 25d65af (2 in the trial of the ECO before it) | lane sign-off (`lane-dc1069d-signoff`); `top-main-25d65af` |
+| core clock, setup at SS with OCV and 25 ps uncertainty | 904 ps | lane +31.8 ps; top +18.7 ps in sign-off (timed by the lane's views), +18.7 ps flat at SS | lane sign-off (`lane-dc1069d-signoff`); top sign-off `top-main-25d65af-signoff`; `runs/top_checks_trial.txt` |
+| hold at FF, 10 ps uncertainty | 0 ps | lane +14.0 ps; top +5.1 ps in sign-off (timed by the lane's views); flat timing -2.5 ps at FF on two lane-input paths (`u_cfg_bridge/reg_valid[2]` to `u_lane2/reg_valid_q`), a miss | as above |
+| slew (Liberty and SDC, 320 ps) | 0 misses | lane 0; top 0 (`electrical` passes) | lane sign-off (`lane-dc1069d-signoff`); `top-main-25d65af-signoff` |
 | core insertion delay | 330 ps in a lane, 265 ps to a lane pin, 600 ps from the top pin | lane 305.8 ps at SS; top 525.9 ps at SS flat (`check-top-insertion` passes); lane pins 270.8 to 273.4 ps at SS at global route, the project's 265 ps share missed by 8.4 ps | `check-lane-insertion` (`runs/lane_checks_27e1f2d.txt`); `runs/top_checks_trial.txt`; `top-main-fd5d648` |
 | skew outside scheduled offsets | 80 ps in a lane, 100 ps block-wide | lane 74.1 ps at FF; block 112.6, 110.6 and 108.2 ps at SS, TT and FF flat on the trial layout (misses; 61.8 to 65.2 ps at global route over the registers outside the schedule) | `check-lane-skew` (`runs/lane_checks_27e1f2d.txt`); `runs/top_checks_trial.txt` |
 | scheduled offsets | within 90 ps, all listed | lane 54.4 ps, nothing unlisted; top 117.2 ps at SS (`message_onehot`, scheduled at -50 ps, measured -117 ps), nothing unlisted | `check-lane-offsets` (`runs/lane_checks_27e1f2d.txt`); `runs/top_checks_trial.txt` |
 | hold buffers | 10% of cell area | lane 8.49%; top 4.45% (`check-top-hold-buffers`; 0.85% by the flow's own count, which takes only cells named as hold buffers) | `check-lane-hold-buffers` (`runs/lane_checks_27e1f2d.txt`); `runs/top_checks_trial.txt` |
 | SLVT share | 25% of cells | lane 0.26%; top 1.69% | `check-lane-slvt` (`runs/lane_checks_27e1f2d.txt`); `runs/top_checks_trial.txt` |
 | lane starting utilization | 53% | 52.90% | `check-lane-utilization` (`runs/lane_checks_27e1f2d.txt`) |
-| die area (goals) | lane 21,000 um2, top 410,000 um2 | lane 20,816 um2; top bounding box 402,414 um2 at floorplan | lane sign-off `goals`; top floorplan (ac787b2) |
+| die area (goals) | lane 21,000 um2, top 410,000 um2 | lane 20,816 um2; top bounding box 402,414 um2 (`goals` passes) | lane sign-off; `top-main-25d65af-signoff` |
 | top channels | 12 um | `check-top-channels` passes at 10.87 um beside a bin buffer; 8.64 um between lanes and at the row's ends by the lane positions | `runs/top_checks_trial.txt` |
 | R5, channel above lanes 4 to 7 | no overflow | 0 overflow at every global route since 89c5be0, trial H included | top `global_route` |
 | bin latency, two windows ending together | 30,000 cycles | 25,418 cycles | lane bench `workload` (lane sign-off) |
 | lane cells | 25,000 planned, 50,000 locked | 41,007 synthesized | lane sign-off of dc1069d's lane flow (`lane-dc1069d-signoff`) `size` |
-| top cells | 17,000 planned, 34,000 locked | 42,323 synthesized with lanes as blocks | top sign-off `size` (0921733, `runs/top_rtl_checks.txt`) |
+| top cells | 17,000 planned, 34,000 locked | 42,323 synthesized with lanes as blocks (`size` passes) | `top-main-25d65af-signoff` |
 | coverage, lines and branches | 90% | lane 98.9% / 98.5%, top 98.3% / 97.3% | `runs/coverage.rst`, `runs/reset_fanout.rst` |
-| mutants caught | 26 of 30, 14 of 20 | lane 26 of 30 (the draw moved with `check_arm`), 19 of 20; top passes at 0921733 | `runs/lane_eco_slew.rst`, `runs/top_rtl_checks.txt` |
-| static IR drop | 1% lane, 2% top | lane passes; top VSS 3.04% (21.3 mV) in the channel between the bin buffers' rows (miss), VDD passes, in the sign-off trial of fd5d648's first final layout | lane sign-off (`lane-dc1069d-signoff`); `runs/top_route_fd5d648.rst` |
-| power | | lane 56.0 mW; top 537.9 mW at a1bf9e4 (all eight lanes included) | lane sign-off of dc1069d's lane flow (`lane-dc1069d-signoff`); clean run |
+| mutants caught | 26 of 30, 14 of 20 | lane 26 of 30 (the draw moved with `check_arm`), 19 of 20; top 26 of 30 and 17 of 20 (seven survivors, no better test yet) | `runs/lane_eco_slew.rst`, `runs/top_signoff_25d65af.txt` |
+| static IR drop | 1% lane, 2% top | lane passes; top VSS 3.04% (21.3 mV) in the channel between the bin buffers' rows (miss), VDD passes | lane sign-off (`lane-dc1069d-signoff`); `top-main-25d65af-signoff` |
+| power | | lane 56.0 mW; top 537.7 mW with the eight lanes | lane sign-off (`lane-dc1069d-signoff`); `top-main-25d65af-signoff` |
 
 ## What is closed and what is open
 
@@ -47,7 +47,7 @@ Closed: the specification, interface and review tables (`doc/`), the bit-exact m
 Open, each also in `signoff/pending` where it is a sign-off item:
 
 - A clean `make signoff` of main, and its stage times against the 6.5 h target.
-- Top of 25d65af (see the Top bullet above): the VSS drop in the channel between the bin buffers' rows (`fhgw_top:ir`); on the project's flat checks of the trial layout, block skew 112.6 ps (100 ps) and the `message_onehot` offset at -117 ps (scheduled -50 ps, bar 90 ps), both from the top's skew stage setting those registers' tap too early on estimated wire, and flat hold -2.5 ps at FF on two lane-input paths, which the top's timing by the lane's views does not show (`runs/top_checks_trial.txt`); the 265 ps share to the lane pins (270.8 to 273.4 ps at global route; the 600 ps requirement holds at 525.9 ps). The `--record` sign-off of its final layout, drc included, was running at the time of writing.
+- Top of 25d65af (see the Top bullet above): the VSS drop in the channel between the bin buffers' rows (`fhgw_top:ir`); on the project's flat checks of the trial layout, block skew 112.6 ps (100 ps) and the `message_onehot` offset at -117 ps (scheduled -50 ps, bar 90 ps), both from the top's skew stage setting those registers' tap too early on estimated wire, and flat hold -2.5 ps at FF on two lane-input paths, which the top's timing by the lane's views does not show (`runs/top_checks_trial.txt`); the 265 ps share to the lane pins (270.8 to 273.4 ps at global route; the 600 ps requirement holds at 525.9 ps). Its `--record` sign-off is SIGNOFF OPEN on `ir` alone (`runs/top_signoff_25d65af.txt`). The top's `mutants` check passes with seven survivors (cp_corr.sv:296 and :252, fft_engine.sv:97 and :117, fft_divide_by_three.sv:16, cfg_bridge.sv:127, reset_handshake.sv:44), which have no better test yet.
 - Lane mutants: the bar of 26 of 30 is met by one mutant, on a draw that moved with `check_arm`; the four survivors over all modules are argued equivalent under legal stimulus in `runs/lane_mutants.rst`, and no test catches them.
 - Seven minor findings on the R16 commit rule (R16a to R16g in the design review).
 - The top bench's four runs take about 67 to 80 s, over the 40 s that the sign-off tool advises.
