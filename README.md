@@ -23,14 +23,14 @@ The picture is the routed 14-bit lane that signed off with `--record` (67.392 by
 | core clock, setup at SS with OCV and 25 ps uncertainty | 904 ps | lane +31.8 ps; top +18.7 ps in sign-off (timed by the lane's views), +18.7 ps flat at SS | lane sign-off (`lane-dc1069d-signoff`); top sign-off `top-main-25d65af-signoff`; `runs/top_checks_trial.txt` |
 | hold at FF, 10 ps uncertainty | 0 ps | lane +14.0 ps; top +5.1 ps in sign-off (timed by the lane's views); flat timing -2.5 ps at FF on two lane-input paths (`u_cfg_bridge/reg_valid[2]` to `u_lane2/reg_valid_q`), a miss | as above |
 | slew (Liberty and SDC, 320 ps) | 0 misses | lane 0; top 0 (`electrical` passes) | lane sign-off (`lane-dc1069d-signoff`); `top-main-25d65af-signoff` |
-| core insertion delay | 330 ps in a lane, 265 ps to a lane pin, 600 ps from the top pin | lane 305.8 ps at SS; top 525.9 ps at SS flat (`check-top-insertion` passes); lane pins 270.8 to 273.4 ps at SS at global route, the project's 265 ps share missed by 8.4 ps | `check-lane-insertion` (`runs/lane_checks_27e1f2d.txt`); `runs/top_checks_trial.txt`; `top-main-fd5d648` |
-| skew outside scheduled offsets | 80 ps in a lane, 100 ps block-wide | lane 74.1 ps at FF; block 112.6, 110.6 and 108.2 ps at SS, TT and FF flat on the trial layout (misses; 61.8 to 65.2 ps at global route over the registers outside the schedule) | `check-lane-skew` (`runs/lane_checks_27e1f2d.txt`); `runs/top_checks_trial.txt` |
-| scheduled offsets | within 90 ps, all listed | lane 54.4 ps, nothing unlisted; top 117.2 ps at SS (`message_onehot`, scheduled at -50 ps, measured -117 ps), nothing unlisted | `check-lane-offsets` (`runs/lane_checks_27e1f2d.txt`); `runs/top_checks_trial.txt` |
-| hold buffers | 10% of cell area | lane 8.49%; top 4.45% (`check-top-hold-buffers`; 0.85% by the flow's own count, which takes only cells named as hold buffers) | `check-lane-hold-buffers` (`runs/lane_checks_27e1f2d.txt`); `runs/top_checks_trial.txt` |
-| SLVT share | 25% of cells | lane 0.26%; top 1.69% | `check-lane-slvt` (`runs/lane_checks_27e1f2d.txt`); `runs/top_checks_trial.txt` |
+| core insertion delay | 330 ps in a lane, 265 ps to a lane pin, 600 ps from the top pin | lane 305.8 ps at SS; top 528.6 ps at SS flat (`check-top-insertion` passes); lane pins 270.8 to 273.4 ps at SS at global route, the project's 265 ps share missed by 8.4 ps | `check-lane-insertion` (`runs/lane_checks_27e1f2d.txt`); `runs/top_checks_25d65af.txt`; `top-main-fd5d648` |
+| skew outside scheduled offsets | 80 ps in a lane, 100 ps block-wide | lane 74.1 ps at FF; block 115.3, 112.9 and 110.3 ps at SS, TT and FF flat (misses; 61.8 to 65.2 ps at global route over the top's registers outside the schedule against the lanes' latest) | `check-lane-skew` (`runs/lane_checks_27e1f2d.txt`); `runs/top_checks_25d65af.txt` |
+| scheduled offsets | within 90 ps, all listed | lane 54.4 ps, nothing unlisted; top 117.6 ps at SS (`message_onehot`, scheduled -50 ps; -51.6 ps against the top's own registers' mean), bin buffers 4 and 5 at -92.9 ps, nothing unlisted (misses) | `check-lane-offsets` (`runs/lane_checks_27e1f2d.txt`); `runs/top_checks_25d65af.txt` |
+| hold buffers | 10% of cell area | lane 8.49%; top 4.45% (`check-top-hold-buffers`; 0.85% by the flow's own count, which takes only cells named as hold buffers) | `check-lane-hold-buffers` (`runs/lane_checks_27e1f2d.txt`); `runs/top_checks_25d65af.txt` |
+| SLVT share | 25% of cells | lane 0.26%; top 1.69% | `check-lane-slvt` (`runs/lane_checks_27e1f2d.txt`); `runs/top_checks_25d65af.txt` |
 | lane starting utilization | 53% | 52.90% | `check-lane-utilization` (`runs/lane_checks_27e1f2d.txt`) |
 | die area (goals) | lane 21,000 um2, top 410,000 um2 | lane 20,816 um2; top bounding box 402,414 um2 (`goals` passes) | lane sign-off; `top-main-25d65af-signoff` |
-| top channels | 12 um | `check-top-channels` passes at 10.87 um beside a bin buffer; 8.64 um between lanes and at the row's ends by the lane positions | `runs/top_checks_trial.txt` |
+| top channels | 12 um | `check-top-channels` passes at 10.87 um beside a bin buffer; 8.64 um between lanes and at the row's ends by the lane positions | `runs/top_checks_25d65af.txt` |
 | R5, channel above lanes 4 to 7 | no overflow | 0 overflow at every global route since 89c5be0, trial H included | top `global_route` |
 | bin latency, two windows ending together | 30,000 cycles | 25,418 cycles | lane bench `workload` (lane sign-off) |
 | lane cells | 25,000 planned, 50,000 locked | 41,007 synthesized | lane sign-off of dc1069d's lane flow (`lane-dc1069d-signoff`) `size` |
@@ -47,7 +47,8 @@ Closed: the specification, interface and review tables (`doc/`), the bit-exact m
 Open, each also in `signoff/pending` where it is a sign-off item:
 
 - A clean `make signoff` of main, and its stage times against the 6.5 h target.
-- Top of 25d65af (see the Top bullet above): the VSS drop in the channel between the bin buffers' rows (`fhgw_top:ir`); on the project's flat checks of the trial layout, block skew 112.6 ps (100 ps) and the `message_onehot` offset at -117 ps (scheduled -50 ps, bar 90 ps), both from the top's skew stage setting those registers' tap too early on estimated wire, and flat hold -2.5 ps at FF on two lane-input paths, which the top's timing by the lane's views does not show (`runs/top_checks_trial.txt`); the 265 ps share to the lane pins (270.8 to 273.4 ps at global route; the 600 ps requirement holds at 525.9 ps). Its `--record` sign-off is SIGNOFF OPEN on `ir` alone (`runs/top_signoff_25d65af.txt`). The top's `mutants` check passes with seven survivors (cp_corr.sv:296 and :252, fft_engine.sv:97 and :117, fft_divide_by_three.sv:16, cfg_bridge.sv:127, reset_handshake.sv:44), which have no better test yet.
+- Top of 25d65af (see the Top bullet above): the VSS drop in the channel between the bin buffers' rows and in one gap between them (`fhgw_top:ir`, the sign-off's only open check). On the project's flat checks of its sign-off run (`runs/top_checks_25d65af.txt`): block skew 115.3 ps at SS (100 ps) and the `message_onehot` offset at -117.6 ps (bar 90 ps), because the top's skew stage sets its taps against the top's own registers' mean on placement parasitics while the checks take the mean of every core_clk sink, the lanes' later registers included; and hold -2.5 ps at FF on two lane-input paths, which the top's timing by the lane's views does not show. The 265 ps share to the lane pins is missed by 8.4 ps at global route; the 600 ps requirement holds at 528.6 ps.
+- The top's `mutants` check passes with seven survivors, which have no better test yet.
 - Lane mutants: the bar of 26 of 30 is met by one mutant, on a draw that moved with `check_arm`; the four survivors over all modules are argued equivalent under legal stimulus in `runs/lane_mutants.rst`, and no test catches them.
 - Seven minor findings on the R16 commit rule (R16a to R16g in the design review).
 - The top bench's four runs take about 67 to 80 s, over the 40 s that the sign-off tool advises.
