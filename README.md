@@ -12,9 +12,9 @@ The picture is the routed 14-bit lane that signed off with `--record` (67.392 by
 
 - **RTL** (each change tested before the flow used it): `ENGINE_WIDTH` 14, the width nearest the planned size, with -26.0 dB bin EVM on 16-QAM in the model's self-test (`runs/size.rst`); the core reset reaches each unit through one register of its own at both levels, and data registers read only under a valid have no reset (`runs/reset_fanout.rst`); the CPRI receiver keeps only the 8 BFN bits that the lane reads, which clears the lane's `rtl` check (`runs/lane_rtl_bfn.rst`); a pending commit also swaps while its carrier is silent, so a carrier without link no longer holds it (review case R16, `runs/r16_bench.rst`). Both benches pass on the merged RTL (lane 14 runs, top 17), and a lane case, `low_level`, makes every bin bit toggle (`runs/low_bits.rst`). The units' assertions now arm only after a reset of the specification's minimum length (`check_arm`), and synthesis removes that module, so the lane's 11 simulation-only flops are gone; with it the top's `gatesim` passes on 0921733's final netlist from every start (`runs/gatesim_arming.rst`).
 - **Lane** (27e1f2d, 41,007 cells, 67.392 by 308.88 um, `runs/lane_eco_slew.rst`): rebuilt from synthesis with main's skew stage at 14 threads, setup +29.4 ps at SS and hold +14.0 ps at FF after the final stage, hold buffers 7.02%, route 37 minutes. Its `--record` sign-off gave SIGNOFF FAIL on `electrical`: 30 far loads of one butterfly net over the 320 ps slew limit (329 ps), which the ECO's `repair_design`, judging estimated wire, had not seen. Every other check passed, and `mutants` caught 26 of 30 (bar 26), because the draw moved with `check_arm`, not because of a new test; its pending row is removed. The ECO now buffers loads that routed wire leaves over the slew limit, and the lane rebuilt from its ECO stage has no slew miss in the flow's report. Rebuilt so, the lane's `--record` sign-off gives **SIGNOFF PASS** (28 checks, `runs/lane_signoff_27e1f2d.txt`), and the project's lane checks pass: insertion 305.8 ps at SS, skew 74.1 ps at FF, largest offset 54.4 ps, hold buffers 8.49%, SLVT 0.26%, utilization 52.90% (`runs/lane_checks_27e1f2d.txt`). Main's top of 25d65af stands on this lane: main's lane build holds that run's databases, views and GDS.
-- **Top** (main's build at 25d65af, `runs/top_writer_buffers.rst`, `runs/top_route_fd5d648.rst`): rebuilt from its global placement on the signed-off lane. The routed setup miss of ac787b2 (-100.1 ps in bin writer 6) came from the timing-driven placer's buffers, which the stage that pulls each bin writer's cells into its column had left where the spread placement put them (318 of them with a pin over 50 um away). They now follow their writer: setup at placement +24.3 ps (ac787b2: -162.3 ps), -8.6 ps at global route on the `rst_egress` fan-out, no overflow; the detailed route took 1 h 12 min to no violation, setup -4.1 ps and hold -13.0 ps on the flow's extraction. After the ECO the final stage reads setup +18.7 ps at SS, hold +5.1 ps at FF and no slew, capacitance or fanout miss. A sign-off trial on the first final layout (`build/signoff/top_try`, twelve checks) passed `slack`, `parasitics`, `lvs`, `routing`, `placement`, `grid` and `macros`, and found three misses: two routed-slew pins (a weak driver feeding a far buffer, and a driver over the limit itself), the MAC reset synchroniser's clock-pin slew (72.1 ps at TT against 60 ps, its two registers 124 um from their repeater) and the VSS drop (3.04% against 2%). The ECO now buffers a net beside its driver when the driver is within a tenth of the slew limit, and the top's ECO hook buffers register clock pins over 60 ps; both were in the ECO of the final layout. The VSS drop is not fixed: the bins' upper clock buffers (BUFx16f SLVT) stand in the 8.88 um channel between the two rows of bin buffers, where the core grid's M5 straps are cut by the macros' halos, so that channel's rails are fed only from the gaps between macro columns (`signoff/pending`, `fhgw_top:ir`). The top's `--record` sign-off of this final layout, every check run, gives **SIGNOFF OPEN**, open only on `ir` (`runs/top_signoff_25d65af.txt`): setup +18.7 ps at SS and hold +5.1 ps at FF (timed by the lane's views), no electrical miss, `drc` passed on the 819 of 4,092 windows that the tool draws (it does not judge 597,271 markers in 20 rules that stock blocks also break), `lvs`, `routing`, `parasitics`, `clocks`, `gatesim` and `levels` passed, power 537.7 mW with the eight lanes. `mutants` passed with seven survivors that no test catches yet (listed in the record). At global route the lane pins are at 270.8 to 273.4 ps at SS (the project's 265 ps share missed by 8.4 ps), insertion 544.5, 432.8 and 395.2 ps at SS, TT and FF (600 ps), block skew 61.8, 65.2 and 63.4 ps (100 ps).
-- **Run time**: thread counts are pinned by level (lane 14, top 11, the top's sign-off 13), the lane's global route holds fewer tracks on M2 and M3, and its ECO mends only real hold misses. A 14-bit lane then routed in 53 minutes at 14 threads on a loaded machine and needed no ECO, against 66 and 31 minutes in the clean run of a1bf9e4. Sign-off steps record their start and end, and `scripts/stage_times.py` tabulates a clean run; the 6.5 h target has not been measured.
-- **Hand-off**: `make views` builds both levels' GDS, LEF, Liberty at SS, TT and FF (one corner a session, no driving cell on the clock port), netlist, SPEF and each mode's SDC, and `make views-readback` reads each back, failing on a bad file (`runs/handoff_views.rst`). `make skew-table` writes `doc/skew_schedule.rst` from the schedule files and the final databases. `doc/integration.rst` gives the integration notes, with figures from the clean run of a1bf9e4.
+- **Top** (main's build at 25d65af, `runs/top_writer_buffers.rst`, `runs/top_route_fd5d648.rst`): rebuilt from its global placement on the signed-off lane. The routed setup miss of ac787b2 (-100.1 ps in bin writer 6) came from the timing-driven placer's buffers, which the stage that pulls each bin writer's cells into its column had left where the spread placement put them (318 of them with a pin over 50 um away). They now follow their writer: setup at placement +24.3 ps (ac787b2: -162.3 ps), -8.6 ps at global route on the `rst_egress` fan-out, no overflow; the detailed route took 1 h 12 min to no violation, setup -4.1 ps and hold -13.0 ps on the flow's extraction. After the ECO the final stage reads setup +18.7 ps at SS, hold +5.1 ps at FF and no slew, capacitance or fanout miss. A sign-off trial on the first final layout (`build/signoff/top_try`, twelve checks asked, stopped before `drc` and `levels` had ended) passed `slack`, `parasitics`, `lvs`, `routing`, `placement`, `grid` and `macros`, and found three misses: two routed-slew pins (a weak driver feeding a far buffer, and a driver over the limit itself), the MAC reset synchroniser's clock-pin slew (72.1 ps at TT against 60 ps, its two registers 124 um from their repeater) and the VSS drop (3.04% against 2%). The ECO now buffers a net beside its driver when the driver is within a tenth of the slew limit, and the top's ECO hook buffers register clock pins over 60 ps; both were in the ECO of the final layout. The VSS drop is not fixed: the bins' upper clock buffers (BUFx16f SLVT) stand in the 8.88 um channel between the two rows of bin buffers, where the core grid's M5 straps are cut by the macros' halos, so that channel's rails are fed only from the gaps between macro columns (`signoff/pending`, `fhgw_top:ir`). The top's `--record` sign-off of this final layout, every check run, gives **SIGNOFF OPEN**, open only on `ir` (`runs/top_signoff_25d65af.txt`): setup +18.7 ps at SS and hold +5.1 ps at FF (timed by the lane's views), no electrical miss, `drc` passed on the 819 of 4,092 windows that the tool draws (it does not judge 597,271 markers in 20 rules that stock blocks also break), `lvs`, `routing`, `parasitics`, `clocks`, `gatesim` and `levels` passed, power 537.7 mW with the eight lanes. `mutants` passed with seven survivors that no test catches yet (listed in the record). At global route the lane pins are at 270.8 to 273.4 ps at SS (the project's 265 ps share missed by 8.4 ps), insertion 544.5, 432.8 and 395.2 ps at SS, TT and FF (600 ps), block skew 61.8, 65.2 and 63.4 ps (100 ps).
+- **Run time**: thread counts are pinned by level (lane 14, top 11, the top's sign-off 13), the lane's global route holds fewer tracks on M2 and M3, and its ECO mends only real hold misses. A 14-bit lane then routed in 53 minutes at 14 threads on a loaded machine and needed no ECO, against 66 and 31 minutes in the clean run of a1bf9e4. Main's top at 11 threads on the signed-off lane: global placement to global route 55 minutes (03:11 to 04:06), detailed route 1 h 12 min, the ECO with its detailed route 41 minutes, final stage and GDS 7 minutes; the top's sign-off with every check took 1 h 44 min at `-j 11` (drc 97 minutes of it, on 819 windows). Sign-off steps record their start and end, and `scripts/stage_times.py` tabulates a clean run; the 6.5 h target has not been measured.
+- **Hand-off**: `make views` builds both levels' GDS, LEF, Liberty at SS, TT and FF (one corner a session, no driving cell on the clock port), netlist, SPEF and each mode's SDC, and `make views-readback` reads each back, failing on a bad file (`runs/handoff_views.rst`). `make skew-table` writes `doc/skew_schedule.rst` from the schedule files and the final databases. `doc/integration.rst` gives the integration notes, with figures from the lane's sign-off and the top's sign-off of 25d65af where those measured them, and from the clean run of a1bf9e4 elsewhere.
 
 ## Targets
 
