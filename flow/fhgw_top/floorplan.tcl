@@ -182,6 +182,13 @@ define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+# A second set of M5 straps, 4.4 um on from the first, so that each of the
+# three gaps between the bin buffers' columns holds two pairs and the channel
+# between their rows a pair every 5.4 um on average. With the first set alone,
+# the gap between bin buffers 2 and 3 held one pair at its left edge, and a
+# leaf clock buffer 4 to 6 um from it along the 0.018 um rails read over the
+# 2% limit at sign-off of 25d65af (runs/top_signoff_25d65af.txt).
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 4.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 1.0
 # M8 and M9 carry nothing but the two supplies, so they are dense: a strap
@@ -207,7 +214,15 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 # its current up to 5 um along M4, and the drop at the bin buffers reached
 # 4.45% at sign-off. Their own M5 straps every 2.16 um and M6 straps every
 # 5.4 um, down from the core's M7, shorten that path.
-define_pdn_grid -name buffers -macro -cells $macros -halo [list $halo $halo $halo $halo]
+# The core grid ends where this grid's halo begins, and pdngen puts no via
+# across that edge. At the placement halo (1.08 um) the outer rail of the
+# rows beside a bin buffer lies on the edge, so the channel's top VSS rail
+# (y 558.36) took no strap between x 136.6 and 169.8 and was fed only from
+# the gaps at its ends: the bins' clock buffers on that row read up to
+# 21.3 mV of VSS drop (3.04%) at sign-off of 25d65af. Half the placement
+# halo keeps those rails inside the core grid.
+set pdn_halo [expr {$halo / 2}]
+define_pdn_grid -name buffers -macro -cells $macros -halo [list $pdn_halo $pdn_halo $pdn_halo $pdn_halo]
 add_pdn_stripe -grid buffers -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_stripe -grid buffers -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid buffers -layers {M4 M5}
