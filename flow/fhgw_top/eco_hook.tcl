@@ -27,3 +27,123 @@ dict for {net pins} $slow_clock_pins {
   incr clock_pin_buffers
 }
 puts "eco hook: $clock_pin_buffers clock buffers for register clock pins over the slew limit"
+
+# The clock-tree stage sets each register tree's delay on global-route
+# parasitics, which put the top's registers 59 ps later at SS than extraction
+# does and the lane pins only 40 ps later, so on 25d65af the top's registers
+# averaged 56 ps ahead of the lanes' in flat timing and block skew read
+# 115.3 ps (runs/top_checks_25d65af.txt). Each tree's mean is set here on the
+# extracted tree instead, to the lanes' register mean: the lane pins' mean
+# arrival plus the view's max_clock_tree_path, less the 4.3 ps by which flat
+# timing of 25d65af put the lanes' mean below that sum at SS.
+set lane_mean_below_max 4.3
+set register_delay_cell BUFx4_ASAP7_75t_L
+sta::set_cmd_scene [sta::find_scene slow]
+
+proc lane_view_latest {} {
+  set channel [open [block_view fhgw_lane slow]]
+  set text [read $channel]
+  close $channel
+  if {![regexp {pin\("core_clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> latency]} {
+    fail "eco hook: no max_clock_tree_path on core_clk in the lane's slow view"
+  }
+  return $latency
+}
+
+proc lanes_register_mean {} {
+  set total 0.0
+  set lanes [instances_of fhgw_lane]
+  foreach lane $lanes {
+    set total [expr {$total + [get_property [get_pins [$lane getName]/core_clk] arrival_max_rise]}]
+  }
+  expr {$total / [llength $lanes] + [lane_view_latest] - $::lane_mean_below_max}
+}
+
+# clock pins that clock_offsets.csv taps early on purpose
+proc scheduled_clock_pins {} {
+  package require csv
+  set pins [dict create]
+  set channel [open flow/fhgw_top/clock_offsets.csv]
+  gets $channel
+  while {[gets $channel line] >= 0} {
+    if {[string trim $line] eq ""} continue
+    foreach pin [get_pins -quiet [lindex [csv::split $line] 1]] {
+      dict set pins [get_full_name $pin] 1
+    }
+  }
+  close $channel
+  return $pins
+}
+
+# the unscheduled register clock pins below each register tree's root net
+proc register_tree_pins {group scheduled} {
+  set pins {}
+  foreach net [tree_nets [[ord::get_db_block] findNet core_clk_$group]] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[$inst isBlock] || [is_clock_buffer $inst]} continue
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      if {[dict exists $scheduled $name]} continue
+      lappend pins [get_pins $name]
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+set scheduled [scheduled_clock_pins]
+set register_groups {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[regexp {^core_clk_(.+)$} [$net getName] -> group] && [[ord::get_db_block] findInst clock_${group}_root] ne "NULL"} {
+    lappend register_groups $group
+  }
+}
+set register_groups [lsort $register_groups]
+if {[llength $register_groups] == 0} {
+  fail "eco hook: no register tree roots"
+}
+set lanes_mean [lanes_register_mean]
+set register_delay_cells 0
+foreach group $register_groups {
+  set pins [register_tree_pins $group $scheduled]
+  set before [mean_arrival $pins]
+  set step 0.0
+  set count 0
+  while {$count < 8} {
+    set gap [expr {$lanes_mean - [mean_arrival $pins]}]
+    set expected [expr {$step > 0 ? $step : 15.0}]
+    if {$gap < $expected / 2} break
+    set root [[ord::get_db_block] findInst clock_${group}_root]
+    set input [$root findITerm A]
+    lassign [$root getLocation] x y
+    set at [mean_arrival $pins]
+    insert_buffer -buffer_cell $register_delay_cell -net [[$input getNet] getName] \
+      -load_pins [get_pins clock_${group}_root/A] -location [list [expr {$x / 1000.0 - 1.0 - 0.6 * $count}] [expr {$y / 1000.0 + 0.3}]] \
+      -buffer_name eco_clock_${group}_delay_$count -net_name eco_clock_${group}_delay_${count}_net
+    [$input getNet] setSigType CLOCK
+    set step [expr {[mean_arrival $pins] - $at}]
+    incr count
+  }
+  incr register_delay_cells $count
+  puts [format "eco hook: core_clk_%s, %d registers, mean %.1f ps, %d delay cells bring it to %.1f ps against the lanes' %.1f ps" \
+    $group [llength $pins] $before $count [mean_arrival $pins] $lanes_mean]
+}
+puts "eco hook: $register_delay_cells delay cells on the register trees"
+
+# Hold at the lane inputs in the flat netlist came 4 to 7 ps short of what the
+# lane's view gives (-2.5 ps flat at FF on 25d65af against +5.1 ps in the
+# view), since the lane's own clock arrives later there. Those checks carry
+# 10 ps more hold margin for this repair, and the stage's setup and hold
+# repair runs again after the register trees' delay.
+set_clock_uncertainty -hold 10 [get_pins u_lane?/core_clk]
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin

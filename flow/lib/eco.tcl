@@ -78,8 +78,9 @@ proc routed_slew_nets {} {
 set slew_plans [routed_slew_nets]
 
 # Nothing to mend: the routed database goes on unchanged, copied
-# rather than written again.
-if {$setup >= 0 && $hold >= 0 && $electrical == 0 && [llength $far_sinks] == 0 && [llength $slew_plans] == 0} {
+# rather than written again. A block with an ECO hook always runs it.
+if {$setup >= 0 && $hold >= 0 && $electrical == 0 && [llength $far_sinks] == 0 && [llength $slew_plans] == 0 && \
+    ![file exists flow/$design/eco_hook.tcl]} {
   report_to eco.txt {
     puts "no setup, hold or electrical violation after routing, so the ECO changes nothing"
   }
