@@ -36,7 +36,7 @@ The picture is the routed 14-bit lane that signed off with `--record` (67.392 by
 | lane cells | 25,000 planned, 50,000 locked | 41,007 synthesized | lane sign-off of dc1069d's lane flow (`lane-dc1069d-signoff`) `size` |
 | top cells | 17,000 planned, 34,000 locked | 42,323 synthesized with lanes as blocks (`size` passes) | `top-main-25d65af-signoff` |
 | coverage, lines and branches | 90% | lane 98.9% / 98.5%, top 98.3% / 97.3% | `runs/coverage.rst`, `runs/reset_fanout.rst` |
-| mutants caught | 26 of 30, 14 of 20 | lane 26 of 30 (the draw moved with `check_arm`), 19 of 20; top 26 of 30 and 17 of 20 (seven survivors, no better test yet) | `runs/lane_eco_slew.rst`, `runs/top_signoff_25d65af.txt` |
+| mutants caught | 26 of 30, 14 of 20 | lane 26 of 30 (the draw moved with `check_arm`), 19 of 20; top 26 of 30 and 17 of 20 (seven survivors, six equivalent under legal stimulus, one reachable only by a stream of over 4 ms) | `runs/lane_eco_slew.rst`, `runs/top_signoff_25d65af.txt` |
 | static IR drop | 1% lane, 2% top | lane passes; top VSS 3.04% (21.3 mV) in the channel between the bin buffers' rows (miss), VDD passes | lane sign-off (`lane-dc1069d-signoff`); `top-main-25d65af-signoff` |
 | power | | lane 56.0 mW; top 537.7 mW with the eight lanes | lane sign-off (`lane-dc1069d-signoff`); `top-main-25d65af-signoff` |
 
@@ -48,8 +48,8 @@ Open, each also in `signoff/pending` where it is a sign-off item:
 
 - A clean `make signoff` of main, and its stage times against the 6.5 h target.
 - Top of 25d65af (see the Top bullet above): the VSS drop in the channel between the bin buffers' rows and in one gap between them (`fhgw_top:ir`, the sign-off's only open check). On the project's flat checks of its sign-off run (`runs/top_checks_25d65af.txt`): block skew 115.3 ps at SS (100 ps) and the `message_onehot` offset at -117.6 ps (bar 90 ps), because the top's skew stage sets its taps against the top's own registers' mean on placement parasitics while the checks take the mean of every core_clk sink, the lanes' later registers included; and hold -2.5 ps at FF on two lane-input paths, which the top's timing by the lane's views does not show. The 265 ps share to the lane pins is missed by 8.4 ps at global route; the 600 ps requirement holds at 528.6 ps.
-- The top's `mutants` check passes with seven survivors, which have no better test yet.
-- Lane mutants: the bar of 26 of 30 is met by one mutant, on a draw that moved with `check_arm`; the four survivors over all modules are argued equivalent under legal stimulus in `runs/lane_mutants.rst`, and no test catches them.
+- The top's `mutants` check passes with seven survivors, and the lane's has five. None of the twelve changes a port in any cycle of its bench's runs. Eleven change none under any stimulus that the specification allows; `fft_engine.sv:97` in lane 3 does, but only in a stream that runs 4 ms past a radio frame boundary, about 130 s of top simulation, so no test catches it (record Survivors of the last mutant runs).
+- Lane mutants: the bar of 26 of 30 is met by one mutant, on a draw that moved with `check_arm`.
 - Seven minor findings on the R16 commit rule (R16a to R16g in the design review).
 - The top bench's four runs take about 67 to 80 s, over the 40 s that the sign-off tool advises.
 - Hold buffers in the lane stand at 8.49% of cell area with the 20 ps hold margin (2.70% at 10 ps in an earlier lane).
