@@ -79,6 +79,8 @@ The mutant builds were rebuilt with the recorded Verilator command from this bra
 
 The experiment for survivor 90 used the RTL of this branch and a copy with ``hold = rst || req_sync`` in the CPRI side's handshake only, with ``core_rst_n`` released at word 5,000 instead of before the stream. The lane then acquires later than the ``workload`` case expects and sends other windows than the case file, so the bench's own verdict does not apply. Design and copy sent the same 12 windows, and their port hashes over 988,559 core cycles were equal.
 
+``scripts/mutant_arithmetic.py`` exits with 1 when a mutant changes a result. Run on a copy that clears bit 9 of ``lower_terms`` instead of bit 4, it reported 176 of 1,024 inputs changed and exited with 1. On the survivors it reports no change and exits with 0.
+
 The sample spacing that survivors 3, 10 and 100 rely on was measured in a copy of the lane bench that watches ``sample_valid``: the closest two samples were 18 core cycles apart in each of the ten runs, against a pipeline of 12 stages.
 
 ``signoff run signoff/fhgw_lane.toml --only design,bench`` and the same for the top pass on this branch, the second time at 5 and 3 jobs as ``make ci`` runs them (the first at 5 and 4), both beside a placement and an IR run on the same machine. The benches did not change, so the two measurements differ only by load.
