@@ -440,12 +440,12 @@ The core clock is budgeted at most 600 ps of insertion from the top's ``core_clk
 
 Inside the lane the flow builds a clock tree from the pin. The engine's registers sit behind a clock gate, and the eight macros' clock pins are tapped from the tree 40 ps early at the slow corner (the skew schedule), since their inputs need 50 ps of hold and their read paths gain the time.
 
-At the top, the trunk runs from the pin along the channel above the lanes to the middle of the row, and a binary tree of equal segments and equal buffer count reaches every lane pin, so every lane sees the same wire and the same number of BUFx16f stages. The top's clock nets are routed on M6 and M7, which have about 60% of the resistance of M4 and M5, and every buffer of the top's trees is SLVT. The trunk, its branches and the register trees' upper nets keep 0.072 um to their neighbours at minimum width. Wider wire is not used, because the platform's extraction gives each layer the resistance of its minimum width, so a wide wire buys nothing that sign-off sees (``runs/top_clock_m6.rst``). The top's own registers hang on four trees by region (the registers right of the notch, the bin writers west and east of the gap between the bin-buffer columns, and the channel above lanes 4 to 7), each rooted at the middle of the row behind a chain of delay buffers. The chains' delays are set on a measurement global route, so that each tree's late tail falls inside the span of the lanes' own registers. The bin buffers' clock pins are tapped 60 ps early, and the U-plane formatter's message select 50 ps early (the skew schedule).
+At the top, the trunk runs from the pin along the channel above the lanes to the middle of the row, and a binary tree of equal segments and equal buffer count reaches every lane pin, so every lane sees the same wire and the same number of BUFx16f stages. The top's clock nets are routed on M6 and M7, which have about 60% of the resistance of M4 and M5, and every buffer of the top's trees is SLVT. The trunk, its branches and the register trees' upper nets keep 0.072 um to their neighbours at minimum width. Wider wire is not used, because the platform's extraction gives each layer the resistance of its minimum width, so a wide wire buys nothing that sign-off sees (``runs/top_clock_m6.rst``). The top's own registers hang on four trees by region (the registers right of the notch, the bin writers west and east of the gap between the bin-buffer columns, and the channel above lanes 4 to 7), each rooted at the middle of the row behind a chain of delay buffers. The chains' delays are set on a measurement global route, so that each tree's late tail falls inside the span of the lanes' own registers. Global-route parasitics put the register trees about 20 ps later against the lane pins than extraction does, so the ECO stage adds delay buffers at each tree's root until its mean arrival at SS, on the extracted tree, meets the lanes' register mean (the lane pins' mean arrival plus the view's latest register, less 4.3 ps, the gap that flat timing showed between the two). The bin buffers' clock pins are tapped 60 ps early, and the U-plane formatter's message select 50 ps early (the skew schedule).
 
 Power grid and drop
 -------------------
 
-Of the 3% static drop allowed from the bumps to any cell, the top takes 2% (14 mV) up to the lanes' supply pins and its own cells, and each lane 1% (7 mV) from its pins. The top's grid is M1 and M2 rails, M5 and M6 straps every 10.8 um over its own rows, M7 straps (0.544 um) every 10.8 um down to the lanes' M6 pins, and M8 and M9 straps of 2.0 um every 5.4 um for each net, which carry nothing but the two supplies. The bin buffers' M4 rails get their own M5 straps every 2.16 um and M6 straps every 5.4 um. The drop is judged with ideal supplies at bump points on M9, a 50 um grid for each net with the VSS grid offset by half a pitch, as the integration notes give.
+Of the 3% static drop allowed from the bumps to any cell, the top takes 2% (14 mV) up to the lanes' supply pins and its own cells, and each lane 1% (7 mV) from its pins. The top's grid is M1 and M2 rails, M5 straps in two sets 4.4 um apart, each every 10.8 um, and M6 straps every 10.8 um over its own rows, M7 straps (0.544 um) every 10.8 um down to the lanes' M6 pins, and M8 and M9 straps of 2.0 um every 5.4 um for each net, which carry nothing but the two supplies. The bin buffers' M4 rails get their own M5 straps every 2.16 um and M6 straps every 5.4 um. That macro grid reaches 0.54 um past each bin buffer, half the placement halo, so that the rows' outer rails beside a bin buffer lie inside the core grid and take its vias, and each gap between bin-buffer columns holds two strap pairs (``runs/top_ir_channel.rst``). The drop is judged with ideal supplies at bump points on M9, a 50 um grid for each net with the VSS grid offset by half a pitch, as the integration notes give.
 
 Measured figures
 ----------------

@@ -147,3 +147,28 @@ set_clock_uncertainty -hold 10 [get_pins u_lane?/core_clk]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# Nets that the detailed route left against a violation lose their wires
+# here, so that this stage's router draws them afresh from their guides
+# rather than starting from the marker.
+set route_markers 0
+set marker_nets {}
+if {[file exists $out_dir/reports/route_drc.rpt]} {
+  set channel [open $out_dir/reports/route_drc.rpt]
+  foreach {line name} [regexp -all -inline -line {net:(\S+)} [read $channel]] {
+    if {$name ni {VDD VSS}} {
+      lappend marker_nets $name
+    }
+  }
+  close $channel
+}
+foreach name [lsort -unique $marker_nets] {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr route_markers
+  }
+}
+puts "eco hook: wires of $route_markers nets at the route's violations taken up"
