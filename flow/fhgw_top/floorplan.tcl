@@ -181,14 +181,14 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
-# A second set of M5 straps, 4.4 um on from the first, so that each of the
-# three gaps between the bin buffers' columns holds two pairs and the channel
-# between their rows a pair every 5.4 um on average. With the first set alone,
-# the gap between bin buffers 2 and 3 held one pair at its left edge, and a
-# leaf clock buffer 4 to 6 um from it along the 0.018 um rails read over the
-# 2% limit at sign-off of 25d65af (runs/top_signoff_25d65af.txt).
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 4.7
+# The bin buffers' columns stand 43.0 um apart, four strap pitches, so this
+# offset puts one pair near the middle of each gap between them. At an offset
+# of 0.3 um each gap's only pair stood at its left edge, and a leaf clock
+# buffer 4 to 6 um from it along the 0.018 um rails read over the 2% limit at
+# sign-off of 25d65af. A second set 4.4 um from the first held the drop to
+# 0.99% but left the router with markers beside the straps below the bin
+# buffers for hours (runs/top_main_b603a4c.rst).
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 1.0
 # M8 and M9 carry nothing but the two supplies, so they are dense: a strap
