@@ -445,7 +445,7 @@ At the top, the trunk runs from the pin along the channel above the lanes to the
 Power grid and drop
 -------------------
 
-Of the 3% static drop allowed from the bumps to any cell, the top takes 2% (14 mV) up to the lanes' supply pins and its own cells, and each lane 1% (7 mV) from its pins. The top's grid is M1 and M2 rails, M5 straps in two sets 4.4 um apart, each every 10.8 um, and M6 straps every 10.8 um over its own rows, M7 straps (0.544 um) every 10.8 um down to the lanes' M6 pins, and M8 and M9 straps of 2.0 um every 5.4 um for each net, which carry nothing but the two supplies. The bin buffers' M4 rails get their own M5 straps every 2.16 um and M6 straps every 5.4 um. That macro grid reaches 0.54 um past each bin buffer, half the placement halo, so that the rows' outer rails beside a bin buffer lie inside the core grid and take its vias, and each gap between bin-buffer columns holds two strap pairs (``runs/top_ir_channel.rst``). The drop is judged with ideal supplies at bump points on M9, a 50 um grid for each net with the VSS grid offset by half a pitch, as the integration notes give.
+Of the 3% static drop allowed from the bumps to any cell, the top takes 2% (14 mV) up to the lanes' supply pins and its own cells, and each lane 1% (7 mV) from its pins. The top's grid is M1 and M2 rails, M5 and M6 straps every 10.8 um over its own rows (the M5 straps placed so that a pair stands near the middle of each gap between bin-buffer columns), M7 straps (0.544 um) every 10.8 um down to the lanes' M6 pins, and M8 and M9 straps of 2.0 um every 5.4 um for each net, which carry nothing but the two supplies. The bin buffers' M4 rails get their own M5 straps every 2.16 um and M6 straps every 5.4 um. That macro grid reaches 0.54 um past each bin buffer, half the placement halo, so that the rows' outer rails beside a bin buffer lie inside the core grid and take its vias (``runs/top_ir_channel.rst``). The drop is judged with ideal supplies at bump points on M9, a 50 um grid for each net with the VSS grid offset by half a pitch, as the integration notes give.
 
 Measured figures
 ----------------

@@ -42,4 +42,31 @@ The power grid of 25d65af's final database was deleted and built again with the 
      - 3.04% (21.3 mV)
      - 0.99% (6.95 mV)
 
-The trial judges the grid and not a layout, since its straps short signal wires. The top is rebuilt from its floorplan with the change, and its sign-off judges the drop again.
+The trial judges the grid and not a layout, since its straps short signal wires.
+
+The layout rebuilt with this grid (b603a4c) did not finish its detailed route: its last markers stood beside the straps below the bin buffers, where the second set narrows the bin writers' corridor (``runs/top_main_b603a4c.rst``). The grid was changed again at 9468ca2. The second set is dropped, and the one set moves from an offset of 0.3 um to 2.3 um. The bin-buffer columns stand 43.0 um apart, four strap pitches, so one pair now stands near the middle of each gap (175.2, 218.4 and 261.6 um against gap centres of 175.2, 218.2 and 261.2 um). The macro grid keeps half the halo. The same trial on 25d65af's final database::
+
+    drop/VDD  pass  1.4837 % (at most 2), 10.4 mV at clkbuf_2_0_0_core_clk_bins_west (178.848, 537.03)
+    drop/VSS  pass  1.7527 % (at most 2), 12.3 mV at clkbuf_leaf_31_core_clk_bins_west (178.362, 631.8)
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+     - M5 straps
+   * - 25d65af (sign-off)
+     - passes
+     - 3.04%
+     - one set, offset 0.3 um
+   * - b603a4c (trial)
+     - 1.09%
+     - 0.99%
+     - two sets, 0.3 and 4.7 um
+   * - 9468ca2 (trial)
+     - 1.48%
+     - 1.75%
+     - one set, offset 2.3 um
+
+The worst VSS cell is still the leaf clock buffer at the right end of the gap between bin buffers 2 and 3, now 3 um from its strap, so the margin is 0.25% of supply. A placement that puts a larger clock buffer at a gap's end could cross the limit, and the rebuilt layout's sign-off judges that.

@@ -46,4 +46,4 @@ The first run ended in 1 h 12 min. This one had one violation left after 3 h 44 
 
 Those straps belong to the first set. The second set adds a pair at 220.64 um, 4.4 um away, with its via stack down to the rails at every row, and the corridor between the two pairs is where the 10th iteration's markers stood. The extra set costs routing where the bin writers' nets are densest, which the first floorplan did not. A later floorplan can keep the second set off that region, for example by placing it only in the three gaps and the channel between the bin buffers, where the drop was.
 
-At the time of this record the router was still running. Its ECO stage removes the wires of nets left at a violation, so that they are drawn afresh (bd77eda).
+The router was stopped in its 46th iteration, 4 h 20 min in, with the one marker left. Its stubborn-tile iterations had grown to 25 to 40 minutes each, and the stage saves nothing before its end. The grid was changed instead (9468ca2, ``runs/top_ir_channel.rst``) and the top rebuilt from its floorplan. The ECO stage now removes the wires of nets left at a violation, so that they are drawn afresh (bd77eda), for a route that ends with a few.
