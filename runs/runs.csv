@@ -70,3 +70,4 @@ top-ir-grid-trial,b603a4c grid on 25d65af's final database,fhgw_top,sign-off ir 
 top-eco-balance-trial,a549f29 hook on 25d65af's routed database,fhgw_top,ECO hook balance only,-4.1,not recorded,-13.0,0,not routed,not recorded,"register trees' means 438.0-468.5 ps moved to 487.1-502.6 ps against the lanes' 498.3 ps with 6 delay cells; lane-input hold -4.3 to +18.2 ps in the view; no repair or routing run (runs/top_eco_balance.rst)"
 top-main-b603a4c,b603a4c (ECO hook of bd77eda) on the signed-off lane,fhgw_top,detailed route (stopped),3.2,0,4.7,0,1 (46th iteration),not recorded,"rebuilt from the floorplan with the second M5 set and the bin buffers' macro grid at half the halo; global route +3.2 ps SS / +4.7 ps FF, no overflow; the router's markers gathered at the straps at x 216 um below the bin buffers, 1 left when it was stopped after 4 h 20 min (runs/top_main_b603a4c.rst)"
 top-ir-grid-trial-2,9468ca2 grid on 25d65af's final database,fhgw_top,sign-off ir only,not timed,not timed,not timed,0,not judged,not recorded,"one M5 set at offset 2.3 um (a pair near each gap's middle) and the half-halo macro grid; signoff --only ir: VDD 1.48% (10.4 mV), VSS 1.75% (12.3 mV) at the leaf clock buffer at the end of the gap between bin buffers 2 and 3 (runs/top_ir_channel.rst)"
+top-main-9468ca2,9468ca2 (ECO hook of bd77eda) on the signed-off lane,fhgw_top,global route (detailed route started),4.3,0,4.4,0,not routed,not recorded,"rebuilt from the floorplan with one M5 set offset to the gaps' middles and the half-halo macro grid: placement +22.9 ps, skew stage +12.0 ps SS / +3.3 ps FF, global route +4.3 ps SS / +4.4 ps FF after repair (-80.0 / -13.6 ps before), no overflow, 720,782 um; floorplan to global route 16:22 to 17:30 at 11 threads; detailed route started 17:30 and was stopped with the session"

@@ -8,12 +8,12 @@ The picture is the routed 14-bit lane that signed off with `--record` (67.392 by
 
 ## Status
 
-**Not signed off.** The lane is at SIGNOFF PASS; the top of 25d65af on that lane is at **SIGNOFF OPEN with only `ir` open** (VSS drop 3.04% against 2%; 28 checks passed, drc and levels among them; `runs/top_signoff_25d65af.txt`). The figures below come from the commits named in each row. The last clean `make signoff` is that of a1bf9e4 (`runs/release.rst`, verdict `overall FAIL`); main has changed its RTL and flow since, and no clean run of main has been made, so release 1.0 has not been made. A second clean run, started on an earlier day at a5e61aa, stopped with its session and was not resumed once the RTL changed (`runs/release2.rst`). Main's top flow has changed since 25d65af (grid at 9468ca2, ECO hook at a549f29 and bd77eda). A rebuild with an earlier grid (b603a4c) was stopped in detailed routing, and the rebuild with main's grid had not passed global routing when this README was last written, so no figure below comes from either unless the row says so.
+**Not signed off.** The lane is at SIGNOFF PASS; the top of 25d65af on that lane is at **SIGNOFF OPEN with only `ir` open** (VSS drop 3.04% against 2%; 28 checks passed, drc and levels among them; `runs/top_signoff_25d65af.txt`). The figures below come from the commits named in each row. The last clean `make signoff` is that of a1bf9e4 (`runs/release.rst`, verdict `overall FAIL`); main has changed its RTL and flow since, and no clean run of main has been made, so release 1.0 has not been made. A second clean run, started on an earlier day at a5e61aa, stopped with its session and was not resumed once the RTL changed (`runs/release2.rst`). Main's top flow has changed since 25d65af (grid at 9468ca2, ECO hook at a549f29 and bd77eda). A rebuild with an earlier grid (b603a4c) was stopped in detailed routing, and the rebuild with main's grid has reached global route only, so no figure below comes from either unless the row says so.
 
 - **RTL** (each change tested before the flow used it): `ENGINE_WIDTH` 14, the width nearest the planned size, with -26.0 dB bin EVM on 16-QAM in the model's self-test (`runs/size.rst`); the core reset reaches each unit through one register of its own at both levels, and data registers read only under a valid have no reset (`runs/reset_fanout.rst`); the CPRI receiver keeps only the 8 BFN bits that the lane reads, which clears the lane's `rtl` check (`runs/lane_rtl_bfn.rst`); a pending commit also swaps while its carrier is silent, so a carrier without link no longer holds it (review case R16, `runs/r16_bench.rst`). Both benches pass on the merged RTL (lane 14 runs, top 17), and a lane case, `low_level`, makes every bin bit toggle (`runs/low_bits.rst`). The units' assertions now arm only after a reset of the specification's minimum length (`check_arm`), and synthesis removes that module, so the lane's 11 simulation-only flops are gone; with it the top's `gatesim` passes on 0921733's final netlist from every start (`runs/gatesim_arming.rst`).
 - **Lane** (27e1f2d, 41,007 cells, 67.392 by 308.88 um, `runs/lane_eco_slew.rst`): rebuilt from synthesis with main's skew stage at 14 threads, setup +29.4 ps at SS and hold +14.0 ps at FF after the final stage, hold buffers 7.02%, route 37 minutes. Its `--record` sign-off gave SIGNOFF FAIL on `electrical`: 30 far loads of one butterfly net over the 320 ps slew limit (329 ps), which the ECO's `repair_design`, judging estimated wire, had not seen. Every other check passed, and `mutants` caught 26 of 30 (bar 26), because the draw moved with `check_arm`, not because of a new test; its pending row is removed. The ECO now buffers loads that routed wire leaves over the slew limit, and the lane rebuilt from its ECO stage has no slew miss in the flow's report. Rebuilt so, the lane's `--record` sign-off gives **SIGNOFF PASS** (28 checks, `runs/lane_signoff_27e1f2d.txt`), and the project's lane checks pass: insertion 305.8 ps at SS, skew 74.1 ps at FF, largest offset 54.4 ps, hold buffers 8.49%, SLVT 0.26%, utilization 52.90% (`runs/lane_checks_27e1f2d.txt`). Main's top of 25d65af stands on this lane: main's lane build holds that run's databases, views and GDS.
 - **Top** (main's build at 25d65af, `runs/top_writer_buffers.rst`, `runs/top_route_fd5d648.rst`): rebuilt from its global placement on the signed-off lane. The routed setup miss of ac787b2 (-100.1 ps in bin writer 6) came from the timing-driven placer's buffers, which the stage that pulls each bin writer's cells into its column had left where the spread placement put them (318 of them with a pin over 50 um away). They now follow their writer: setup at placement +24.3 ps (ac787b2: -162.3 ps), -8.6 ps at global route on the `rst_egress` fan-out, no overflow; the detailed route took 1 h 12 min to no violation, setup -4.1 ps and hold -13.0 ps on the flow's extraction. After the ECO the final stage reads setup +18.7 ps at SS, hold +5.1 ps at FF and no slew, capacitance or fanout miss. A sign-off trial on the first final layout (`build/signoff/top_try`, twelve checks asked, stopped before `drc` and `levels` had ended) passed `slack`, `parasitics`, `lvs`, `routing`, `placement`, `grid` and `macros`, and found three misses: two routed-slew pins (a weak driver feeding a far buffer, and a driver over the limit itself), the MAC reset synchroniser's clock-pin slew (72.1 ps at TT against 60 ps, its two registers 124 um from their repeater) and the VSS drop (3.04% against 2%). The ECO now buffers a net beside its driver when the driver is within a tenth of the slew limit, and the top's ECO hook buffers register clock pins over 60 ps; both were in the ECO of the final layout. The VSS drop is not fixed: the bins' upper clock buffers (BUFx16f SLVT) stand in the 8.88 um channel between the two rows of bin buffers, where the core grid's M5 straps are cut by the macros' halos, so that channel's rails are fed only from the gaps between macro columns (`signoff/pending`, `fhgw_top:ir`). The top's `--record` sign-off of this final layout, every check run, gives **SIGNOFF OPEN**, open only on `ir` (`runs/top_signoff_25d65af.txt`): setup +18.7 ps at SS and hold +5.1 ps at FF (timed by the lane's views), no electrical miss, `drc` passed on the 819 of 4,092 windows that the tool draws (it does not judge 597,271 markers in 20 rules that stock blocks also break), `lvs`, `routing`, `parasitics`, `clocks`, `gatesim` and `levels` passed, power 537.7 mW with the eight lanes. `mutants` passed with seven survivors that no test catches yet (listed in the record). At global route the lane pins are at 270.8 to 273.4 ps at SS (the project's 265 ps share missed by 8.4 ps), insertion 544.5, 432.8 and 395.2 ps at SS, TT and FF (600 ps), block skew 61.8, 65.2 and 63.4 ps (100 ps).
-- **Top, main since b603a4c** (`runs/top_ir_channel.rst`, `runs/top_eco_balance.rst`, `runs/top_main_b603a4c.rst`): the VSS drop came from pdngen's grid edge. The bins' macro grid ended at the placement halo, where the channel's top VSS rail lies, and pdngen puts no via across a grid's edge, so that rail took no strap over a whole macro's width. The macro grid now ends at half the halo. A second set of M5 straps, 4.4 um from the first (b603a4c), put two pairs in each gap between bin-buffer columns, and with that grid on 25d65af's placement `signoff --only ir` read VDD 1.09% and VSS 0.99% (was 3.04%). Main's grid (9468ca2) keeps one set, offset so that a pair stands near the middle of each gap, and reads VDD 1.48% and VSS 1.75% in the same trial, 0.25% under the limit at the leaf clock buffer at the end of one gap. The skew and offset misses came from the clock-tree stage's measurement route, whose parasitics put the top's register trees 59 ps later at SS than extraction does and the lane pins only 40 ps later. The top's ECO hook now sets each register tree's mean to the lanes' register mean on the extracted tree with delay cells at its root, and repairs lane inputs with 10 ps more hold margin. On 25d65af's routed database that moved the trees by 24 to 49 ps and took the worst lane-input hold in the view from -4.3 to +18.2 ps. Rebuilt from the floorplan with the two sets (b603a4c), the top reached global route with setup +3.2 ps at SS, hold +4.7 ps at FF and no overflow, but its detailed route converged slowly: one marker was left beside the straps at x 216 um below the bin buffers, where the second set narrows the corridor of the bin writers' nets, and the router was stopped after 4 h 20 min. The rebuild with main's grid started at 16:22 from the floorplan; its stages saved in `build/` are what the next run starts from.
+- **Top, main since b603a4c** (`runs/top_ir_channel.rst`, `runs/top_eco_balance.rst`, `runs/top_main_b603a4c.rst`): the VSS drop came from pdngen's grid edge. The bins' macro grid ended at the placement halo, where the channel's top VSS rail lies, and pdngen puts no via across a grid's edge, so that rail took no strap over a whole macro's width. The macro grid now ends at half the halo. A second set of M5 straps, 4.4 um from the first (b603a4c), put two pairs in each gap between bin-buffer columns, and with that grid on 25d65af's placement `signoff --only ir` read VDD 1.09% and VSS 0.99% (was 3.04%). Main's grid (9468ca2) keeps one set, offset so that a pair stands near the middle of each gap, and reads VDD 1.48% and VSS 1.75% in the same trial, 0.25% under the limit at the leaf clock buffer at the end of one gap. The skew and offset misses came from the clock-tree stage's measurement route, whose parasitics put the top's register trees 59 ps later at SS than extraction does and the lane pins only 40 ps later. The top's ECO hook now sets each register tree's mean to the lanes' register mean on the extracted tree with delay cells at its root, and repairs lane inputs with 10 ps more hold margin. On 25d65af's routed database that moved the trees by 24 to 49 ps and took the worst lane-input hold in the view from -4.3 to +18.2 ps. Rebuilt from the floorplan with the two sets (b603a4c), the top reached global route with setup +3.2 ps at SS, hold +4.7 ps at FF and no overflow, but its detailed route converged slowly: one marker was left beside the straps at x 216 um below the bin buffers, where the second set narrows the corridor of the bin writers' nets, and the router was stopped after 4 h 20 min. The rebuild with main's grid (9468ca2) ran from the floorplan to global route in 68 minutes: setup +22.9 ps at placement, +4.3 ps at SS and hold +4.4 ps at FF after the global route's repair, no overflow (`top-main-9468ca2`). Its detailed route had just started when the session stopped; the saved stages in `build/` are what the next run starts from.
 - **Run time**: thread counts are pinned by level (lane 14, top 11, the top's sign-off 13), the lane's global route holds fewer tracks on M2 and M3, and its ECO mends only real hold misses. A 14-bit lane then routed in 53 minutes at 14 threads on a loaded machine and needed no ECO, against 66 and 31 minutes in the clean run of a1bf9e4. Main's top at 11 threads on the signed-off lane: global placement to global route 55 minutes (03:11 to 04:06), detailed route 1 h 12 min, the ECO with its detailed route 41 minutes, final stage and GDS 7 minutes; the top's sign-off with every check took 1 h 44 min at `-j 11` (drc 97 minutes of it, on 819 windows). Sign-off steps record their start and end, and `scripts/stage_times.py` tabulates a clean run; the 6.5 h target has not been measured.
 - **Hand-off**: `make views` builds both levels' GDS, LEF, Liberty at SS, TT and FF (one corner a session, no driving cell on the clock port), netlist, SPEF and each mode's SDC, and `make views-readback` reads each back, failing on a bad file (`runs/handoff_views.rst`). `make skew-table` writes `doc/skew_schedule.rst` from the schedule files and the final databases. `doc/integration.rst` gives the integration notes, with figures from the lane's sign-off and the top's sign-off of 25d65af where those measured them, and from the clean run of a1bf9e4 elsewhere.
 
