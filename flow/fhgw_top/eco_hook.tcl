@@ -5,28 +5,34 @@
 # leaf net, and read 74 ps at SS and 72 ps at TT. Each net with register clock
 # pins over the limit at the slow corner, where the slew is highest, gets a
 # clock buffer beside those pins, which the stage then legalizes and routes.
-set clock_pin_slew_limit 60.0
-set slow_clock_pins [dict create]
-foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] > $clock_pin_slew_limit} {
-    dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
+# The hook runs at the ECO stage's top level (after its repair), so its
+# working variables are kept local to these procedures: the stage's own
+# globals (before, pins, net, ...) are not touched.
+proc eco_hook_clock_pin_slew {} {
+  set clock_pin_slew_limit 60.0
+  set slow_clock_pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $clock_pin_slew_limit} {
+      dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
+    }
   }
-}
-set clock_pin_buffers 0
-dict for {net pins} $slow_clock_pins {
-  set x 0.0
-  set y 0.0
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
-    set x [expr {$x + $px / 1000.0 / [llength $pins]}]
-    set y [expr {$y + $py / 1000.0 / [llength $pins]}]
+  set clock_pin_buffers 0
+  dict for {net pins} $slow_clock_pins {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
+      set x [expr {$x + $px / 1000.0 / [llength $pins]}]
+      set y [expr {$y + $py / 1000.0 / [llength $pins]}]
+    }
+    puts "eco hook: [llength $pins] register clock pins of $net over $clock_pin_slew_limit ps, buffered at [format {%.1f %.1f} $x $y]"
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net $net -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_clock_$clock_pin_buffers -net_name eco_clock_${clock_pin_buffers}_net
+    incr clock_pin_buffers
   }
-  puts "eco hook: [llength $pins] register clock pins of $net over $clock_pin_slew_limit ps, buffered at [format {%.1f %.1f} $x $y]"
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net $net -load_pins $pins -location [list $x $y] \
-    -buffer_name eco_clock_$clock_pin_buffers -net_name eco_clock_${clock_pin_buffers}_net
-  incr clock_pin_buffers
+  puts "eco hook: $clock_pin_buffers clock buffers for register clock pins over the slew limit"
 }
-puts "eco hook: $clock_pin_buffers clock buffers for register clock pins over the slew limit"
+eco_hook_clock_pin_slew
 
 # The clock-tree stage sets each register tree's delay on global-route
 # parasitics, which put the top's registers 59 ps later at SS than extraction
@@ -99,44 +105,48 @@ proc mean_arrival {pins} {
   expr {$total / [llength $pins]}
 }
 
-set scheduled [scheduled_clock_pins]
-set register_groups {}
-foreach net [[ord::get_db_block] getNets] {
-  if {[regexp {^core_clk_(.+)$} [$net getName] -> group] && [[ord::get_db_block] findInst clock_${group}_root] ne "NULL"} {
-    lappend register_groups $group
+proc eco_hook_register_balance {} {
+  global register_delay_cell
+  set scheduled [scheduled_clock_pins]
+  set register_groups {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {^core_clk_(.+)$} [$net getName] -> group] && [[ord::get_db_block] findInst clock_${group}_root] ne "NULL"} {
+      lappend register_groups $group
+    }
   }
-}
-set register_groups [lsort $register_groups]
-if {[llength $register_groups] == 0} {
-  fail "eco hook: no register tree roots"
-}
-set lanes_mean [lanes_register_mean]
-set register_delay_cells 0
-foreach group $register_groups {
-  set pins [register_tree_pins $group $scheduled]
-  set before [mean_arrival $pins]
-  set step 0.0
-  set count 0
-  while {$count < 8} {
-    set gap [expr {$lanes_mean - [mean_arrival $pins]}]
-    set expected [expr {$step > 0 ? $step : 15.0}]
-    if {$gap < $expected / 2} break
-    set root [[ord::get_db_block] findInst clock_${group}_root]
-    set input [$root findITerm A]
-    lassign [$root getLocation] x y
-    set at [mean_arrival $pins]
-    insert_buffer -buffer_cell $register_delay_cell -net [[$input getNet] getName] \
-      -load_pins [get_pins clock_${group}_root/A] -location [list [expr {$x / 1000.0 - 1.0 - 0.6 * $count}] [expr {$y / 1000.0 + 0.3}]] \
-      -buffer_name eco_clock_${group}_delay_$count -net_name eco_clock_${group}_delay_${count}_net
-    [$input getNet] setSigType CLOCK
-    set step [expr {[mean_arrival $pins] - $at}]
-    incr count
+  set register_groups [lsort $register_groups]
+  if {[llength $register_groups] == 0} {
+    fail "eco hook: no register tree roots"
   }
-  incr register_delay_cells $count
-  puts [format "eco hook: core_clk_%s, %d registers, mean %.1f ps, %d delay cells bring it to %.1f ps against the lanes' %.1f ps" \
-    $group [llength $pins] $before $count [mean_arrival $pins] $lanes_mean]
+  set lanes_mean [lanes_register_mean]
+  set register_delay_cells 0
+  foreach group $register_groups {
+    set pins [register_tree_pins $group $scheduled]
+    set before [mean_arrival $pins]
+    set step 0.0
+    set count 0
+    while {$count < 8} {
+      set gap [expr {$lanes_mean - [mean_arrival $pins]}]
+      set expected [expr {$step > 0 ? $step : 15.0}]
+      if {$gap < $expected / 2} break
+      set root [[ord::get_db_block] findInst clock_${group}_root]
+      set input [$root findITerm A]
+      lassign [$root getLocation] x y
+      set at [mean_arrival $pins]
+      insert_buffer -buffer_cell $register_delay_cell -net [[$input getNet] getName] \
+        -load_pins [get_pins clock_${group}_root/A] -location [list [expr {$x / 1000.0 - 1.0 - 0.6 * $count}] [expr {$y / 1000.0 + 0.3}]] \
+        -buffer_name eco_clock_${group}_delay_$count -net_name eco_clock_${group}_delay_${count}_net
+      [$input getNet] setSigType CLOCK
+      set step [expr {[mean_arrival $pins] - $at}]
+      incr count
+    }
+    incr register_delay_cells $count
+    puts [format "eco hook: core_clk_%s, %d registers, mean %.1f ps, %d delay cells bring it to %.1f ps against the lanes' %.1f ps" \
+      $group [llength $pins] $before $count [mean_arrival $pins] $lanes_mean]
+  }
+  puts "eco hook: $register_delay_cells delay cells on the register trees"
 }
-puts "eco hook: $register_delay_cells delay cells on the register trees"
+eco_hook_register_balance
 
 # Hold at the lane inputs in the flat netlist came 4 to 7 ps short of what the
 # lane's view gives (-2.5 ps flat at FF on 25d65af against +5.1 ps in the
@@ -151,24 +161,28 @@ repair_timing -hold -hold_margin $eco_hold_margin
 # Nets that the detailed route left against a violation lose their wires
 # here, so that this stage's router draws them afresh from their guides
 # rather than starting from the marker.
-set route_markers 0
-set marker_nets {}
-if {[file exists $out_dir/reports/route_drc.rpt]} {
-  set channel [open $out_dir/reports/route_drc.rpt]
-  foreach {line name} [regexp -all -inline -line {net:(\S+)} [read $channel]] {
-    if {$name ni {VDD VSS}} {
-      lappend marker_nets $name
+proc eco_hook_take_up_marker_wires {} {
+  global out_dir
+  set route_markers 0
+  set marker_nets {}
+  if {[file exists $out_dir/reports/route_drc.rpt]} {
+    set channel [open $out_dir/reports/route_drc.rpt]
+    foreach {line name} [regexp -all -inline -line {net:(\S+)} [read $channel]] {
+      if {$name ni {VDD VSS}} {
+        lappend marker_nets $name
+      }
+    }
+    close $channel
+  }
+  foreach name [lsort -unique $marker_nets] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr route_markers
     }
   }
-  close $channel
+  puts "eco hook: wires of $route_markers nets at the route's violations taken up"
 }
-foreach name [lsort -unique $marker_nets] {
-  set net [[ord::get_db_block] findNet $name]
-  if {$net eq "NULL" || [$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr route_markers
-  }
-}
-puts "eco hook: wires of $route_markers nets at the route's violations taken up"
+eco_hook_take_up_marker_wires
