@@ -151,9 +151,38 @@ eco_hook_register_balance
 # Hold at the lane inputs in the flat netlist came 4 to 7 ps short of what the
 # lane's view gives (-2.5 ps flat at FF on 25d65af against +5.1 ps in the
 # view), since the lane's own clock arrives later there. Those checks carry
-# 10 ps more hold margin for this repair, and the stage's setup and hold
-# repair runs again after the register trees' delay.
-set_clock_uncertainty -hold 10 [get_pins u_lane?/core_clk]
+# 10 ps more hold margin for this repair. Once the register trees were
+# balanced to the lanes, the paths from lane outputs into the top's registers
+# came short the same way (main's 9468ca2 top: -6.1 ps flat at FF from
+# u_lane4/u_regs/resp_data[4] to u_cfg_bridge/rdata_q[36], where the view
+# gave at least +2.3 ps; runs/top_main_9468ca2.rst), so the registers that
+# lane outputs reach carry 15 ps more. The stage's setup and hold repair runs
+# again after the register trees' delay.
+set lane_input_hold_margin 10
+set lane_output_hold_margin 15
+# registers whose hold check from a lane output has less than 20 ps of slack
+# on the view, the only ones that the extra margin can change
+proc lane_output_register_clock_pins {} {
+  # the lane's view launches its outputs from its core_clk pin
+  set clock_pins [dict create]
+  foreach path [find_timing_paths -path_delay min -from [get_pins u_lane?/core_clk] -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max 20.0] {
+    set endpoint [get_property $path endpoint]
+    if {[get_property $endpoint is_port]} continue
+    set cell [get_full_name [get_cells -of_objects $endpoint]]
+    foreach clock_pin [get_pins -quiet $cell/CLK] {
+      dict set clock_pins [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  dict values $clock_pins
+}
+set_clock_uncertainty -hold $lane_input_hold_margin [get_pins u_lane?/core_clk]
+set lane_output_clock_pins [lane_output_register_clock_pins]
+if {[llength $lane_output_clock_pins] == 0} {
+  fail "eco hook: no register found behind the lanes' outputs"
+}
+puts "eco hook: $lane_input_hold_margin ps more hold margin at the lanes' inputs, $lane_output_hold_margin ps at the [llength $lane_output_clock_pins] registers that lane outputs reach"
+set_clock_uncertainty -hold $lane_output_hold_margin $lane_output_clock_pins
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
