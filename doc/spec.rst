@@ -495,11 +495,11 @@ Measured figures
      - ``top-main-fd5d648``
    * - insertion from the top pin at SS / TT / FF
      - 600 ps
-     - 525.9 ps at SS, flat, on the final layout of a sign-off trial (544.5 / 432.8 / 395.2 ps at global route)
-     - ``runs/top_checks_trial.txt``; ``top-main-fd5d648``
+     - 533.4 / 429.5 / 378.6 ps, flat, on the signed-off layout of f81b7a9 (544.5 / 432.8 / 395.2 ps at global route of fd5d648)
+     - ``runs/top_checks_f81b7a9.txt``; ``top-main-fd5d648``
    * - block skew at SS / TT / FF
      - 100 ps
-     - 112.6 / 110.6 / 108.2 ps flat on the trial's final layout, with the scheduled offsets taken out (missed); 61.8 / 65.2 / 63.4 ps at global route over the registers outside the schedule
-     - ``runs/top_checks_trial.txt``; ``top-main-fd5d648``
+     - 68.1 / 71.1 / 86.2 ps flat on the signed-off layout of f81b7a9, with the scheduled offsets taken out (115.3 / 112.9 / 110.3 ps on 25d65af, before the ECO's register balance)
+     - ``runs/top_checks_f81b7a9.txt``; ``runs/top_checks_25d65af.txt``
 
-The lane's insertion, skew and offset figures are from the lane before 27e1f2d; those of the lane at 27e1f2d are in its records. The top's figures at global route are taken on its parasitics, and the flat figures by the project's checks on a sign-off trial's extraction of the final layout. On 0921733, whose trunk was drawn wide, routing moved them far (``runs/top_main_route.rst``); with minimum-width wire the global route and the extraction model the same wire. The flat skew miss comes from the ``message_onehot`` registers, which arrive 117 ps before the mean against their scheduled 50 ps.
+The lane's insertion, skew and offset figures are from the lane before 27e1f2d; those of the lane at 27e1f2d are in its records. The top's figures at global route are taken on its parasitics, and the flat figures by the project's checks on the sign-off run's extraction of the final layout. On 0921733, whose trunk was drawn wide, routing moved them far (``runs/top_main_route.rst``); with minimum-width wire the global route and the extraction model the same wire. On 25d65af the flat skew missed because the register trees' delays were set on global-route parasitics, which put them 59 ps later at SS than extraction does (the ``message_onehot`` registers arrived 117 ps before the mean against their scheduled 50 ps); the ECO's balance on the extracted tree (``runs/top_eco_balance.rst``) brought the largest offset to 66.8 ps on f81b7a9 (``runs/top_main_9468ca2.rst``). The top's static drop on that layout is 1.53% on VDD and 1.79% on VSS against its 2% share, at a bins_west clock buffer (``runs/top_signoff_f81b7a9.txt``).
