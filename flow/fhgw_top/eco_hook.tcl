@@ -150,23 +150,27 @@ eco_hook_register_balance
 
 # Hold at the lane inputs in the flat netlist came 4 to 7 ps short of what the
 # lane's view gives (-2.5 ps flat at FF on 25d65af against +5.1 ps in the
-# view), since the lane's own clock arrives later there. Those checks carry
-# 10 ps more hold margin for this repair. Once the register trees were
-# balanced to the lanes, the paths from lane outputs into the top's registers
-# came short the same way (main's 9468ca2 top: -6.1 ps flat at FF from
-# u_lane4/u_regs/resp_data[4] to u_cfg_bridge/rdata_q[36], where the view
-# gave at least +2.3 ps; runs/top_main_9468ca2.rst), so the registers that
-# lane outputs reach carry 15 ps more. The stage's setup and hold repair runs
-# again after the register trees' delay.
-set lane_input_hold_margin 10
-set lane_output_hold_margin 15
-# registers whose hold check from a lane output has less than 20 ps of slack
-# on the view, the only ones that the extra margin can change
+# view), since the lane's own clock arrives later there. Once the register
+# trees were balanced to the lanes, the paths from lane outputs into the top's
+# registers came short the same way (f81b7a9: -6.1 ps flat at FF from
+# u_lane4/u_regs/resp_data[4] to u_cfg_bridge/rdata_q[36], +2.3 ps on the
+# view; runs/top_main_9468ca2.rst). Both get more hold margin for this repair:
+# 10 ps at the lanes' clock pins, which serves lane inputs, and 15 ps at the
+# clock pins of every register that a lane output reaches.
+#
+# A pin's clock uncertainty replaces the clock's own (the SDC's 10 ps of hold
+# uncertainty on every clock) rather than adding to it, so each pin gets the
+# sum. The register set is taken from the paths' topology, not from their
+# slack: 9561eda chose registers by slack under 20 ps and its ECO left
+# rdata_q[36] out.
+set sdc_hold_uncertainty 10
+set lane_input_extra_hold 10
+set lane_output_extra_hold 15
 proc lane_output_register_clock_pins {} {
   # the lane's view launches its outputs from its core_clk pin
   set clock_pins [dict create]
-  foreach path [find_timing_paths -path_delay min -from [get_pins u_lane?/core_clk] -group_path_count 100000 \
-      -endpoint_path_count 1 -slack_max 20.0] {
+  foreach path [find_timing_paths -path_delay min -from [get_pins u_lane?/core_clk] \
+      -group_path_count 1000000 -endpoint_path_count 1] {
     set endpoint [get_property $path endpoint]
     if {[get_property $endpoint is_port]} continue
     set cell [get_full_name [get_cells -of_objects $endpoint]]
@@ -176,16 +180,29 @@ proc lane_output_register_clock_pins {} {
   }
   dict values $clock_pins
 }
-set_clock_uncertainty -hold $lane_input_hold_margin [get_pins u_lane?/core_clk]
+proc lane_path_hold {args} {
+  set worst 1e9
+  set where none
+  foreach path [find_timing_paths -path_delay min {*}$args -group_path_count 1 -endpoint_path_count 1] {
+    if {[get_property $path slack] < $worst} {
+      set worst [get_property $path slack]
+      set where [get_full_name [get_property $path endpoint]]
+    }
+  }
+  format "%.1f ps at %s" $worst $where
+}
 set lane_output_clock_pins [lane_output_register_clock_pins]
 if {[llength $lane_output_clock_pins] == 0} {
   fail "eco hook: no register found behind the lanes' outputs"
 }
-puts "eco hook: $lane_input_hold_margin ps more hold margin at the lanes' inputs, $lane_output_hold_margin ps at the [llength $lane_output_clock_pins] registers that lane outputs reach"
-set_clock_uncertainty -hold $lane_output_hold_margin $lane_output_clock_pins
+set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $lane_input_extra_hold}] [get_pins u_lane?/core_clk]
+set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $lane_output_extra_hold}] $lane_output_clock_pins
+puts "eco hook: $lane_input_extra_hold ps more hold margin at the lanes' clock pins, $lane_output_extra_hold ps at the [llength $lane_output_clock_pins] registers that lane outputs reach"
+puts "eco hook: with that margin, hold into the lanes [lane_path_hold -to [get_pins -of_objects [get_cells u_lane?] -filter {direction == input}]], from the lanes [lane_path_hold -from [get_pins u_lane?/core_clk]]"
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+puts "eco hook: after the repair, hold into the lanes [lane_path_hold -to [get_pins -of_objects [get_cells u_lane?] -filter {direction == input}]], from the lanes [lane_path_hold -from [get_pins u_lane?/core_clk]]"
 
 # Nets that the detailed route left against a violation lose their wires
 # here, so that this stage's router draws them afresh from their guides
