@@ -55,3 +55,8 @@ The effect on the flat checks was estimated from 25d65af's flat dumps by moving 
      - -69.1
 
 The routed layout of b603a4c, which carries this hook, had not reached its ECO stage when this record was written, so the flat checks have not judged it.
+
+Correction
+==========
+
+A pin's ``set_clock_uncertainty -hold`` replaces the SDC's 10 ps of hold uncertainty rather than adding to it. On f81b7a9's final database, with the flow's extraction, the hold check at lane 2's core_clk inputs reads 10 ps of uncertainty and +45.4 ps of slack with no pin value, the same with the pin at 10 ps, and 20 ps and +35.4 ps with the pin at 20 ps; a register clock pin set to 15 ps moves its required time by 5 ps. The hook of a549f29 to 9561eda therefore gave the lanes' inputs no extra hold margin, and the "+8.2 ps with the added 10 ps" above does not describe what that setting did. Main's hook since 9f88206 sets each pin to the SDC's 10 ps plus the extra (``runs/top_main_9468ca2.rst``).

@@ -164,7 +164,12 @@ On that run, with the lane's ``--record`` run (``runs/top_checks_f81b7a9.txt``):
 
 The register balance closed block skew and offsets, and the lane-input hold misses with them. It moved the top's register trees 22 to 74 ps later at SS, so the paths from lane outputs into the top's registers lost hold margin. On the view those paths keep +2.3 ps at FF, but inside the flat netlist the lane's output reaches the top register 8.4 ps earlier than the view gives (arrival 367.9 ps flat against 376.3 ps by the view on ``u_cfg_bridge/rdata_q[36]``, the same required time). The hook's 10 ps extra margin sat on the lanes' clock pins, which serves lane inputs only.
 
-Next ECO
-========
+Next ECOs
+=========
 
-Main's hook since 9561eda also gives the registers that lane outputs reach with under 20 ps of hold slack on the view 15 ps more hold margin (36 registers on this final database: ``u_cfg_bridge/rdata_q`` and bin writers' ``stage_beat`` among them). The register list was tried on this final database, not yet in the stage. The ECO stage runs again from this build's routed database with it.
+9561eda gave the registers that lane outputs reach with under 20 ps of hold slack on the view 15 ps of hold uncertainty. Its ECO, run again from this build's routed database (21:58 to 22:57, final stage included), logged ``15 ps at the 26 registers that lane outputs reach`` and repaired 13 endpoints with 15 buffers, but its final stage still read +2.3 ps at FF on ``u_lane4/reg_rdata[4]`` to ``u_cfg_bridge/rdata_q[36]``, unchanged: that register was not among the 26. Its sign-off was stopped after a few minutes, since the flat check would fail on the same path. Two faults were found in that hook:
+
+- A pin's ``set_clock_uncertainty -hold`` replaces the SDC's 10 ps rather than adding to it (tried on this final database: a register's required time moved 5 ps for a 15 ps setting, and the lanes' input checks did not move for a 10 ps setting and moved 10 ps for 20 ps). So 9561eda gave those registers 5 ps more, and no hook so far gave the lanes' inputs any.
+- Choosing the registers by slack in the ECO session left ``rdata_q[36]`` out; on this final database the same query returned 36 registers, that one included. The cause in the ECO session was not found.
+
+9f88206 sets the SDC's 10 ps plus the extra (20 ps at the lanes' clock pins, 25 ps at the registers) and takes every register that a path from a lane's clock pin reaches, by topology (296 on this final database). Tried on this final database, the repair took ``rdata_q[36]`` from -12.7 ps (with the margin) to +11.0 ps with 30 hold buffers, and the worst path out of the lanes to +5.1 ps with the margin. The ECO runs again from the routed database with it.

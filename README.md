@@ -8,11 +8,11 @@ The picture is the routed 14-bit lane that signed off with `--record` (67.392 by
 
 ## Status
 
-**Both levels are at SIGNOFF PASS on their own `--record` runs, but the design is not released.** The lane of 27e1f2d signed off (`runs/lane_signoff_27e1f2d.txt`), and main's top of f81b7a9 on that lane signed off with every check run, drc, ir and levels among them (29 checks, `runs/top_signoff_f81b7a9.txt`). Of the project's own checks on that top, block skew (86.2 ps), offsets (66.8 ps) and insertion (533.4 ps) pass, and flat timing fails: hold -6.1 ps at FF on nine paths from lane outputs into the top's registers (`runs/top_checks_f81b7a9.txt`, `signoff/pending`). Main's ECO hook since 9561eda carries the fix for that miss, and no layout built with it has been judged. The figures below come from the commits named in each row. The last clean `make signoff` is that of a1bf9e4 (`runs/release.rst`, verdict `overall FAIL`); main has changed its RTL and flow since, and no clean run of main has been made, so release 1.0 has not been made. A second clean run, started on an earlier day at a5e61aa, stopped with its session and was not resumed once the RTL changed (`runs/release2.rst`).
+**Both levels are at SIGNOFF PASS on their own `--record` runs, but the design is not released.** The lane of 27e1f2d signed off (`runs/lane_signoff_27e1f2d.txt`), and main's top of f81b7a9 on that lane signed off with every check run, drc, ir and levels among them (29 checks, `runs/top_signoff_f81b7a9.txt`). Of the project's own checks on that top, block skew (86.2 ps), offsets (66.8 ps) and insertion (533.4 ps) pass, and flat timing fails: hold -6.1 ps at FF on nine paths from lane outputs into the top's registers (`runs/top_checks_f81b7a9.txt`, `signoff/pending`). Main's ECO hook since 9f88206 carries the fix for that miss, and no layout built with it has been judged. The figures below come from the commits named in each row. The last clean `make signoff` is that of a1bf9e4 (`runs/release.rst`, verdict `overall FAIL`); main has changed its RTL and flow since, and no clean run of main has been made, so release 1.0 has not been made. A second clean run, started on an earlier day at a5e61aa, stopped with its session and was not resumed once the RTL changed (`runs/release2.rst`).
 
 - **RTL** (each change tested before the flow used it): `ENGINE_WIDTH` 14, the width nearest the planned size, with -26.0 dB bin EVM on 16-QAM in the model's self-test (`runs/size.rst`); the core reset reaches each unit through one register of its own at both levels, and data registers read only under a valid have no reset (`runs/reset_fanout.rst`); the CPRI receiver keeps only the 8 BFN bits that the lane reads, which clears the lane's `rtl` check (`runs/lane_rtl_bfn.rst`); a pending commit also swaps while its carrier is silent, so a carrier without link no longer holds it (review case R16, `runs/r16_bench.rst`). Both benches pass on the merged RTL (lane 14 runs, top 17), and a lane case, `low_level`, makes every bin bit toggle (`runs/low_bits.rst`). The units' assertions now arm only after a reset of the specification's minimum length (`check_arm`), and synthesis removes that module, so the lane's 11 simulation-only flops are gone; with it the top's `gatesim` passes on 0921733's final netlist from every start (`runs/gatesim_arming.rst`).
 - **Lane** (27e1f2d, 41,007 cells, 67.392 by 308.88 um, `runs/lane_eco_slew.rst`): rebuilt from synthesis with main's skew stage at 14 threads, setup +29.4 ps at SS and hold +14.0 ps at FF after the final stage, hold buffers 7.02%, route 37 minutes. Its `--record` sign-off gave SIGNOFF FAIL on `electrical`: 30 far loads of one butterfly net over the 320 ps slew limit (329 ps), which the ECO's `repair_design`, judging estimated wire, had not seen. Every other check passed, and `mutants` caught 26 of 30 (bar 26), because the draw moved with `check_arm`, not because of a new test; its pending row is removed. The ECO now buffers loads that routed wire leaves over the slew limit, and the lane rebuilt from its ECO stage has no slew miss in the flow's report. Rebuilt so, the lane's `--record` sign-off gives **SIGNOFF PASS** (28 checks, `runs/lane_signoff_27e1f2d.txt`), and the project's lane checks pass: insertion 305.8 ps at SS, skew 74.1 ps at FF, largest offset 54.4 ps, hold buffers 8.49%, SLVT 0.26%, utilization 52.90% (`runs/lane_checks_27e1f2d.txt`). Main's top of f81b7a9 stands on this lane: main's lane build holds that run's databases, views and GDS. The ECO stage's script changed at bd77eda (a block with an ECO hook always runs its ECO; the lane has none), so `make` would rerun the lane's ECO and final stages by hash.
-- **Top** (main's build of f81b7a9, `runs/top_main_9468ca2.rst`): rebuilt from the floorplan on the signed-off lane with the power grid of 9468ca2 and the ECO hook of a549f29, bd77eda and 4e73ed4. The grid fix came from the VSS drop of 25d65af (3.04%): the bins' macro grid ended at the placement halo, where the channel's top VSS rail lies, and pdngen puts no via across a grid's edge. The macro grid now ends at half the halo, and the core M5 straps are offset so that a pair stands near the middle of each gap between bin-buffer columns (`runs/top_ir_channel.rst`; a two-set grid, b603a4c, did not finish detailed routing, `runs/top_main_b603a4c.rst`). The skew fix came from the clock-tree stage's measurement route, whose parasitics put the top's register trees 59 ps later at SS than extraction does and the lane pins only 40 ps later; the ECO hook now sets each register tree's mean to the lanes' register mean on the extracted tree with delay cells at its root (`runs/top_eco_balance.rst`). Floorplan to global route 68 minutes (+4.3 ps at SS, +4.4 ps at FF, no overflow), detailed route 1 h 08 min to no violation, ECO 41 minutes (8 delay cells took the four register trees from 427 to 471 ps to 491 to 512 ps against the lanes' 500.1 ps), final stage and GDS 6 minutes. The final stage reads setup +6.0 ps at SS and hold +2.3 ps at FF, timed by the lane's views. Its `--record` sign-off gives **SIGNOFF PASS**: IR 1.53% on VDD and 1.79% on VSS (2%), drc on the 819 of 4,092 windows that the tool draws (595,205 markers in 20 rules that stock blocks also break are not judged), `lvs`, `routing`, `parasitics`, `clocks`, `gatesim`, `mutants` (the same seven survivors) and `levels` pass, power 538.2 mW with the eight lanes. The project's checks on that run: block skew 68.1, 71.1 and 86.2 ps at SS, TT and FF (100 ps) and the largest offset 66.8 ps (90 ps), both failing on 25d65af (115.3 and 117.6 ps); insertion 533.4 ps at SS; hold buffers 3.50%. Flat timing fails on hold: moving the top's capture clocks later left the paths from lane outputs into the top's registers at -6.1 ps at FF in the flat netlist, where the lane's view gives +2.3 ps. The hook of 9561eda gives those registers 15 ps more hold margin in the ECO. The IR drop's VSS margin is 0.21%.
+- **Top** (main's build of f81b7a9, `runs/top_main_9468ca2.rst`): rebuilt from the floorplan on the signed-off lane with the power grid of 9468ca2 and the ECO hook of a549f29, bd77eda and 4e73ed4. The grid fix came from the VSS drop of 25d65af (3.04%): the bins' macro grid ended at the placement halo, where the channel's top VSS rail lies, and pdngen puts no via across a grid's edge. The macro grid now ends at half the halo, and the core M5 straps are offset so that a pair stands near the middle of each gap between bin-buffer columns (`runs/top_ir_channel.rst`; a two-set grid, b603a4c, did not finish detailed routing, `runs/top_main_b603a4c.rst`). The skew fix came from the clock-tree stage's measurement route, whose parasitics put the top's register trees 59 ps later at SS than extraction does and the lane pins only 40 ps later; the ECO hook now sets each register tree's mean to the lanes' register mean on the extracted tree with delay cells at its root (`runs/top_eco_balance.rst`). Floorplan to global route 68 minutes (+4.3 ps at SS, +4.4 ps at FF, no overflow), detailed route 1 h 08 min to no violation, ECO 41 minutes (8 delay cells took the four register trees from 427 to 471 ps to 491 to 512 ps against the lanes' 500.1 ps), final stage and GDS 6 minutes. The final stage reads setup +6.0 ps at SS and hold +2.3 ps at FF, timed by the lane's views. Its `--record` sign-off gives **SIGNOFF PASS**: IR 1.53% on VDD and 1.79% on VSS (2%), drc on the 819 of 4,092 windows that the tool draws (595,205 markers in 20 rules that stock blocks also break are not judged), `lvs`, `routing`, `parasitics`, `clocks`, `gatesim`, `mutants` (the same seven survivors) and `levels` pass, power 538.2 mW with the eight lanes. The project's checks on that run: block skew 68.1, 71.1 and 86.2 ps at SS, TT and FF (100 ps) and the largest offset 66.8 ps (90 ps), both failing on 25d65af (115.3 and 117.6 ps); insertion 533.4 ps at SS; hold buffers 3.50%. Flat timing fails on hold: moving the top's capture clocks later left the paths from lane outputs into the top's registers at -6.1 ps at FF in the flat netlist, where the lane's view gives +2.3 ps. The hook since 9f88206 gives every register that a lane output reaches 15 ps more hold margin in the ECO, and the lanes' inputs 10 ps more (9561eda's first version gave 5 ps, since a pin's uncertainty replaces the SDC's 10 ps, and its ECO left the worst register out; `runs/top_main_9468ca2.rst`). The IR drop's VSS margin is 0.21%.
 - **Run time**: thread counts are pinned by level (lane 14, top 11, the top's sign-off 13), the lane's global route holds fewer tracks on M2 and M3, and its ECO mends only real hold misses. A 14-bit lane then routed in 53 minutes at 14 threads on a loaded machine and needed no ECO, against 66 and 31 minutes in the clean run of a1bf9e4. Main's top of f81b7a9 at 11 threads on the signed-off lane: floorplan to global route 68 minutes, detailed route 1 h 08 min, the ECO with its detailed route 41 minutes, final stage and GDS 6 minutes; the top's sign-off with every check took 1 h 36 min at `-j 11`, drc ending last (on 819 windows). Sign-off steps record their start and end, and `scripts/stage_times.py` tabulates a clean run; the 6.5 h target has not been measured.
 - **Hand-off**: `make views` builds both levels' GDS, LEF, Liberty at SS, TT and FF (one corner a session, no driving cell on the clock port), netlist, SPEF and each mode's SDC, and `make views-readback` reads each back, failing on a bad file (`runs/handoff_views.rst`). `make skew-table` writes `doc/skew_schedule.rst` from the schedule files and the final databases. `doc/integration.rst` gives the integration notes, with figures from the lane's sign-off and the top's sign-off of 25d65af where those measured them, and from the clean run of a1bf9e4 elsewhere.
 
@@ -47,7 +47,7 @@ Closed: the specification, interface and review tables (`doc/`), the bit-exact m
 Open, each also in `signoff/pending` where it is a sign-off item:
 
 - A clean `make signoff` of main, its stage times against the 6.5 h target, and release 1.0.
-- Flat timing of the top of f81b7a9 (`flat_timing` in `signoff/pending`): hold -6.1 ps at FF and -1.2 ps at TT on nine paths from lane outputs into `u_cfg_bridge/rdata_q` and bin writer 2's `stage_beat`, which the top's timing by the lane's views shows at +2.3 ps. Main's ECO hook since 9561eda gives those registers 15 ps more hold margin; a layout built with it has not been judged.
+- Flat timing of the top of f81b7a9 (`flat_timing` in `signoff/pending`): hold -6.1 ps at FF and -1.2 ps at TT on nine paths from lane outputs into `u_cfg_bridge/rdata_q` and bin writer 2's `stage_beat`, which the top's timing by the lane's views shows at +2.3 ps. Main's ECO hook since 9f88206 gives every register that a lane output reaches 15 ps more hold margin; a layout built with it has not been judged.
 - The top's VSS drop passes with 0.21% of margin (1.79% against 2%) at a bins_west clock buffer, and the lane pins' 265 ps share was missed by 8.4 ps at global route of fd5d648 (the 600 ps requirement holds at 533.4 ps).
 - The top's `mutants` check passes with seven survivors, and the lane's has five. None of the twelve changes a port in any cycle of its bench's runs. Eleven change none under any stimulus that the specification allows; `fft_engine.sv:97` in lane 3 does, but only in a stream that runs 4 ms past a radio frame boundary, about 130 s of top simulation, so no test catches it (record Survivors of the last mutant runs).
 - Lane mutants: the bar of 26 of 30 is met by one mutant, on a draw that moved with `check_arm`.
