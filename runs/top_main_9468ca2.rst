@@ -173,3 +173,42 @@ Next ECOs
 - Choosing the registers by slack in the ECO session left ``rdata_q[36]`` out; on this final database the same query returned 36 registers, that one included. The cause in the ECO session was not found.
 
 9f88206 sets the SDC's 10 ps plus the extra (20 ps at the lanes' clock pins, 25 ps at the registers) and takes every register that a path from a lane's clock pin reaches, by topology (296 on this final database). Tried on this final database, the repair took ``rdata_q[36]`` from -12.7 ps (with the margin) to +11.0 ps with 30 hold buffers, and the worst path out of the lanes to +5.1 ps with the margin. The ECO runs again from the routed database with it.
+
+ECO of 9f88206
+==============
+
+Run from f81b7a9's routed database, 23:16 to 00:13 (ECO 51 min, its router 43 min from 924 violations to none; final stage and GDS 6 min). The hook's lines::
+
+    eco hook: 10 ps more hold margin at the lanes' clock pins, 15 ps at the 296 registers that lane outputs reach
+    eco hook: with that margin, hold into the lanes 7.9 ps at u_lane3/scan_cpri_in, from the lanes -8.8 ps at g_bin[2].u_bin_writer/stage_beat[25]$_DFF_P_/D
+    [INFO RSZ-0032] Inserted 285 hold buffers.
+    eco hook: after the repair, hold into the lanes 7.9 ps at u_lane3/scan_cpri_in, from the lanes 5.0 ps at g_bin[4].u_bin_writer/stage_beat[15]$_DFF_P_/D
+
+The final stage reads setup +6.0 ps at SS and hold +5.0 ps at FF on the view, 1,121 hold buffers (1.16% by the flow's count). This layout has no full sign-off. With parasitics from ``signoff --only parasitics`` (PASS) the project's checks give (``runs/top_checks_9f88206.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - f81b7a9 (signed off)
+     - 9f88206's ECO
+   * - flat timing, hold at FF
+     - -6.1 ps, 9 endpoints
+     - -2.6 ps, 4 endpoints (``u_lane4/u_regs/resp_data[3]`` to ``u_cfg_bridge/rdata_q[35]``), fails
+   * - flat timing, hold at TT
+     - -1.2 ps
+     - +1.2 ps
+   * - block skew at SS / TT / FF
+     - 68.1 / 71.1 / 86.2 ps
+     - 67.9 / 72.2 / 87.4 ps
+   * - largest offset
+     - 66.8 ps
+     - 67.7 ps
+   * - insertion at SS
+     - 533.4 ps
+     - 535.8 ps
+   * - hold buffers (project count)
+     - 3.50%
+     - 3.78%
+
+In the ECO session the worst path out of the lanes was at ``stage_beat[25]``, and the ``rdata_q`` paths were not the worst; after the ECO's route and the final extraction they lose several ps more than the margin allowed for. The lane outputs' extra margin therefore needs to cover both the flat-against-view gap (8.4 ps on f81b7a9) and the change from the ECO session's parasitics to the final extraction. This was not run again in this session.
