@@ -288,7 +288,7 @@ Registers are 32 bits wide and reached by number over the register bus. At the t
      - RW
      - [0] ``C0_EN``, [1] ``C1_EN``
      - 0x3
-     - carrier enable; clearing a bit restarts that carrier's correlator and loop and drops its open window
+     - carrier enable; clearing a bit holds that carrier's correlator and loop in restart until the bit is set again, and drops its open window
    * - 1
      - ``LOOP``
      - RW
@@ -306,7 +306,7 @@ Registers are 32 bits wide and reached by number over the register bus. At the t
      - RW
      - [6:0]
      - 36
-     - window back-off in samples; a write above 72 stores 72
+     - window back-off in samples; a value above 72 in bits [6:0] stores 72
    * - 4
      - ``GAIN``
      - RW
@@ -318,7 +318,7 @@ Registers are 32 bits wide and reached by number over the register bus. At the t
      - RO
      - [0] ``CPRI_SYNC``, [1] ``LINK_UP``, [2] ``C0_LOCKED``, [3] ``C1_LOCKED``, [4] ``C0_FRAME``, [5] ``C1_FRAME``
      - 0
-     - receiver in sync (synchronized), entries arriving, loop locked, frame count valid
+     - receiver in sync (synchronized), link up (set by every entry and cleared by a link loss), loop locked, frame count valid
    * - 6
      - ``LOS_COUNT``
      - RO
@@ -393,7 +393,7 @@ Top registers
      - RO
      - [15:0]
      - 0
-     - frames cut by a reset of ``mac_clk``, wrapping
+     - frames that the core side was still writing when ``mac_rst_n`` came, wrapping; a frame already wholly in ``egress_fifo`` or ``axis_tx`` is lost without a count
    * - 0x0014
      - ``FRAME_COUNT``
      - RO
@@ -456,6 +456,8 @@ Top registers
      - lane ``(addr - 0x1000) / 0x100``, register ``(addr mod 0x100) / 4``
 
 Unused addresses, including lane register numbers above 10, complete with ``apb_pslverr``.
+
+``EAXC`` is read when a symbol is taken, and ``DST_MAC``, ``SRC_MAC`` and ``ETHERTYPE`` as each header beat is formed, so a message in flight may carry old or new bytes of them. Write them while ``TX_EN`` is clear.
 
 Where requests meet
 ===================

@@ -142,8 +142,10 @@ The PCS delivers one 32-bit word a ``cpri_clk`` cycle with a K flag for each byt
 
 Synchronization uses the K28.5 character (``8'hBC`` with its flag set), which is sent only in byte 0 of word 0 of basic frame 0.
 
+After ``cpriN_rst_n`` rises, the receiver hunts from the word that the lane samples on the synchronizer's releasing edge.
+
 * ``HUNT``: a word with ``cpri_k == 4'b0001`` and byte 0 equal to ``8'hBC`` starts a hyperframe. The receiver goes to ``CONFIRM`` and counts words from it.
-* ``CONFIRM``: every word must pass the word check below. If the word 4,096 words later is again a K28.5 word, the receiver goes to ``SYNC`` at that word. A failed check returns it to ``HUNT``, and a K28.5 word at that moment starts a new hunt candidate.
+* ``CONFIRM``: every word must pass the word check below. If the word 4,096 words later is again a K28.5 word, the receiver goes to ``SYNC`` at that word. The word at which the receiver goes to ``SYNC`` counts as received in ``SYNC``. A failed check returns it to ``HUNT``, and a K28.5 word at that moment starts a new hunt candidate.
 * ``SYNC``: every word must pass the word check. A failed check is a loss of sync and returns the receiver to ``HUNT``.
 
 The word check: word 0 of basic frame 0 must have ``cpri_k == 4'b0001`` and byte 0 equal to ``8'hBC``. Every other word must have ``cpri_k == 4'b0000``.
@@ -166,7 +168,7 @@ The lane keeps one sample-in-frame index ``idx`` (0 to 307,199) and an 8-bit fra
 Cyclic prefix correlator
 ------------------------
 
-Each carrier has its own correlator. ``n`` counts the carrier's samples since the correlator's last restart (reset, discontinuity or carrier disable), from 0.
+Each carrier has its own correlator. ``n`` counts the carrier's samples since the correlator's last restart (reset, discontinuity, or the end of a carrier disable), from 0.
 
 Quantizer
   ``qi(n) = max(-4, min(3, I(n) >>> QSHIFT))`` and ``qq(n)`` alike from Q, where ``QSHIFT`` is the register field (0 to 14). ``q(n)`` is 0 for ``n < 0``.
@@ -186,17 +188,17 @@ Sums
   ``C`` and ``E`` are kept as running sums (add the new term, subtract the term 144 samples old), which are exact because every term is recomputed from the stored history. ``Cr`` and ``Cq`` fit 14-bit signed, ``E`` and ``P`` 14-bit unsigned.
 
 Metric
-  Sample ``n`` passes the metric when ``P(n) > 0`` and ``64 * P(n) >= THR * E(n)``.
+  Sample ``n`` passes the metric when ``P(n) > 0`` and ``64 * P(n) >= THR * E(n)``. Each sample is judged with the ``THR`` in force when it is correlated.
 
 Peak
   The peak of a span of samples is the earliest ``n`` in it with the largest ``P(n)``.
 
-For a symbol with a 144-sample prefix, ``P`` peaks at the last sample of the symbol. For the 160-sample prefix it has a plateau 17 samples wide that ends at the last sample, so that symbol's peak is not used for timing.
+For a symbol with a 144-sample prefix, ``P`` peaks near the last sample of the symbol, though with the 3-bit quantizer often not on it. For 16-QAM at rms 2,048 in I and Q with ``QSHIFT`` 10, the peak of the span from 32 samples before the last sample to 32 after it lies on the last sample in about a quarter of the symbols and within 4 samples in about four fifths, and was seen up to 30 samples away in 3,834 symbols of the reference model. A locked loop then places 99% of its windows within 5 samples of the exact back-off, and none more than 10 samples from it. For the 160-sample prefix it has a plateau 17 samples wide that ends at the last sample, so that symbol's peak is not used for timing.
 
 Symbol timing loop
 ------------------
 
-LTE symbols with the normal prefix come seven to a slot. Slot position ``k = 0`` has a 160-sample prefix (2,208 samples in all) and positions 1 to 6 a 144-sample prefix (2,192 samples). A slot is 15,360 samples, a subframe two slots and a radio frame 10 subframes (307,200 samples). The symbol number in the subframe is ``7 * half + k`` (0 to 13). The loop assumes that the baseband unit's symbol timing lies within 1,000 samples of the radio frame boundary that CPRI gives.
+LTE symbols with the normal prefix come seven to a slot. Slot position ``k = 0`` has a 160-sample prefix (2,208 samples in all) and positions 1 to 6 a 144-sample prefix (2,192 samples). A slot is 15,360 samples, a subframe two slots and a radio frame 10 subframes (307,200 samples). The symbol number in the subframe is ``7 * half + k`` (0 to 13). The loop assumes that the baseband unit's symbol timing lies within 1,000 samples of the radio frame boundary that CPRI gives. The timing must stay fixed against the CPRI radio frame while the link is up. A step of more than 32 samples is not followed until a discontinuity or a disable.
 
 The loop of each carrier has these states, all cleared at a restart.
 
@@ -279,7 +281,7 @@ Schedule
   A pass reads a word pair in the first cycle of every four-cycle slot (phase 0) and writes the pair back 11 cycles later, in phase 3, counted from the address at the macro pins to the write of the result. For strides of four samples or more the pair is ``(j, j + s/4)`` and gives four butterflies, one for each lane. For strides of two and one the pair is two adjacent words, each of which gives two butterflies. So each bank sees at most one read and one write in every four cycles. A pass takes 256 slots (1,024 cycles) and the next one starts 12 cycles after its last slot, when every write of the pass has landed, so a window takes 11 * 1,036 = 11,396 cycles of passes. Readout reads one word a cycle. The next window's first read comes 13 cycles after the last readout read (12 idle cycles). The sample writer writes in phase 1 or 2 during passes, and during readout in the first cycle in which the engine does not read the writer's bank. The engine's own accesses always have priority.
 
 Latency
-  With both carriers' windows complete in the same cycle, the second window's last bin leaves about 2 * (11,396 + 1,215) = 25,222 cycles later, against the limit of 30,000 and the buffer's 36,864. The engine is busy about 32% of the time, and its clock is gated while no window is waiting.
+  The latency of a window is measured from the ``cpri_clk`` edge at which the lane samples the last word of the basic frame that holds the window's last sample, to the window's last bin beat. With both carriers' windows complete in the same cycle, the second window's last bin leaves about 2 * (11,396 + 1,215) = 25,222 cycles later, against the limit of 30,000 and the buffer's 36,864. The engine is busy about 32% of the time, and its clock is gated while no window is waiting.
 
 Bin port
 --------
@@ -313,7 +315,7 @@ A window leaves the lane as a header beat followed by 1,200 bin beats, on consec
 Register bus
 ------------
 
-The top reaches each lane's registers over a byte-wide bus on ``core_clk``. A transfer starts with a header byte (bit 7 set for a write, bit 6 zero, bits [5:0] the register number). A write sends four data bytes, least significant first, in the four cycles after the header, with ``reg_valid`` high in all five. A read sends the header alone. The lane answers a read with ``reg_rvalid`` high for exactly four consecutive cycles carrying the register's bytes, least significant first, starting 2 to 8 cycles after the header. The top starts a transfer only after the previous one has finished. Writes to read-only or unused registers are ignored and reads of unused registers return 0. The register map is in the interface description.
+The top reaches each lane's registers over a byte-wide bus on ``core_clk``. A transfer starts with a header byte (bit 7 set for a write, bit 6 zero, bits [5:0] the register number). A write sends four data bytes, least significant first, in the four cycles after the header, with ``reg_valid`` high in all five. A read sends the header alone. The lane answers a read with ``reg_rvalid`` high for exactly four consecutive cycles carrying the register's bytes, least significant first, starting 2 to 8 cycles after the header. A transfer may start in the first cycle in which ``core_rst_n`` is high at the lane's pin. The top starts a transfer only after the previous one has finished. Writes to read-only or unused registers are ignored and reads of unused registers return 0. The register map is in the interface description.
 
 Top
 ===
@@ -321,7 +323,7 @@ Top
 Configuration path
 ------------------
 
-``apb_regs`` is an APB4 slave on ``apb_pclk``. It holds an access (address, data, direction) stable, raises a request level that is synchronized into ``core_clk``, and keeps ``apb_pready`` low until the acknowledge level returns with the read data and the error flag. The request is then lowered and the acknowledge falls in turn (a four-phase handshake), so a reset, which can only lower a level, never produces a false answer. Only one access is in flight. ``cfg_bridge`` also sends a ready level, synchronized into ``apb_pclk``, that is high while the core side is out of reset and has finished its handshake. An access made while it is low completes with ``apb_pslverr``. After ``apb_presetn`` an access waits until the APB side's own handshake has finished, and fails instead if the core side has not answered within 31 cycles. The core side decodes the address: top registers live in ``top_regs`` and lane registers are reached over the lane's register bus. All configuration that core logic uses therefore lives on ``core_clk``.
+``apb_regs`` is an APB4 slave on ``apb_pclk``. It holds an access (address, data, direction) stable, raises a request level that is synchronized into ``core_clk``, and keeps ``apb_pready`` low until the acknowledge level returns with the read data and the error flag. The request is then lowered and the acknowledge falls in turn (a four-phase handshake), so a reset, which can only lower a level, never produces a false answer. Only one access is in flight. ``cfg_bridge`` also sends a ready level, synchronized into ``apb_pclk``, that is high while the core side is out of reset and has finished its handshake. An access made while it is low completes with ``apb_pslverr``. After ``apb_presetn`` an access waits until the APB side's own handshake has finished, and fails instead if the core side has not answered within 31 ``apb_pclk`` cycles of the release of ``apb_presetn``. The core side decodes the address: top registers live in ``top_regs`` and lane registers are reached over the lane's register bus. All configuration that core logic uses therefore lives on ``core_clk``.
 
 An access ends with ``apb_pslverr`` high, and changes nothing, when the address is unused, when a write has ``apb_pstrb`` other than ``4'hF``, when it writes a read-only register, when it writes a section of a carrier whose commit is pending, when it writes a section with ``start > 99`` or ``start + count > 100``, or when the core side is held in reset. ``apb_pprot`` is ignored.
 
@@ -385,7 +387,7 @@ Egress
 
 Byte ``b`` of a frame travels in beat ``b / 8`` on ``m_axis_tdata[8*(b mod 8)+7 : 8*(b mod 8)]``. ``m_axis_tkeep`` is ``8'hFF`` except on the last beat, where it has one bit set for each byte present, from bit 0. ``m_axis_tlast`` marks the last beat and ``m_axis_tuser`` is 0 except on an abort beat. An abort beat has ``tdata`` zero, ``tkeep`` ``8'hFF``, ``tlast`` and ``tuser`` high, and ends a frame that must be discarded.
 
-A message starts when ``uplane_tx`` decides to send it, which is when ``FRAME_COUNT`` and the sequence number advance. Every started message gives exactly one frame on the stream, whole or ended by an abort beat, except where a reset of either side cuts it.
+A message starts when ``uplane_tx`` decides to send it, which is when ``FRAME_COUNT`` and the sequence number advance. ``uplane_tx`` takes the next symbol once the previous message's last beat has entered ``egress_fifo``, and the message starts a few cycles after that take. A symbol dropped before its take gives no frame and no sequence number. Every started message gives exactly one frame on the stream, whole or ended by an abort beat, except where a reset of either side cuts it.
 
 ``egress_fifo`` carries beats from ``core_clk`` to ``mac_clk`` in 8 entries of 75 bits (data, keep, last, user and a start-of-frame mark). ``axis_tx`` registers the stream outputs and holds a beat until ``m_axis_tready`` is high. After its own reset it discards beats until a start of frame. When the core side is reset in the middle of a frame that ``axis_tx`` has started, it ends the frame with an abort beat. When ``mac_rst_n`` cuts a frame, the core side learns of it through the reset handshake, drops the rest of that frame and counts it in ``CUT_COUNT``.
 
