@@ -325,19 +325,22 @@ include $(wildcard mk/*.mk)
 
 # continuous integration: the model's self-test and its cases, function and
 # coverage at both levels, the lane through placement with its floorplan
-# check, and early sign-off of both levels. Mutants run in each level's
+# check, early sign-off of both levels and the unit benches. Mutants run in each level's
 # sign-off run of make signoff and not here: the lane's took 17 min (1,026 s)
 # in CI at 6f7d838, the longest step, and the top's over half an hour.
 SIGNOFF := signoff run
 SIGNOFF_JOBS ?= 5
 CI_OUT := build/signoff
 
-.PHONY: ci ci-model ci-lane ci-top ci-physical test
+.PHONY: ci ci-model ci-lane ci-top ci-physical ci-unit test
 
 test: ci
 
 ci:
-	$(MAKE) -j4 --output-sync=target ci-model ci-lane ci-top ci-physical
+	$(MAKE) -j4 --output-sync=target ci-model ci-lane ci-top ci-physical ci-unit
+
+# unit benches of the reset crossings and the abort beat
+ci-unit: unit-tests
 
 # the committed cases must be what the generator writes
 ci-model:

@@ -1,0 +1,3 @@
+#include "verilated.h"
+
+extern "C" int unit_error_count() { return Verilated::threadContextp()->errorCount(); }
