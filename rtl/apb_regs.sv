@@ -22,8 +22,10 @@ module apb_regs (
 
   input  logic        peer_req,
   input  logic        peer_ack,
+  input  logic        peer_run,
   output logic        handshake_req,
   output logic        handshake_ack,
+  output logic        handshake_run,
   input  logic        peer_ready
 );
 
@@ -44,14 +46,17 @@ module apb_regs (
   logic   access;
 
   reset_handshake u_handshake (
-    .clk      (clk),
-    .rst      (rst),
-    .peer_req (peer_req),
-    .peer_ack (peer_ack),
-    .req      (handshake_req),
-    .ack      (handshake_ack),
-    .hold     (hold),
-    .clear    ()
+    .clk          (clk),
+    .rst          (rst),
+    .peer_req     (peer_req),
+    .peer_ack     (peer_ack),
+    .peer_run     (peer_run),
+    .peer_cleared (1'b1),
+    .req          (handshake_req),
+    .ack          (handshake_ack),
+    .run          (handshake_run),
+    .hold         (hold),
+    .clear        ()
   );
 
   sync_bit #(.WIDTH(2)) u_core_sync (

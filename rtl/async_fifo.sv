@@ -8,12 +8,14 @@ module async_fifo #(
   input  logic             wr_en,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_full,
+  output logic             wr_peer_cleared,
   input  logic             rd_clk,
   input  logic             rd_hold,
   input  logic             rd_clear,
   input  logic             rd_ready,
   output logic             rd_valid,
-  output logic [WIDTH-1:0] rd_data
+  output logic [WIDTH-1:0] rd_data,
+  output logic             rd_peer_cleared
 );
 
   localparam int ADDR = $clog2(DEPTH);
@@ -33,6 +35,7 @@ module async_fifo #(
   // write side
   assign wr_bin_next = wr_bin + 1'b1;
   assign wr_full = wr_gray == {~rd_gray_sync[ADDR:ADDR-1], rd_gray_sync[ADDR-2:0]};
+  assign wr_peer_cleared = rd_gray_sync == '0;
 
   // a held write side keeps its pointer until it may clear it
   always_ff @(posedge wr_clk) begin
@@ -67,14 +70,13 @@ module async_fifo #(
   assign rd_bin_next = rd_bin + 1'b1;
   assign rd_empty = rd_gray == wr_gray_sync;
   assign rd_load = !rd_hold && !rd_empty && (!rd_valid || rd_ready);
+  assign rd_peer_cleared = wr_gray_sync == '0;
 
-  // a held read side discards one word a cycle, so that its pointer still moves
-  // in Gray steps while the write side may be running
   always_ff @(posedge rd_clk) begin
     if (rd_clear) begin
       rd_bin <= '0;
       rd_gray <= '0;
-    end else if (!rd_empty && (rd_hold || !rd_valid || rd_ready)) begin
+    end else if (rd_load) begin
       rd_bin <= rd_bin_next;
       rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
     end

@@ -26,6 +26,7 @@ module axis_tx (
   logic        free;
   logic        take;
   logic        pass;
+  logic        abort_now;
 
   assign {beat_sof, beat_user, beat_last, beat_keep, beat_data} = fifo_data;
 
@@ -33,6 +34,10 @@ module axis_tx (
   assign fifo_ready = free && !abort_pending && !hold;
   assign take = fifo_valid && fifo_ready;
   assign pass = take && (!discard || beat_sof);
+
+  // a hold inside a frame sends the abort beat in its own cycle when the output is
+  // free, so the stream never runs dry ahead of it
+  assign abort_now = abort_pending || (hold && in_frame);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -44,7 +49,7 @@ module axis_tx (
       abort_pending <= 1'b0;
     end else begin
       if (free) begin
-        if (abort_pending) begin
+        if (abort_now) begin
           m_axis_tvalid <= 1'b1;
           m_axis_tlast <= 1'b1;
           m_axis_tuser <= 1'b1;
@@ -65,14 +70,14 @@ module axis_tx (
         discard <= 1'b1;
         if (in_frame) begin
           in_frame <= 1'b0;
-          abort_pending <= 1'b1;
+          abort_pending <= !free;
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (free && abort_pending) begin
+    if (free && abort_now) begin
       m_axis_tdata <= '0;
       m_axis_tkeep <= 8'hFF;
     end else if (free && pass) begin

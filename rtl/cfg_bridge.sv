@@ -12,8 +12,10 @@ module cfg_bridge (
 
   input  logic             peer_req,
   input  logic             peer_ack,
+  input  logic             peer_run,
   output logic             handshake_req,
   output logic             handshake_ack,
+  output logic             handshake_run,
   output logic             ready,
 
   output logic             access_valid,
@@ -56,14 +58,17 @@ module cfg_bridge (
   logic        error_flag;
 
   reset_handshake u_handshake (
-    .clk      (clk),
-    .rst      (rst),
-    .peer_req (peer_req),
-    .peer_ack (peer_ack),
-    .req      (handshake_req),
-    .ack      (handshake_ack),
-    .hold     (hold),
-    .clear    ()
+    .clk          (clk),
+    .rst          (rst),
+    .peer_req     (peer_req),
+    .peer_ack     (peer_ack),
+    .peer_run     (peer_run),
+    .peer_cleared (1'b1),
+    .req          (handshake_req),
+    .ack          (handshake_ack),
+    .run          (handshake_run),
+    .hold         (hold),
+    .clear        ()
   );
 
   // ready is high while this side has finished its own handshake and is out of reset,

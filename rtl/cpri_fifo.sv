@@ -13,6 +13,10 @@ module cpri_fifo (
   logic cpri_ack;
   logic core_req;
   logic core_ack;
+  logic cpri_run;
+  logic core_run;
+  logic wr_peer_cleared;
+  logic rd_peer_cleared;
   logic wr_hold;
   logic wr_full;
   logic rd_hold;
@@ -21,25 +25,31 @@ module cpri_fifo (
   logic mark_pending;
 
   reset_handshake u_cpri_handshake (
-    .clk      (cpri_clk),
-    .rst      (cpri_rst),
-    .peer_req (core_req),
-    .peer_ack (core_ack),
-    .req      (cpri_req),
-    .ack      (cpri_ack),
-    .hold     (wr_hold),
-    .clear    (wr_clear)
+    .clk          (cpri_clk),
+    .rst          (cpri_rst),
+    .peer_req     (core_req),
+    .peer_ack     (core_ack),
+    .peer_run     (core_run),
+    .peer_cleared (wr_peer_cleared),
+    .req          (cpri_req),
+    .ack          (cpri_ack),
+    .run          (cpri_run),
+    .hold         (wr_hold),
+    .clear        (wr_clear)
   );
 
   reset_handshake u_core_handshake (
-    .clk      (core_clk),
-    .rst      (core_rst),
-    .peer_req (cpri_req),
-    .peer_ack (cpri_ack),
-    .req      (core_req),
-    .ack      (core_ack),
-    .hold     (rd_hold),
-    .clear    (rd_clear)
+    .clk          (core_clk),
+    .rst          (core_rst),
+    .peer_req     (cpri_req),
+    .peer_ack     (cpri_ack),
+    .peer_run     (cpri_run),
+    .peer_cleared (rd_peer_cleared),
+    .req          (core_req),
+    .ack          (core_ack),
+    .run          (core_run),
+    .hold         (rd_hold),
+    .clear        (rd_clear)
   );
 
   // the first entry after the handshake carries the discontinuity mark
@@ -55,18 +65,20 @@ module cpri_fifo (
     .WIDTH (70),
     .DEPTH (8)
   ) u_fifo (
-    .wr_clk   (cpri_clk),
-    .wr_hold  (wr_hold),
-    .wr_clear (wr_clear),
-    .wr_en    (wr_valid),
-    .wr_data  ({wr_data[69] || mark_pending, wr_data[68:0]}),
-    .wr_full  (wr_full),
-    .rd_clk   (core_clk),
-    .rd_hold  (rd_hold),
-    .rd_clear (rd_clear),
-    .rd_ready (1'b1),
-    .rd_valid (rd_valid),
-    .rd_data  (rd_data)
+    .wr_clk          (cpri_clk),
+    .wr_hold         (wr_hold),
+    .wr_clear        (wr_clear),
+    .wr_en           (wr_valid),
+    .wr_data         ({wr_data[69] || mark_pending, wr_data[68:0]}),
+    .wr_full         (wr_full),
+    .wr_peer_cleared (wr_peer_cleared),
+    .rd_clk          (core_clk),
+    .rd_hold         (rd_hold),
+    .rd_clear        (rd_clear),
+    .rd_ready        (1'b1),
+    .rd_valid        (rd_valid),
+    .rd_data         (rd_data),
+    .rd_peer_cleared (rd_peer_cleared)
   );
 
   // The checks hold once the first reset has held for its minimum length.

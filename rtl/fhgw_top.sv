@@ -342,8 +342,10 @@ module fhgw_top (
   logic        response_error;
   logic        apb_req;
   logic        apb_ack;
+  logic        apb_run;
   logic        bridge_req;
   logic        bridge_ack;
+  logic        bridge_run;
   logic        bridge_ready;
   logic        access_valid;
   logic        access_write;
@@ -374,8 +376,10 @@ module fhgw_top (
     .response_error (response_error),
     .peer_req       (bridge_req),
     .peer_ack       (bridge_ack),
+    .peer_run       (bridge_run),
     .handshake_req  (apb_req),
     .handshake_ack  (apb_ack),
+    .handshake_run  (apb_run),
     .peer_ready     (bridge_ready)
   );
 
@@ -391,8 +395,10 @@ module fhgw_top (
     .response_error (response_error),
     .peer_req       (apb_req),
     .peer_ack       (apb_ack),
+    .peer_run       (apb_run),
     .handshake_req  (bridge_req),
     .handshake_ack  (bridge_ack),
+    .handshake_run  (bridge_run),
     .ready          (bridge_ready),
     .access_valid   (access_valid),
     .access_write   (access_write),

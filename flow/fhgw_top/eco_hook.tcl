@@ -155,8 +155,10 @@ eco_hook_register_balance
 # registers came short the same way (f81b7a9: -6.1 ps flat at FF from
 # u_lane4/u_regs/resp_data[4] to u_cfg_bridge/rdata_q[36], +2.3 ps on the
 # view; runs/top_main_9468ca2.rst). Both get more hold margin for this repair:
-# 10 ps at the lanes' clock pins, which serves lane inputs, and 15 ps at the
-# clock pins of every register that a lane output reaches.
+# 10 ps at the lanes' clock pins, which serves lane inputs, and 23 ps at the
+# clock pins of every register that a lane output reaches. With 15 ps there
+# the worst of those paths still came to -2.6 ps flat at FF (9f88206), since
+# the ECO's own parasitics put them about 8 ps better than final extraction.
 #
 # A pin's clock uncertainty replaces the clock's own (the SDC's 10 ps of hold
 # uncertainty on every clock) rather than adding to it, so each pin gets the
@@ -165,7 +167,7 @@ eco_hook_register_balance
 # rdata_q[36] out.
 set sdc_hold_uncertainty 10
 set lane_input_extra_hold 10
-set lane_output_extra_hold 15
+set lane_output_extra_hold 23
 proc lane_output_register_clock_pins {} {
   # the lane's view launches its outputs from its core_clk pin
   set clock_pins [dict create]
