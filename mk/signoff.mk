@@ -5,6 +5,8 @@ SIGNOFF_THREADS ?= 4
 # min at 10 threads in the clean run of a1bf9e4 (845 windows), the longest
 # step of all.
 TOP_SIGNOFF_THREADS ?= 13
+# --record here renews runs/signoff.csv from the run, for a layout whose figures moved
+SIGNOFF_RECORD ?=
 LANE_RUN ?= $(SIGNOFF_OUT)/fhgw_lane
 TOP_RUN ?= $(SIGNOFF_OUT)/fhgw_top
 
@@ -194,13 +196,13 @@ SIGNOFF_STEPS := lane-flow lane-signoff top-synth top-flow top-signoff checks si
 signoff-lane-flow:
 	$(call step,lane-flow,$(MAKE) final-lane views-lane)
 signoff-lane-signoff: signoff-lane-flow
-	$(call step,lane-signoff,signoff run signoff/fhgw_lane.toml --out $(SIGNOFF_OUT)/fhgw_lane -j $(SIGNOFF_THREADS))
+	$(call step,lane-signoff,signoff run signoff/fhgw_lane.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/fhgw_lane -j $(SIGNOFF_THREADS))
 signoff-top-synth:
 	$(call step,top-synth,$(MAKE) synth-top)
 signoff-top-flow: signoff-lane-flow signoff-top-synth
 	$(call step,top-flow,$(MAKE) final-top)
 signoff-top-signoff: signoff-top-flow
-	$(call step,top-signoff,signoff run signoff/fhgw_top.toml --out $(SIGNOFF_OUT)/fhgw_top -j $(TOP_SIGNOFF_THREADS))
+	$(call step,top-signoff,signoff run signoff/fhgw_top.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/fhgw_top -j $(TOP_SIGNOFF_THREADS))
 signoff-checks: signoff-lane-signoff signoff-top-signoff
 	$(call step,checks,$(MAKE) -k -j 3 $(CHECK_TARGETS))
 signoff-sim-scan: signoff-top-flow
