@@ -64,9 +64,11 @@ module cfg_bridge (
     .peer_ack     (peer_ack),
     .peer_run     (peer_run),
     .peer_cleared (1'b1),
+    .peer_open    (1'b1),
     .req          (handshake_req),
     .ack          (handshake_ack),
     .run          (handshake_run),
+    .open         (),
     .hold         (hold),
     .clear        ()
   );

@@ -15,6 +15,7 @@ module cpri_fifo (
   logic core_ack;
   logic cpri_run;
   logic core_run;
+  logic core_open;
   logic wr_peer_cleared;
   logic rd_peer_cleared;
   logic wr_hold;
@@ -24,16 +25,20 @@ module cpri_fifo (
   logic rd_clear;
   logic mark_pending;
 
-  reset_handshake u_cpri_handshake (
+  reset_handshake #(
+    .WAIT_OPEN (1'b1)
+  ) u_cpri_handshake (
     .clk          (cpri_clk),
     .rst          (cpri_rst),
     .peer_req     (core_req),
     .peer_ack     (core_ack),
     .peer_run     (core_run),
     .peer_cleared (wr_peer_cleared),
+    .peer_open    (core_open),
     .req          (cpri_req),
     .ack          (cpri_ack),
     .run          (cpri_run),
+    .open         (),
     .hold         (wr_hold),
     .clear        (wr_clear)
   );
@@ -45,9 +50,11 @@ module cpri_fifo (
     .peer_ack     (cpri_ack),
     .peer_run     (cpri_run),
     .peer_cleared (rd_peer_cleared),
+    .peer_open    (1'b1),
     .req          (core_req),
     .ack          (core_ack),
     .run          (core_run),
+    .open         (core_open),
     .hold         (rd_hold),
     .clear        (rd_clear)
   );

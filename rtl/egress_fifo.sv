@@ -22,19 +22,24 @@ module egress_fifo (
   logic rd_clear;
   logic wr_run;
   logic rd_run;
+  logic rd_open;
   logic wr_peer_cleared;
   logic rd_peer_cleared;
 
-  reset_handshake u_wr_handshake (
+  reset_handshake #(
+    .WAIT_OPEN (1'b1)
+  ) u_wr_handshake (
     .clk          (wr_clk),
     .rst          (wr_rst),
     .peer_req     (rd_req),
     .peer_ack     (rd_ack),
     .peer_run     (rd_run),
     .peer_cleared (wr_peer_cleared),
+    .peer_open    (rd_open),
     .req          (wr_req),
     .ack          (wr_ack),
     .run          (wr_run),
+    .open         (),
     .hold         (wr_hold),
     .clear        (wr_clear)
   );
@@ -46,9 +51,11 @@ module egress_fifo (
     .peer_ack     (wr_ack),
     .peer_run     (wr_run),
     .peer_cleared (rd_peer_cleared),
+    .peer_open    (1'b1),
     .req          (rd_req),
     .ack          (rd_ack),
     .run          (rd_run),
+    .open         (rd_open),
     .hold         (rd_hold),
     .clear        (rd_clear)
   );
