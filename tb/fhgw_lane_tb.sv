@@ -453,10 +453,10 @@ module fhgw_lane_tb;
   bit read_open = 1'b0;
 
   // core reset after which the CPRI FIFO write side resumes with a given pair of the basic frame at frame_word;
-  // the 13 words cover this design's input register, receiver and handshake latencies, and the release falls
-  // mid-way through a cpri_clk cycle, four core cycles from either edge that would move the handshake
+  // the 10 words cover this design's input register, receiver and handshake latencies, and the release falls
+  // mid-way through a cpri_clk cycle, at least four core cycles from either edge that would move the handshake
   task automatic fifo_restart(input int frame_word, input int pair_index);
-    wait_word(frame_word + 13 + pair_index);
+    wait_word(frame_word + 10 + pair_index);
     bus.get(1);
     @(posedge cpri_clk);
     repeat (4) @(negedge core_clk);
