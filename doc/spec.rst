@@ -101,15 +101,23 @@ These lengths cover the synchronizer, the longest synchronous reset path (three 
 Reset handshake
 ---------------
 
-Every clock-domain crossing (the CPRI FIFO of each lane, the egress FIFO and the configuration bridge) has two sides, and each side holds its crossing logic in reset until the other side has reset its own crossing logic on clock edges. The two sides run the same sequence.
+Every clock-domain crossing (the CPRI FIFO of each lane, the egress FIFO and the configuration bridge) has two sides, and each side holds its crossing logic in reset until the other side has reset its own crossing logic on clock edges. The two sides run the same sequence. Each sends its request ``REQ``, its acknowledge ``ACK`` and its ``RUN`` flag to the other, and the read side of a FIFO also sends an ``OPEN`` level, each through a two-stage ``sync_bit``.
 
-1. While its own domain reset is active, a side is in state ``WAIT_LOW`` with its request ``REQ`` low.
-2. Once its domain reset is released, it waits until the other side's acknowledge (``ACK``, synchronized) is low, then raises ``REQ`` (state ``WAIT_HIGH``).
-3. When the synchronized ``ACK`` is high, it lowers ``REQ`` and starts to run (state ``RUN``).
+1. While its own domain reset is active, a side is in state ``WAIT_LOW`` with ``REQ`` and ``RUN`` low.
+2. Once its domain reset is released, it raises ``REQ`` (state ``WAIT_HIGH``).
+3. When the synchronized ``ACK`` is high, it clears its FIFO pointer and lowers ``REQ`` on the same edge (state ``CLOSE``).
+4. When the synchronized ``ACK`` is low again, it raises ``RUN`` (state ``RUN``).
 
-Each side's ``ACK`` is a flip-flop in that side's domain that copies the other side's synchronized ``REQ`` on every edge, and is cleared by that side's own domain reset. A side's crossing logic is held in reset while its own domain reset is active, while its state is not ``RUN``, and while the other side's synchronized ``REQ`` is high. Waiting for ``ACK`` low before raising ``REQ`` keeps a stale acknowledge from an earlier handshake from releasing a side early.
+A side raises its ``ACK`` on an edge at which the other side's synchronized ``REQ`` is high and its synchronized ``RUN`` is low, and clears its own FIFO pointer on every such edge. It lowers ``ACK`` once the other side's ``REQ`` is low and that side's FIFO pointer, as synchronized here, reads zero. The domain reset clears ``ACK``. A side's crossing logic is held in reset while any of these is true:
 
-A held side keeps its FIFO pointer. It clears it only while the other side is held as well (the other side's synchronized ``REQ`` is high, or its own ``REQ`` has been acknowledged), so a pointer never jumps under a side that is still running. A held read side discards one entry a cycle, so a long reset of the reading domain cannot fill the FIFO.
+* its own domain reset is active, or its state is not ``RUN``;
+* the other side's synchronized ``RUN`` is low;
+* on a FIFO, the other side's pointer, as synchronized on this side, has not read zero since this side last cleared its own (the configuration bridge has no pointer);
+* on the write side of a FIFO, the read side's synchronized ``OPEN`` is low. ``OPEN`` is a flip-flop that is high while the read side is not held.
+
+A side raises ``REQ`` only while its ``RUN`` is low, and the other side holds from the edge at which it sees that ``RUN`` low until it sees it high again. A request that a second reset cuts short therefore leaves the other side held with its pointer cleared, and only a request that ends in ``RUN`` releases it. For the same reason a late copy of a ``REQ`` that was lowered on the way to ``RUN`` neither clears a pointer nor raises ``ACK`` once that ``RUN`` is seen. A side enters ``RUN`` only after the other side has seen its cleared pointer, which crosses in synchronizers of its own, apart from ``REQ``. An ``ACK`` that is high when a side enters ``WAIT_HIGH`` was raised for a request of the same reset that a second reset cut short. The answering side has held with its pointer cleared since it raised it, so that ``ACK`` answers the new request as well. A write side waits for ``OPEN`` so that a ``RUN`` which a second reset cuts short has written nothing by the time the read side sees it.
+
+A held side neither writes nor reads the FIFO. A write side stops within three of its own cycles of a reset of the read side, since it holds once that side's ``RUN`` falls, so the FIFO cannot fill while its read side is held.
 
 So a reset of either domain resets both sides of the crossing, and a side whose partner's clock is stopped stays in reset until that clock runs again. A port of a crossing accepts no transfer while either side is held.
 
@@ -389,7 +397,7 @@ Byte ``b`` of a frame travels in beat ``b / 8`` on ``m_axis_tdata[8*(b mod 8)+7 
 
 A message starts when ``uplane_tx`` decides to send it, which is when ``FRAME_COUNT`` and the sequence number advance. ``uplane_tx`` takes the next symbol once the previous message's last beat has entered ``egress_fifo``, and the message starts a few cycles after that take. A symbol dropped before its take gives no frame and no sequence number. Every started message gives exactly one frame on the stream, whole or ended by an abort beat, except where a reset of either side cuts it.
 
-``egress_fifo`` carries beats from ``core_clk`` to ``mac_clk`` in 8 entries of 75 bits (data, keep, last, user and a start-of-frame mark). ``axis_tx`` registers the stream outputs and holds a beat until ``m_axis_tready`` is high. After its own reset it discards beats until a start of frame. When the core side is reset in the middle of a frame that ``axis_tx`` has started, it ends the frame with an abort beat. When ``mac_rst_n`` cuts a frame, the core side learns of it through the reset handshake, drops the rest of that frame and counts it in ``CUT_COUNT``.
+``egress_fifo`` carries beats from ``core_clk`` to ``mac_clk`` in 8 entries of 75 bits (data, keep, last, user and a start-of-frame mark). ``axis_tx`` registers the stream outputs and holds a beat until ``m_axis_tready`` is high. After its own reset it discards beats until a start of frame. When the core side is reset in the middle of a frame that ``axis_tx`` has started, it ends the frame with an abort beat in the cycle after the last beat sent, so ``m_axis_tvalid`` stays high up to the abort beat while ``m_axis_tready`` is high. When ``mac_rst_n`` cuts a frame, the core side learns of it through the reset handshake, drops the rest of that frame and counts it in ``CUT_COUNT``.
 
 Clock-domain crossings
 ======================
@@ -410,7 +418,7 @@ Clock-domain crossings
    * - configuration ready (core side out of reset)
      - two-stage ``sync_bit`` on a level
    * - reset handshakes
-     - ``REQ`` and ``ACK`` levels through two-stage ``sync_bit``
+     - ``REQ``, ``ACK``, ``RUN`` and a FIFO read side's ``OPEN`` levels through two-stage ``sync_bit``; a side leaves hold only once the other side's cleared FIFO pointer has arrived through its own synchronizers
    * - reset inputs
      - ``reset_sync``, asynchronous assertion, synchronous release
 

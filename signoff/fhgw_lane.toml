@@ -82,8 +82,8 @@ against = "pin"
 # clock-domain crossings between cpri_clk and core_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cpri_rx.in_sync", "u_cpri_fifo.core_ack", "u_cpri_fifo.core_req", "u_cpri_fifo.core_run", "u_cpri_fifo.cpri_ack", "u_cpri_fifo.cpri_req", "u_cpri_fifo.cpri_run", "u_cpri_fifo.u_fifo.rd_gray", "u_cpri_fifo.u_fifo.u_wr_gray_sync.d"]
-reason = "Gray-coded FIFO pointers, the reset handshake's request, acknowledge and run levels and the receiver's sync flag, each through its own two-stage synchronizer"
+from = ["u_cpri_rx.in_sync", "u_cpri_fifo.core_ack", "u_cpri_fifo.core_open", "u_cpri_fifo.core_req", "u_cpri_fifo.core_run", "u_cpri_fifo.cpri_ack", "u_cpri_fifo.cpri_req", "u_cpri_fifo.cpri_run", "u_cpri_fifo.u_fifo.rd_gray", "u_cpri_fifo.u_fifo.u_wr_gray_sync.d"]
+reason = "Gray-coded FIFO pointers, the reset handshake's request, acknowledge, run and open levels and the receiver's sync flag, each through its own two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
