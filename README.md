@@ -8,7 +8,7 @@ The picture is the routed 14-bit lane that signed off with `--record` (67.392 by
 
 ## Status
 
-**Both levels are at SIGNOFF PASS on their own `--record` runs, but the design is not released.** The lane of 27e1f2d signed off (`runs/lane_signoff_27e1f2d.txt`), and main's top of f81b7a9 on that lane signed off with every check run, drc, ir and levels among them (29 checks, `runs/top_signoff_f81b7a9.txt`). Of the project's own checks on that top, block skew (86.2 ps), offsets (66.8 ps) and insertion (533.4 ps) pass, and flat timing fails: hold -6.1 ps at FF on nine paths from lane outputs into the top's registers (`runs/top_checks_f81b7a9.txt`, `signoff/pending`). Main's ECO hook since 9f88206 gives those registers more hold margin; its ECO on f81b7a9's routed database brought the miss to -2.6 ps at FF on four endpoints, skew and offsets still passing, a layout that has no full sign-off (`runs/top_checks_9f88206.txt`). Databases: `build/flow/fhgw_lane` holds the signed-off lane, `build/flow/top_f81b7a9` the signed-off top of f81b7a9 (its sign-off run in `build/signoff/fhgw_top_f81b7a9`), and `build/flow/fhgw_top` the top after 9f88206's ECO, which has no full sign-off. The figures below come from the commits named in each row. The last clean `make signoff` is that of a1bf9e4 (`runs/release.rst`, verdict `overall FAIL`); main has changed its RTL and flow since, and no clean run of main has been made, so release 1.0 has not been made. A second clean run, started on an earlier day at a5e61aa, stopped with its session and was not resumed once the RTL changed (`runs/release2.rst`).
+**Main's RTL is not signed off.** The reset handshake and the abort beat were mended at 5739602 (issue 24, `runs/reset_handshake.rst`): every crossing built on `reset_handshake` now holds a side until the other side runs and its cleared pointer has crossed, and the unit benches of the crossings, of double resets at the lane and of the abort beat pass on it (`make unit-tests`, in `make ci`). That changes both levels, so a clean `make signoff` of main was started on this machine with an empty build folder; its figures are added to this page when it ends, and until then the design has no sign-off of its current RTL. The last signed-off layouts are of the RTL before the mend: the lane of 27e1f2d (`runs/lane_signoff_27e1f2d.txt`) and main's top of f81b7a9 on that lane (29 checks, `runs/top_signoff_f81b7a9.txt`), whose databases were on a machine that has since been replaced. Of the project's own checks on that top, block skew (86.2 ps), offsets (66.8 ps) and insertion (533.4 ps) pass, and flat timing fails: hold -6.1 ps at FF on nine paths from lane outputs into the top's registers (`runs/top_checks_f81b7a9.txt`, `signoff/pending`); the ECO hook of 9f88206 brought it to -2.6 ps on f81b7a9's routed database (`runs/top_checks_9f88206.txt`), and the hook since 5739602 gives those registers 23 ps more hold margin instead of 15 ps. The figures below are of those earlier layouts, from the commits named in each row. The last completed clean `make signoff` is that of a1bf9e4 (`runs/release.rst`, verdict `overall FAIL`), so release 1.0 has not been made.
 
 - **RTL** (each change tested before the flow used it): `ENGINE_WIDTH` 14, the width nearest the planned size, with -26.0 dB bin EVM on 16-QAM in the model's self-test (`runs/size.rst`); the core reset reaches each unit through one register of its own at both levels, and data registers read only under a valid have no reset (`runs/reset_fanout.rst`); the CPRI receiver keeps only the 8 BFN bits that the lane reads, which clears the lane's `rtl` check (`runs/lane_rtl_bfn.rst`); a pending commit also swaps while its carrier is silent, so a carrier without link no longer holds it (review case R16, `runs/r16_bench.rst`). Both benches pass on the merged RTL (lane 14 runs, top 17), and a lane case, `low_level`, makes every bin bit toggle (`runs/low_bits.rst`). The units' assertions now arm only after a reset of the specification's minimum length (`check_arm`), and synthesis removes that module, so the lane's 11 simulation-only flops are gone; with it the top's `gatesim` passes on 0921733's final netlist from every start (`runs/gatesim_arming.rst`).
 - **Lane** (27e1f2d, 41,007 cells, 67.392 by 308.88 um, `runs/lane_eco_slew.rst`): rebuilt from synthesis with main's skew stage at 14 threads, setup +29.4 ps at SS and hold +14.0 ps at FF after the final stage, hold buffers 7.02%, route 37 minutes. Its `--record` sign-off gave SIGNOFF FAIL on `electrical`: 30 far loads of one butterfly net over the 320 ps slew limit (329 ps), which the ECO's `repair_design`, judging estimated wire, had not seen. Every other check passed, and `mutants` caught 26 of 30 (bar 26), because the draw moved with `check_arm`, not because of a new test; its pending row is removed. The ECO now buffers loads that routed wire leaves over the slew limit, and the lane rebuilt from its ECO stage has no slew miss in the flow's report. Rebuilt so, the lane's `--record` sign-off gives **SIGNOFF PASS** (28 checks, `runs/lane_signoff_27e1f2d.txt`), and the project's lane checks pass: insertion 305.8 ps at SS, skew 74.1 ps at FF, largest offset 54.4 ps, hold buffers 8.49%, SLVT 0.26%, utilization 52.90% (`runs/lane_checks_27e1f2d.txt`). Main's top of f81b7a9 stands on this lane: main's lane build holds that run's databases, views and GDS. The ECO stage's script changed at bd77eda (a block with an ECO hook always runs its ECO; the lane has none), so `make` would rerun the lane's ECO and final stages by hash.
@@ -46,8 +46,8 @@ Closed: the specification, interface and review tables (`doc/`), the bit-exact m
 
 Open, each also in `signoff/pending` where it is a sign-off item:
 
-- A clean `make signoff` of main, its stage times against the 6.5 h target, and release 1.0.
-- Flat timing of the top of f81b7a9 (`flat_timing` in `signoff/pending`): hold -6.1 ps at FF and -1.2 ps at TT on nine paths from lane outputs into `u_cfg_bridge/rdata_q` and bin writer 2's `stage_beat`, which the top's timing by the lane's views shows at +2.3 ps. Main's ECO hook since 9f88206 gives every register that a lane output reaches 15 ps more hold margin; its ECO on f81b7a9's routed database gave -2.6 ps at FF on four endpoints (`u_lane4/u_regs/resp_data[3]` to `u_cfg_bridge/rdata_q[35]`), +1.2 ps at TT, with parasitics from `signoff --only parasitics` and no full sign-off (`runs/top_checks_9f88206.txt`). The ECO session's parasitics put those paths several ps better than the final extraction does.
+- Sign-off of main's RTL (the reset handshake mend of 5739602): the clean `make signoff` started on it, its stage times against the 6.5 h target, and release 1.0.
+- Flat timing of the top of f81b7a9 (`flat_timing` in `signoff/pending`): hold -6.1 ps at FF and -1.2 ps at TT on nine paths from lane outputs into `u_cfg_bridge/rdata_q` and bin writer 2's `stage_beat`, which the top's timing by the lane's views shows at +2.3 ps. Main's ECO hook since 9f88206 gives every register that a lane output reaches 15 ps more hold margin; its ECO on f81b7a9's routed database gave -2.6 ps at FF on four endpoints (`u_lane4/u_regs/resp_data[3]` to `u_cfg_bridge/rdata_q[35]`), +1.2 ps at TT, with parasitics from `signoff --only parasitics` and no full sign-off (`runs/top_checks_9f88206.txt`). The ECO session's parasitics put those paths several ps better than the final extraction does, so the hook since 5739602 gives those registers 23 ps more (33 ps of hold uncertainty in all); no layout with it has been measured yet.
 - The top's VSS drop passes with 0.21% of margin (1.79% against 2%) at a bins_west clock buffer, and the lane pins' 265 ps share was missed by 8.4 ps at global route of fd5d648 (the 600 ps requirement holds at 533.4 ps).
 - The top's `mutants` check passes with seven survivors, and the lane's has five. None of the twelve changes a port in any cycle of its bench's runs. Eleven change none under any stimulus that the specification allows; `fft_engine.sv:97` in lane 3 does, but only in a stream that runs 4 ms past a radio frame boundary, about 130 s of top simulation, so no test catches it (record Survivors of the last mutant runs).
 - Lane mutants: the bar of 26 of 30 is met by one mutant, on a draw that moved with `check_arm`.
@@ -68,7 +68,8 @@ The project needs these tools on the path: `signoff` (the project's sign-off com
 | `make views`, `make views-readback` | both levels' hand-off views in `build/flow/*/views`, and each read back in OpenROAD or KLayout |
 | `make skew-table` | `doc/skew_schedule.rst` from the schedule files and the final databases |
 | `python3 scripts/stage_times.py` | the stage and step times of a clean `make signoff` |
-| `make signoff` | the lane rebuilt beside the top's synthesis, then the lane's `signoff` run beside the top's flow, then the top's run, each in every mode at every corner, then every project check and simulation and the hand-off views; writes `build/signoff/summary.txt` |
+| `make unit-tests` | the unit benches of the reset crossings (both FIFOs with synchronizers that take a change one edge late at random), double resets at the lane at every gap from 0 to 40 cycles, and a core reset inside a frame; also part of `make ci` |
+| `make signoff` (`SIGNOFF_RECORD=--record` to renew `runs/signoff.csv`) | the lane rebuilt beside the top's synthesis, then the lane's `signoff` run beside the top's flow, then the top's run, each in every mode at every corner, then every project check and simulation and the hand-off views; writes `build/signoff/summary.txt` |
 | `make checks`, `make check-<name>`, `make checks-fault` | the project's checks (flat timing, insertion, skew, offsets, hold buffers, utilization, channels, SLVT, clock-pin slew), one of them, and each failing on a planted bad input |
 | `make sims`, `make sims-fault` | four-state reset, scan shift and netlist latency simulations, and each failing on a bad netlist |
 | `make study-lane` | the lane floorplan study |
