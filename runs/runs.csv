@@ -73,3 +73,4 @@ top-ir-grid-trial-2,9468ca2 grid on 25d65af's final database,fhgw_top,sign-off i
 top-main-9468ca2,9468ca2 (ECO hook of 4e73ed4) on the signed-off lane,fhgw_top,final,6.0,0,2.3,0,0,7030.1 (final cell area),"rebuilt from the floorplan with one M5 set offset to the gaps' middles and the half-halo macro grid: placement +22.9 ps, skew stage +12.0 ps SS / +3.3 ps FF, global route +4.3 ps SS / +4.4 ps FF after repair (-80.0 / -13.6 ps before), no overflow, 720,782 um; floorplan to global route 16:22 to 17:30 at 11 threads; detailed route (resumed from the saved global route) 1 h 08 min to no violation, +6.0 ps SS / -26.6 ps hold; ECO 41 min with 8 delay cells on the register trees; final +6.0 ps SS / +2.3 ps FF, hold buffers 0.87% by the flow's count (runs/top_main_9468ca2.rst)"
 top-main-f81b7a9-signoff,"f81b7a9 (9468ca2 grid, ECO hook of 4e73ed4) on the signed-off lane",fhgw_top,sign-off (--record),6.0,0,2.3,0,0,7030.1 (final cell area),"SIGNOFF PASS, 29 checks, drc (819 of 4,092 windows), ir (VDD and VSS under 2%) and levels among them; power 538.2 mW; project checks: skew 86.2 ps at FF, offsets 66.8 ps, insertion 533.4 ps pass, flat_timing -6.1 ps hold at FF on lane-output paths (runs/top_signoff_f81b7a9.txt, runs/top_checks_f81b7a9.txt)"
 top-main-9f88206-eco,9f88206 (ECO hook with topology-chosen lane-output registers) on f81b7a9's routed database,fhgw_top,final (no full sign-off),6.0,0,5.0,0,0,7050.5 (final cell area),"ECO from f81b7a9's route with 20 ps hold uncertainty at the lanes' clock pins and 25 ps at the 296 registers that lane outputs reach: 285 hold buffers; final +6.0 ps SS / +5.0 ps FF on the view; with signoff --only parasitics, flat timing hold -2.6 ps at FF on 4 endpoints (was -6.1 ps, 9), skew 87.4 ps and offsets 67.7 ps pass (runs/top_checks_9f88206.txt, runs/top_main_9468ca2.rst)"
+lane-main-5739602-signoff,"ab66617 (reset handshake mend; main at 5739602), clean make signoff",fhgw_lane,sign-off (--record),15.3,0,9.4,0,0,6314.4 (final cell area),"SIGNOFF FAIL on mutants alone: 25 of 30 in the all draw against 26, five survivors equivalent under legal input (runs/lane_mutants_5739602.rst); every other check passes, drc on 44 of 217 windows, ir, lvs, gatesim, crossings; lane flow 18:13 to 19:11 at 14 threads, sign-off 31 min at -j 4; die 20,883 um2, power 55.9 mW; project checks pass: insertion 308.7 ps, skew 72.5 ps, offsets 53.7 ps, hold buffers 7.77% (runs/lane_signoff_5739602.txt, runs/lane_checks_5739602.txt)"
