@@ -34,6 +34,45 @@ proc eco_hook_clock_pin_slew {} {
 }
 eco_hook_clock_pin_slew
 
+# The stage's move of far register clock pins to nearer leaves can take every
+# pin off a leaf net. Its buffer then drives a net with no load, which the
+# detailed router stops on (DRT-0222, no guide visits the buffer's output on
+# the top of the handshake mend). Such buffers and their nets are removed,
+# repeated for a parent left without loads in turn.
+proc eco_hook_unloaded_clock_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![is_clock_buffer $inst]} continue
+      set output NULL
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set output [$iterm getNet]
+        }
+      }
+      if {$output eq "NULL" || ![string match clknet* [$output getName]]} continue
+      set loads [llength [$output getBTerms]]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads > 0} continue
+      puts "eco hook: [$inst getName] drives [$output getName] with no load, removed"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+      set found 1
+      break
+    }
+  }
+  puts "eco hook: $removed clock buffers without load removed"
+}
+eco_hook_unloaded_clock_buffers
+
 # The clock-tree stage sets each register tree's delay on global-route
 # parasitics, which put the top's registers 59 ps later at SS than extraction
 # does and the lane pins only 40 ps later, so on 25d65af the top's registers
