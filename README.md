@@ -8,7 +8,7 @@ The picture is the routed 14-bit lane that signed off with `--record` (67.392 by
 
 ## Status
 
-**Main's RTL is not signed off.** The reset handshake and the abort beat were mended at 5739602 (issue 24, `runs/reset_handshake.rst`): every crossing built on `reset_handshake` now holds a side until the other side runs and its cleared pointer has crossed, and the unit benches of the crossings, of double resets at the lane and of the abort beat pass on it (`make unit-tests`, in `make ci`). That changes both levels, so a clean `make signoff` of main was started on this machine with an empty build folder at 18:13. Its lane (58 minutes of flow at 14 threads) gives SIGNOFF FAIL on `mutants` alone: 25 of 30 caught against 26, with five survivors that change no output under any input the specification allows, so no test can catch them (`runs/lane_mutants_5739602.rst`, pending row `fhgw_lane:mutants`); every other check passes, setup +15.3 ps at SS and hold +9.4 ps at FF, and the project's lane checks pass (`runs/lane_signoff_5739602.txt`, `runs/lane_checks_5739602.txt`). The top's flow on that lane was still running when this page was written, so the design has no sign-off of its current RTL. The last signed-off layouts are of the RTL before the mend: the lane of 27e1f2d (`runs/lane_signoff_27e1f2d.txt`) and main's top of f81b7a9 on that lane (29 checks, `runs/top_signoff_f81b7a9.txt`), whose databases were on a machine that has since been replaced. Of the project's own checks on that top, block skew (86.2 ps), offsets (66.8 ps) and insertion (533.4 ps) pass, and flat timing fails: hold -6.1 ps at FF on nine paths from lane outputs into the top's registers (`runs/top_checks_f81b7a9.txt`, `signoff/pending`); the ECO hook of 9f88206 brought it to -2.6 ps on f81b7a9's routed database (`runs/top_checks_9f88206.txt`), and the hook since 5739602 gives those registers 23 ps more hold margin instead of 15 ps. The figures below are of those earlier layouts, from the commits named in each row. The last completed clean `make signoff` is that of a1bf9e4 (`runs/release.rst`, verdict `overall FAIL`), so release 1.0 has not been made.
+**Main's RTL is not signed off.** The reset handshake and the abort beat were mended at 5739602 (issue 24, `runs/reset_handshake.rst`): every crossing built on `reset_handshake` now holds a side until the other side runs and its cleared pointer has crossed, and the unit benches of the crossings, of double resets at the lane and of the abort beat pass on it (`make unit-tests`, in `make ci`). That changes both levels, so a clean `make signoff` of main was started on this machine with an empty build folder at 18:13. Its lane (58 minutes of flow at 14 threads) gives SIGNOFF FAIL on `mutants` alone: 25 of 30 caught against 26, with five survivors that change no output under any input the specification allows, so no test can catch them (`runs/lane_mutants_5739602.rst`, pending row `fhgw_lane:mutants`); every other check passes, setup +15.3 ps at SS and hold +9.4 ps at FF, and the project's lane checks pass (`runs/lane_signoff_5739602.txt`, `runs/lane_checks_5739602.txt`). The top's flow on that lane went from floorplan to global route in 33 minutes and through detailed route in 42 minutes at 11 threads (no violations). Its ECO stopped on a clock buffer that the stage's move of far clock pins had left without load (DRT-0222); the ECO hook since a04545f removes such buffers, and `make signoff` was run again on the same build folder at 21:08, which went on from the ECO. The final stage reads setup +1.2 ps at SS and hold +4.0 ps at FF by the lane's views. The top's sign-off of that layout was running when this page was written, so the design has no sign-off of its current RTL yet. The last signed-off layouts are of the RTL before the mend: the lane of 27e1f2d (`runs/lane_signoff_27e1f2d.txt`) and main's top of f81b7a9 on that lane (29 checks, `runs/top_signoff_f81b7a9.txt`), whose databases were on a machine that has since been replaced. Of the project's own checks on that top, block skew (86.2 ps), offsets (66.8 ps) and insertion (533.4 ps) pass, and flat timing fails: hold -6.1 ps at FF on nine paths from lane outputs into the top's registers (`runs/top_checks_f81b7a9.txt`, `signoff/pending`); the ECO hook of 9f88206 brought it to -2.6 ps on f81b7a9's routed database (`runs/top_checks_9f88206.txt`), and the hook since 5739602 gives those registers 23 ps more hold margin instead of 15 ps. The figures below are of those earlier layouts, from the commits named in each row. The last completed clean `make signoff` is that of a1bf9e4 (`runs/release.rst`, verdict `overall FAIL`), so release 1.0 has not been made.
 
 - **RTL** (each change tested before the flow used it): `ENGINE_WIDTH` 14, the width nearest the planned size, with -26.0 dB bin EVM on 16-QAM in the model's self-test (`runs/size.rst`); the core reset reaches each unit through one register of its own at both levels, and data registers read only under a valid have no reset (`runs/reset_fanout.rst`); the CPRI receiver keeps only the 8 BFN bits that the lane reads, which clears the lane's `rtl` check (`runs/lane_rtl_bfn.rst`); a pending commit also swaps while its carrier is silent, so a carrier without link no longer holds it (review case R16, `runs/r16_bench.rst`). Both benches pass on the merged RTL (lane 14 runs, top 17), and a lane case, `low_level`, makes every bin bit toggle (`runs/low_bits.rst`). The units' assertions now arm only after a reset of the specification's minimum length (`check_arm`), and synthesis removes that module, so the lane's 11 simulation-only flops are gone; with it the top's `gatesim` passes on 0921733's final netlist from every start (`runs/gatesim_arming.rst`).
 - **Lane** (27e1f2d, 41,007 cells, 67.392 by 308.88 um, `runs/lane_eco_slew.rst`): rebuilt from synthesis with main's skew stage at 14 threads, setup +29.4 ps at SS and hold +14.0 ps at FF after the final stage, hold buffers 7.02%, route 37 minutes. Its `--record` sign-off gave SIGNOFF FAIL on `electrical`: 30 far loads of one butterfly net over the 320 ps slew limit (329 ps), which the ECO's `repair_design`, judging estimated wire, had not seen. Every other check passed, and `mutants` caught 26 of 30 (bar 26), because the draw moved with `check_arm`, not because of a new test; its pending row is removed. The ECO now buffers loads that routed wire leaves over the slew limit, and the lane rebuilt from its ECO stage has no slew miss in the flow's report. Rebuilt so, the lane's `--record` sign-off gives **SIGNOFF PASS** (28 checks, `runs/lane_signoff_27e1f2d.txt`), and the project's lane checks pass: insertion 305.8 ps at SS, skew 74.1 ps at FF, largest offset 54.4 ps, hold buffers 8.49%, SLVT 0.26%, utilization 52.90% (`runs/lane_checks_27e1f2d.txt`). Main's top of f81b7a9 stands on this lane: main's lane build holds that run's databases, views and GDS. The ECO stage's script changed at bd77eda (a block with an ECO hook always runs its ECO; the lane has none), so `make` would rerun the lane's ECO and final stages by hash.
