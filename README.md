@@ -8,7 +8,7 @@ The picture is the routed 14-bit lane that signed off with `--record` (67.392 by
 
 ## Status
 
-**Main's RTL is not signed off.** The reset handshake and the abort beat were mended at 5739602 (issue 24, `runs/reset_handshake.rst`): every crossing built on `reset_handshake` now holds a side until the other side runs and its cleared pointer has crossed, and the unit benches of the crossings, of double resets at the lane and of the abort beat pass on it (`make unit-tests`, in `make ci`). That changes both levels, so a clean `make signoff` of main was started on this machine with an empty build folder at 18:13. Its lane (58 minutes of flow at 14 threads) gives SIGNOFF FAIL on `mutants` alone: 25 of 30 caught against 26, with five survivors that change no output under any input the specification allows, so no test can catch them (`runs/lane_mutants_5739602.rst`, pending row `fhgw_lane:mutants`); every other check passes, setup +15.3 ps at SS and hold +9.4 ps at FF, and the project's lane checks pass (`runs/lane_signoff_5739602.txt`, `runs/lane_checks_5739602.txt`). The top's flow on that lane went from floorplan to global route in 33 minutes and through detailed route in 42 minutes at 11 threads (no violations). Its ECO stopped on a clock buffer that the stage's move of far clock pins had left without load (DRT-0222); the ECO hook since a04545f removes such buffers, and `make signoff` was run again on the same build folder at 21:08, which went on from the ECO. The final stage reads setup +1.2 ps at SS and hold +4.0 ps at FF by the lane's views. The top's sign-off of that layout was running when this page was written, so the design has no sign-off of its current RTL yet. The last signed-off layouts are of the RTL before the mend: the lane of 27e1f2d (`runs/lane_signoff_27e1f2d.txt`) and main's top of f81b7a9 on that lane (29 checks, `runs/top_signoff_f81b7a9.txt`), whose databases were on a machine that has since been replaced. Of the project's own checks on that top, block skew (86.2 ps), offsets (66.8 ps) and insertion (533.4 ps) pass, and flat timing fails: hold -6.1 ps at FF on nine paths from lane outputs into the top's registers (`runs/top_checks_f81b7a9.txt`, `signoff/pending`); the ECO hook of 9f88206 brought it to -2.6 ps on f81b7a9's routed database (`runs/top_checks_9f88206.txt`), and the hook since 5739602 gives those registers 23 ps more hold margin instead of 15 ps. The figures below are of those earlier layouts, from the commits named in each row. The last completed clean `make signoff` is that of a1bf9e4 (`runs/release.rst`, verdict `overall FAIL`), so release 1.0 has not been made.
+**Main's design is not signed off.** The reset handshake and the abort beat were mended at 5739602 (issue 24, `runs/reset_handshake.rst`): every crossing built on `reset_handshake` now holds a side until the other side runs and its cleared pointer has crossed, and a write side also waits until the read side is open. The unit benches of the crossings, of double resets at the lane and of the abort beat fail on the RTL before the mend and pass on it (`make unit-tests`, in `make ci`). Both levels were rebuilt from an empty build folder by `make signoff` (`SIGNOFF_RECORD=--record`): the lane's flow took 58 minutes at 14 threads, the top's floorplan to global route 33 minutes, its detailed route 42 minutes and its ECO and final stage 24 minutes at 11 threads. The first run stopped at the top's ECO on a clock buffer that the stage's move of far clock pins had left without load (DRT-0222); the ECO hook since a04545f removes such buffers, and a second `make signoff` on the same folder went on from the ECO. The lane gives **SIGNOFF OPEN** (`runs/lane_signoff_5739602.txt`): every check passes but `mutants`, 25 of 30 against 26, whose five survivors change no output under any input the specification allows, so no test can catch them (`runs/lane_mutants_5739602.rst`, pending row `fhgw_lane:mutants`). The top gives **SIGNOFF FAIL** on two checks (`runs/top_signoff_a04545f.txt`): `electrical`, three pins over the 320 ps slew limit at SS (worst 346.3 ps, inputs of buffers that the ECO's routed-slew repair put beside their loads), and `levels`, which needs the lane's run to say PASS. Its drc, ir (VDD 1.66%, VSS 1.71%), lvs, gatesim, crossings and mutants pass, setup +1.2 ps at SS and hold +4.0 ps at FF by the lane's views. Both misses stand in `signoff/pending`. The figures below are of that build (runs `lane-main-5739602-signoff` and `top-main-a04545f-signoff`) where the row names it, and of the earlier signed-off layouts of the RTL before the mend (the lane of 27e1f2d, the top of f81b7a9) elsewhere. Release 1.0 has not been made.
 
 - **RTL** (each change tested before the flow used it): `ENGINE_WIDTH` 14, the width nearest the planned size, with -26.0 dB bin EVM on 16-QAM in the model's self-test (`runs/size.rst`); the core reset reaches each unit through one register of its own at both levels, and data registers read only under a valid have no reset (`runs/reset_fanout.rst`); the CPRI receiver keeps only the 8 BFN bits that the lane reads, which clears the lane's `rtl` check (`runs/lane_rtl_bfn.rst`); a pending commit also swaps while its carrier is silent, so a carrier without link no longer holds it (review case R16, `runs/r16_bench.rst`). Both benches pass on the merged RTL (lane 14 runs, top 17), and a lane case, `low_level`, makes every bin bit toggle (`runs/low_bits.rst`). The units' assertions now arm only after a reset of the specification's minimum length (`check_arm`), and synthesis removes that module, so the lane's 11 simulation-only flops are gone; with it the top's `gatesim` passes on 0921733's final netlist from every start (`runs/gatesim_arming.rst`).
 - **Lane** (27e1f2d, 41,007 cells, 67.392 by 308.88 um, `runs/lane_eco_slew.rst`): rebuilt from synthesis with main's skew stage at 14 threads, setup +29.4 ps at SS and hold +14.0 ps at FF after the final stage, hold buffers 7.02%, route 37 minutes. Its `--record` sign-off gave SIGNOFF FAIL on `electrical`: 30 far loads of one butterfly net over the 320 ps slew limit (329 ps), which the ECO's `repair_design`, judging estimated wire, had not seen. Every other check passed, and `mutants` caught 26 of 30 (bar 26), because the draw moved with `check_arm`, not because of a new test; its pending row is removed. The ECO now buffers loads that routed wire leaves over the slew limit, and the lane rebuilt from its ECO stage has no slew miss in the flow's report. Rebuilt so, the lane's `--record` sign-off gives **SIGNOFF PASS** (28 checks, `runs/lane_signoff_27e1f2d.txt`), and the project's lane checks pass: insertion 305.8 ps at SS, skew 74.1 ps at FF, largest offset 54.4 ps, hold buffers 8.49%, SLVT 0.26%, utilization 52.90% (`runs/lane_checks_27e1f2d.txt`). Main's top of f81b7a9 stands on this lane: main's lane build holds that run's databases, views and GDS. The ECO stage's script changed at bd77eda (a block with an ECO hook always runs its ECO; the lane has none), so `make` would rerun the lane's ECO and final stages by hash.
@@ -20,40 +20,40 @@ The picture is the routed 14-bit lane that signed off with `--record` (67.392 by
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| core clock, setup at SS with OCV and 25 ps uncertainty | 904 ps | lane +31.8 ps; top +6.0 ps in sign-off (timed by the lane's views), +6.0 ps flat at SS | lane sign-off (`lane-dc1069d-signoff`); top sign-off `top-main-f81b7a9-signoff`; `runs/top_checks_f81b7a9.txt` |
-| hold at FF, 10 ps uncertainty | 0 ps | lane +14.0 ps; top +2.3 ps in sign-off (timed by the lane's views); flat timing -6.1 ps at FF on nine paths from lane outputs (`u_lane4/u_regs/resp_data[4]` to `u_cfg_bridge/rdata_q[36]`), a miss | as above |
-| slew (Liberty and SDC, 320 ps) | 0 misses | lane 0; top 0 (`electrical` passes) | lane sign-off (`lane-dc1069d-signoff`); `top-main-f81b7a9-signoff` |
-| core insertion delay | 330 ps in a lane, 265 ps to a lane pin, 600 ps from the top pin | lane 305.8 ps at SS; top 533.4 ps at SS flat (`check-top-insertion` passes); lane pins 270.8 to 273.4 ps at SS at global route of fd5d648, the project's 265 ps share missed by 8.4 ps | `check-lane-insertion` (`runs/lane_checks_27e1f2d.txt`); `runs/top_checks_f81b7a9.txt`; `top-main-fd5d648` |
-| skew outside scheduled offsets | 80 ps in a lane, 100 ps block-wide | lane 74.1 ps at FF; block 68.1, 71.1 and 86.2 ps at SS, TT and FF flat | `check-lane-skew` (`runs/lane_checks_27e1f2d.txt`); `check-top-skew` (`runs/top_checks_f81b7a9.txt`) |
-| scheduled offsets | within 90 ps, all listed | lane 54.4 ps, nothing unlisted; top 66.8 ps, nothing unlisted | `check-lane-offsets` (`runs/lane_checks_27e1f2d.txt`); `check-top-offsets` (`runs/top_checks_f81b7a9.txt`) |
-| hold buffers | 10% of cell area | lane 8.49%; top 3.50% (`check-top-hold-buffers`; 0.87% by the flow's own count, which takes only cells named as hold buffers) | `check-lane-hold-buffers` (`runs/lane_checks_27e1f2d.txt`); `runs/top_checks_f81b7a9.txt` |
-| SLVT share | 25% of cells | lane 0.26%; top 1.65% | `check-lane-slvt` (`runs/lane_checks_27e1f2d.txt`); `runs/top_checks_f81b7a9.txt` |
-| lane starting utilization | 53% | 52.90% | `check-lane-utilization` (`runs/lane_checks_27e1f2d.txt`) |
-| die area (goals) | lane 21,000 um2, top 410,000 um2 | lane 20,816 um2; top bounding box 402,414 um2 (`goals` passes) | lane sign-off; `top-main-f81b7a9-signoff` |
-| top channels | 12 um | `check-top-channels` passes at 10.87 um beside a bin buffer; 8.64 um between lanes and at the row's ends by the lane positions | `runs/top_checks_f81b7a9.txt` |
+| core clock, setup at SS with OCV and 25 ps uncertainty | 904 ps | lane +15.3 ps; top +1.2 ps in sign-off (timed by the lane's views); flat -4.9 ps at SS on one path into a lane (`u_cfg_bridge/reg_wdata[2]` to `u_lane7/reg_wdata_q[2]`), a miss | `lane-main-5739602-signoff`; `top-main-a04545f-signoff`; `flat_timing` in `runs/release3.rst` |
+| hold at FF, 10 ps uncertainty | 0 ps | lane +9.4 ps; top +4.0 ps in sign-off and +4.0 ps flat (was -6.1 ps flat on f81b7a9) | as above |
+| slew (Liberty and SDC, 320 ps) | 0 misses | lane 0; top 3 pins over at SS, worst 346.3 ps at `u_uplane_tx/eco_slew_4311057/A`, a miss | `lane-main-5739602-signoff`; `top-main-a04545f-signoff` |
+| core insertion delay | 330 ps in a lane, 265 ps to a lane pin, 600 ps from the top pin | lane 308.7 ps at SS (the check's bar is 350 ps); top 530.9 ps at SS flat; lane pins 270.8 to 273.4 ps at SS at global route of fd5d648, the project's 265 ps share missed by 8.4 ps | `check-lane-insertion`, `check-top-insertion` in `runs/release3.rst`; `top-main-fd5d648` |
+| skew outside scheduled offsets | 80 ps in a lane, 100 ps block-wide | lane 72.5 ps at FF; block 78.1 ps at FF flat | `check-lane-skew`, `check-top-skew` in `runs/release3.rst` |
+| scheduled offsets | within 90 ps, all listed | lane 53.7 ps, nothing unlisted; top 66.6 ps, nothing unlisted | `check-lane-offsets`, `check-top-offsets` in `runs/release3.rst` |
+| hold buffers | 10% of cell area | lane 7.77%; top 2.13% | `check-lane-hold-buffers`, `check-top-hold-buffers` in `runs/release3.rst` |
+| SLVT share | 25% of cells | lane 0.26%; top 2.42% | `check-lane-slvt`, `check-top-slvt` in `runs/release3.rst` |
+| lane starting utilization | 53% | 52.88% | `check-lane-utilization` in `runs/release3.rst` |
+| die area (goals) | lane 21,000 um2, top 410,000 um2 | lane 20,883 um2; top 403,540 um2 (`goals` passes) | `lane-main-5739602-signoff`; `top-main-a04545f-signoff` |
+| top channels | 12 um | `check-top-channels` passes at 10.87 um beside a bin buffer; 8.64 um between lanes and at the row's ends by the lane positions | `runs/release3.rst` |
 | R5, channel above lanes 4 to 7 | no overflow | 0 overflow at every global route since 89c5be0, trial H included | top `global_route` |
-| bin latency, two windows ending together | 30,000 cycles | 25,418 cycles | lane bench `workload` (lane sign-off) |
-| lane cells | 25,000 planned, 50,000 locked | 41,007 synthesized | lane sign-off of dc1069d's lane flow (`lane-dc1069d-signoff`) `size` |
-| top cells | 17,000 planned, 34,000 locked | 42,323 synthesized with lanes as blocks (`size` passes) | `top-main-f81b7a9-signoff` |
-| coverage, lines and branches | 90% | lane 98.9% / 98.5%, top 98.3% / 97.3% | `runs/coverage.rst`, `runs/reset_fanout.rst` |
-| mutants caught | 26 of 30, 14 of 20 | lane 26 of 30 (the draw moved with `check_arm`), 19 of 20; top 26 of 30 and 17 of 20 (seven survivors, six equivalent under legal stimulus, one reachable only by a stream of over 4 ms) | `runs/lane_eco_slew.rst`, `runs/top_signoff_f81b7a9.txt` |
-| static IR drop | 1% lane, 2% top | lane passes; top VDD 1.53%, VSS 1.79% at a bins_west clock buffer (was VSS 3.04% on 25d65af) | lane sign-off (`lane-dc1069d-signoff`); `top-main-f81b7a9-signoff` |
-| power | | lane 56.0 mW; top 538.2 mW with the eight lanes | lane sign-off (`lane-dc1069d-signoff`); `top-main-f81b7a9-signoff` |
-
+| bin latency, two windows ending together | 30,000 cycles | 25,418 cycles | lane bench `workload` (`lane-main-5739602-signoff`) |
+| lane cells | 25,000 planned, 50,000 locked | 41,326 synthesized | `lane-main-5739602-signoff` `size` |
+| top cells | 17,000 planned, 34,000 locked | 42,172 synthesized with lanes as blocks (`size` passes) | `top-main-a04545f-signoff` |
+| coverage, lines and branches | 90% | both levels pass on the mend's RTL (lane 98.9% / 98.5% and top 98.3% / 97.3% before it) | `lane-main-5739602-signoff`; `top-main-a04545f-signoff`; `runs/coverage.rst` |
+| mutants caught | 26 of 30, 14 of 20 | lane 25 of 30 (five survivors, each equivalent under legal input), 18 of 20, a miss; top passes both bars | `runs/lane_mutants_5739602.rst`; `top-main-a04545f-signoff` |
+| static IR drop | 1% lane, 2% top | lane passes; top VDD 1.66%, VSS 1.71% | `lane-main-5739602-signoff`; `top-main-a04545f-signoff` |
+| power | | lane 55.9 mW; top 91.0 mW without the lanes, which count only with a passing lane run (538.2 mW with them on f81b7a9) | `lane-main-5739602-signoff`; `top-main-a04545f-signoff` |
 ## What is closed and what is open
 
 Closed: the specification, interface and review tables (`doc/`), the bit-exact model (`model/`), the RTL of both levels, both self-checking benches, coverage at both levels, constraints by mode, the crossings of both levels, the flow from synthesis to GDS as Makefile stages at both levels with an ECO stage, scan chains stitched by location, the lane's clock tree and skew schedule, the project's own checks and gate-level simulations (each seen to fail on a planted bad input; in the clean run of a1bf9e4 the four-state reset and scan shift simulations passed on both levels' final netlists), the hand-off views with read-back, and CI.
 
 Open, each also in `signoff/pending` where it is a sign-off item:
 
-- Sign-off of main's RTL (the reset handshake mend of 5739602): the clean `make signoff` started on it, its stage times against the 6.5 h target, and release 1.0.
-- Flat timing of the top of f81b7a9 (`flat_timing` in `signoff/pending`): hold -6.1 ps at FF and -1.2 ps at TT on nine paths from lane outputs into `u_cfg_bridge/rdata_q` and bin writer 2's `stage_beat`, which the top's timing by the lane's views shows at +2.3 ps. Main's ECO hook since 9f88206 gives every register that a lane output reaches 15 ps more hold margin; its ECO on f81b7a9's routed database gave -2.6 ps at FF on four endpoints (`u_lane4/u_regs/resp_data[3]` to `u_cfg_bridge/rdata_q[35]`), +1.2 ps at TT, with parasitics from `signoff --only parasitics` and no full sign-off (`runs/top_checks_9f88206.txt`). The ECO session's parasitics put those paths several ps better than the final extraction does, so the hook since 5739602 gives those registers 23 ps more (33 ps of hold uncertainty in all); no layout with it has been measured yet.
-- The top's VSS drop passes with 0.21% of margin (1.79% against 2%) at a bins_west clock buffer, and the lane pins' 265 ps share was missed by 8.4 ps at global route of fd5d648 (the 600 ps requirement holds at 533.4 ps).
-- The top's `mutants` check passes with seven survivors, and the lane's has five. None of the twelve changes a port in any cycle of its bench's runs. Eleven change none under any stimulus that the specification allows; `fft_engine.sv:97` in lane 3 does, but only in a stream that runs 4 ms past a radio frame boundary, about 130 s of top simulation, so no test catches it (record Survivors of the last mutant runs).
-- Lane mutants: the bar of 26 of 30 is met by one mutant, on a draw that moved with `check_arm`.
+- Release 1.0: it needs both levels at SIGNOFF PASS in one `make signoff` with nothing pending.
+- Lane mutants (`fhgw_lane:mutants`): 25 of 30 on the mend's RTL, whose five survivors no legal input can expose (`runs/lane_mutants_5739602.rst`); the top's `levels` follows it (`fhgw_top:levels`).
+- Top slew (`fhgw_top:electrical`): three inputs of the ECO's routed-slew buffers over 320 ps at SS, worst 346.3 ps; a second routed-slew pass after the ECO's route, or a scripted ECO on the routed database, has not been run.
+- Flat timing (`flat_timing`): setup -4.9 ps at SS on `u_cfg_bridge/reg_wdata[2]` to `u_lane7/reg_wdata_q[2]`; hold passes flat at every corner since the 23 ps lane-output margin of 5739602.
+- The top's VSS drop passes with 0.29% of margin (1.71% against 2%) near the bins_west clock tree, and the lane pins' 265 ps share was missed by 8.4 ps at global route of fd5d648 (the 600 ps requirement holds at 530.9 ps).
+- The top's `mutants` check passes on the mend's RTL with six survivors (`runs/top_signoff_a04545f.txt`). One of them, `fft_engine.sv:97` in lane 3, changes an output only in a stream that runs 4 ms past a radio frame boundary, about 130 s of top simulation, so no test catches it; the others were not examined this time.
 - Seven minor findings on the R16 commit rule (R16a to R16g in the design review).
 - The top bench's four runs take about 67 to 80 s, over the 40 s that the sign-off tool advises.
-- Hold buffers in the lane stand at 8.49% of cell area with the 20 ps hold margin (2.70% at 10 ps in an earlier lane).
+- Hold buffers in the lane stand at 7.77% of cell area with the 20 ps hold margin (2.70% at 10 ps in an earlier lane).
 
 Every run that decided something is in `runs/runs.csv`, with a record beside it.
 
