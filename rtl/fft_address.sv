@@ -59,16 +59,16 @@ module fft_address (
     split_y <= access_y;
   end
 
-  fft_divide_by_three u_x_divide (
+  fft_divide_by_three #(.WIDTH(9)) u_x_divide (
     .clk       (clk),
-    .value     ({1'b0, split_x}),
+    .value     (split_x),
     .quotient  (x_quotient),
     .remainder (x_remainder)
   );
 
-  fft_divide_by_three u_y_divide (
+  fft_divide_by_three #(.WIDTH(9)) u_y_divide (
     .clk       (clk),
-    .value     ({1'b0, split_y}),
+    .value     (split_y),
     .quotient  (y_quotient),
     .remainder (y_remainder)
   );

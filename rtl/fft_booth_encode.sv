@@ -19,7 +19,8 @@ module fft_booth_encode #(
     assign triple = extended[2*k+2:2*k];
     assign one[k] = triple[1] ^ triple[0];
     assign two[k] = triple == 3'b011 || triple == 3'b100;
-    assign negative[k] = triple[2] && !(triple[1] && triple[0]);
+    // 111 is minus zero: its inverted zero row and the row's +1 add up to zero
+    assign negative[k] = triple[2];
   end
 
 endmodule

@@ -60,6 +60,8 @@ module sym_loop (
   logic [7:0]  tag_fid;
   logic [3:0]  tag_sf;
   logic [3:0]  tag_sym;
+  logic        last_sym;
+  logic        last_sf;
   logic [1:0]  good;
   logic [3:0]  lost;
   logic [15:0] track_start;
@@ -105,14 +107,18 @@ module sym_loop (
     end
   end
 
-  // tag after the current one
+  // tag after the current one; tag_sym runs 0 to 13 and tag_sf 0 to 9, so the bits
+  // that are set in 13 and in 9 mark the last value without the other bits
+  assign last_sym = tag_sym[3] && tag_sym[2] && tag_sym[0];
+  assign last_sf = tag_sf[3] && tag_sf[0];
+
   always_comb begin
-    next_sym = tag_sym == 4'd13 ? 4'd0 : tag_sym + 1'b1;
+    next_sym = last_sym ? 4'd0 : tag_sym + 1'b1;
     next_sf = tag_sf;
     next_fid = tag_fid;
-    if (tag_sym == 4'd13) begin
-      next_sf = tag_sf == 4'd9 ? 4'd0 : tag_sf + 1'b1;
-      if (tag_sf == 4'd9) begin
+    if (last_sym) begin
+      next_sf = last_sf ? 4'd0 : tag_sf + 1'b1;
+      if (last_sf) begin
         next_fid = tag_fid + 1'b1;
       end
     end
@@ -344,6 +350,13 @@ module sym_loop (
   always_ff @(posedge clk) begin
     if (checks_armed && !rst && result_valid) begin
       assert (step == IDLE);
+    end
+  end
+
+  // the last-value decodes above rely on these ranges
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst) begin
+      assert (tag_sym <= 4'd13 && tag_sf <= 4'd9);
     end
   end
 
