@@ -100,12 +100,22 @@ $(LANE)/route.spef: $(LANE)/extract.hash
 	$(LANE_ENV) EXTRACT_STAGE=route $(LANE_OPENROAD) flow/lib/extract.tcl > $(LANE)/extract.log 2>&1 || (grep -E "ERROR|Error" $(LANE)/extract.log | tail -20; exit 1)
 
 $(LANE)/eco.hash: $(LANE)/route.odb $(LANE)/route.spef FORCE
-	$(call content_hash,$< $(LANE)/extract.hash $(FLOW_LIB) $(LANE_SDC) $(LANE_HOOKS) $(LANE_ROUTED) flow/lib/scan.tcl flow/lib/clock_tree.tcl flow/lib/clock_repair.tcl flow/lib/eco.tcl flow/fhgw_lane/setup.tcl,)
+	$(call content_hash,$< $(LANE)/extract.hash $(FLOW_LIB) $(LANE_SDC) $(LANE_HOOKS) $(LANE_ROUTED) flow/lib/scan.tcl flow/lib/clock_tree.tcl flow/lib/clock_repair.tcl flow/lib/slew_repair.tcl flow/lib/eco.tcl flow/fhgw_lane/setup.tcl,)
 
-$(LANE)/final.hash: $(LANE)/eco.odb FORCE
+# the ECO's own route, extracted and checked for slew
+$(LANE)/eco_extract.hash: $(LANE)/eco.odb FORCE
+	$(call content_hash,$< $(FLOW_LIB) flow/lib/routed.tcl flow/lib/extract.tcl,)
+
+$(LANE)/eco.spef: $(LANE)/eco_extract.hash
+	$(LANE_ENV) EXTRACT_STAGE=eco $(LANE_OPENROAD) flow/lib/extract.tcl > $(LANE)/eco_extract.log 2>&1 || (grep -E "ERROR|Error" $(LANE)/eco_extract.log | tail -20; exit 1)
+
+$(LANE)/slew.hash: $(LANE)/eco.odb $(LANE)/eco.spef FORCE
+	$(call content_hash,$< $(LANE)/eco_extract.hash $(FLOW_LIB) $(LANE_SDC) $(LANE_ROUTED) flow/lib/slew_repair.tcl flow/lib/slew.tcl flow/fhgw_lane/setup.tcl,)
+
+$(LANE)/final.hash: $(LANE)/slew.odb FORCE
 	$(call content_hash,$< $(FLOW_LIB) $(LANE_SDC) $(LANE_HOOKS) $(LANE_CLOCK) $(LANE_ROUTED) flow/lib/skew_schedule.tcl flow/lib/final.tcl flow/fhgw_lane/setup.tcl flow/fhgw_lane/skew_schedule.csv,)
 
-LANE_STAGES := cts skew global_route route eco final
+LANE_STAGES := cts skew global_route route eco slew final
 $(foreach stage,$(LANE_STAGES),$(LANE)/$(stage).odb): $(LANE)/%.odb: $(LANE)/%.hash
 	$(LANE_ENV) $(LANE_OPENROAD) flow/lib/$*.tcl > $(LANE)/$*.log 2>&1 || (grep -E "ERROR|Error" $(LANE)/$*.log | tail -20; exit 1)
 
@@ -219,12 +229,25 @@ $(TOP)/route.spef: $(TOP)/extract.hash
 	$(TOP_ENV) EXTRACT_STAGE=route $(TOP_OPENROAD) flow/lib/extract.tcl > $(TOP)/extract.log 2>&1 || (grep -E "ERROR|Error" $(TOP)/extract.log | tail -20; exit 1)
 
 $(TOP)/eco.hash: $(TOP)/route.odb $(TOP)/route.spef FORCE
-	$(call content_hash,$< $(TOP)/extract.hash $(FLOW_LIB) $(TOP_SDC) $(call top_hook,eco) flow/lib/routed.tcl flow/lib/scan.tcl flow/lib/clock_tree.tcl flow/lib/clock_repair.tcl flow/lib/eco.tcl flow/fhgw_top/setup.tcl,)
+	$(call content_hash,$< $(TOP)/extract.hash $(FLOW_LIB) $(TOP_SDC) $(call top_hook,eco) flow/lib/routed.tcl flow/lib/scan.tcl flow/lib/clock_tree.tcl flow/lib/clock_repair.tcl flow/lib/slew_repair.tcl flow/lib/eco.tcl flow/fhgw_top/setup.tcl,)
 
 $(TOP)/eco.odb: $(TOP)/eco.hash
 	$(TOP_ENV) $(TOP_OPENROAD) flow/lib/eco.tcl > $(TOP)/eco.log 2>&1 || (grep -E "ERROR|Error" $(TOP)/eco.log | tail -20; exit 1)
 
-$(TOP)/final.hash: $(TOP)/eco.odb FORCE
+# the ECO's own route, extracted and checked for slew
+$(TOP)/eco_extract.hash: $(TOP)/eco.odb FORCE
+	$(call content_hash,$< $(FLOW_LIB) flow/lib/routed.tcl flow/lib/extract.tcl,)
+
+$(TOP)/eco.spef: $(TOP)/eco_extract.hash
+	$(TOP_ENV) EXTRACT_STAGE=eco $(TOP_OPENROAD) flow/lib/extract.tcl > $(TOP)/eco_extract.log 2>&1 || (grep -E "ERROR|Error" $(TOP)/eco_extract.log | tail -20; exit 1)
+
+$(TOP)/slew.hash: $(TOP)/eco.odb $(TOP)/eco.spef FORCE
+	$(call content_hash,$< $(TOP)/eco_extract.hash $(FLOW_LIB) $(TOP_SDC) flow/lib/routed.tcl flow/lib/timing_reports.tcl flow/lib/slew_repair.tcl flow/lib/slew.tcl flow/fhgw_top/setup.tcl,)
+
+$(TOP)/slew.odb: $(TOP)/slew.hash
+	$(TOP_ENV) $(TOP_OPENROAD) flow/lib/slew.tcl > $(TOP)/slew.log 2>&1 || (grep -E "ERROR|Error" $(TOP)/slew.log | tail -20; exit 1)
+
+$(TOP)/final.hash: $(TOP)/slew.odb FORCE
 	$(call content_hash,$< $(FLOW_LIB) $(TOP_SDC) $(call top_hook,final) flow/fhgw_top/clock_util.tcl flow/lib/routed.tcl flow/lib/clock_tree.tcl flow/lib/skew_schedule.tcl flow/lib/final.tcl flow/fhgw_top/setup.tcl,)
 
 $(TOP)/final.odb: $(TOP)/final.hash

@@ -63,7 +63,7 @@ sim-reset: $(SIM)/reset/lane.log $(SIM)/reset/top.log
 	@$(SIM_PYTHON) scripts/sim/verdict.py reset_x $^
 
 # scan shift: Verilator on the stitched netlists, chains from the flow's files
-SCAN_STAGES := place cts skew global_route route eco final
+SCAN_STAGES := place cts skew global_route route eco slew final
 LANE_SCAN_DB ?= $(lastword $(wildcard $(foreach stage,$(SCAN_STAGES),$(LANE)/$(stage).odb)))
 TOP_SCAN_DB ?= $(lastword $(wildcard $(foreach stage,$(SCAN_STAGES),$(TOP)/$(stage).odb)))
 LANE_SCAN_NETLIST ?= $(firstword $(wildcard $(LANE)/final.v) $(SIM)/scan/fhgw_lane.v)

@@ -199,14 +199,29 @@ eco_hook_register_balance
 # the worst of those paths still came to -2.6 ps flat at FF (9f88206), since
 # the ECO's own parasitics put them about 8 ps better than final extraction.
 #
+# Setup differs the same way. On the top of the handshake mend (a04545f) flat
+# setup at SS came to -4.9 ps from u_cfg_bridge/reg_wdata[2] to
+# u_lane7/reg_wdata_q[2], where the view gave +1.2 ps: a BUFx2 drove the long
+# wire to the lane's pin, and the slow edge there made the lane's first
+# input buffer 217 ps in flat timing. Paths into the lanes therefore get
+# 10 ps more setup margin at the lanes' clock pins, which makes this repair
+# strengthen such drivers, and the paths from lane outputs get 10 ps more at
+# the core_clk registers they reach (their flat setup slack was 196 ps or
+# more there). The hold repair keeps those setup margins.
+#
 # A pin's clock uncertainty replaces the clock's own (the SDC's 10 ps of hold
-# uncertainty on every clock) rather than adding to it, so each pin gets the
-# sum. The register set is taken from the paths' topology, not from their
-# slack: 9561eda chose registers by slack under 20 ps and its ECO left
-# rdata_q[36] out.
+# and 25 ps of core_clk setup uncertainty in func mode) rather than adding to
+# it, so each pin gets the sum. The register set is taken from the paths'
+# topology, not from their slack: 9561eda chose registers by slack under
+# 20 ps and its ECO left rdata_q[36] out.
 set sdc_hold_uncertainty 10
+set sdc_core_setup_uncertainty 25
 set lane_input_extra_hold 10
 set lane_output_extra_hold 23
+set lane_input_extra_setup 10
+set lane_output_extra_setup 10
+# clock pins of the registers that lane outputs reach, as a dict from each
+# pin's name to {pin capture-clock}
 proc lane_output_register_clock_pins {} {
   # the lane's view launches its outputs from its core_clk pin
   set clock_pins [dict create]
@@ -215,16 +230,17 @@ proc lane_output_register_clock_pins {} {
     set endpoint [get_property $path endpoint]
     if {[get_property $endpoint is_port]} continue
     set cell [get_full_name [get_cells -of_objects $endpoint]]
+    set clock [get_full_name [get_property $path endpoint_clock]]
     foreach clock_pin [get_pins -quiet $cell/CLK] {
-      dict set clock_pins [get_full_name $clock_pin] $clock_pin
+      dict set clock_pins [get_full_name $clock_pin] [list $clock_pin $clock]
     }
   }
-  dict values $clock_pins
+  return $clock_pins
 }
-proc lane_path_hold {args} {
+proc lane_path_slack {delay args} {
   set worst 1e9
   set where none
-  foreach path [find_timing_paths -path_delay min {*}$args -group_path_count 1 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay $delay {*}$args -group_path_count 1 -endpoint_path_count 1] {
     if {[get_property $path slack] < $worst} {
       set worst [get_property $path slack]
       set where [get_full_name [get_property $path endpoint]]
@@ -232,18 +248,37 @@ proc lane_path_hold {args} {
   }
   format "%.1f ps at %s" $worst $where
 }
+proc lane_path_report {when} {
+  set into [get_pins -of_objects [get_cells u_lane?] -filter {direction == input}]
+  set from [get_pins u_lane?/core_clk]
+  puts "eco hook: $when, hold into the lanes [lane_path_slack min -to $into], from the lanes [lane_path_slack min -from $from]"
+  puts "eco hook: $when, setup into the lanes [lane_path_slack max -to $into], from the lanes [lane_path_slack max -from $from]"
+}
 set lane_output_clock_pins [lane_output_register_clock_pins]
-if {[llength $lane_output_clock_pins] == 0} {
+if {[dict size $lane_output_clock_pins] == 0} {
   fail "eco hook: no register found behind the lanes' outputs"
 }
+set lane_output_core_pins {}
+set lane_output_all_pins {}
+dict for {name entry} $lane_output_clock_pins {
+  lassign $entry pin clock
+  lappend lane_output_all_pins $pin
+  if {$clock eq "core_clk"} {
+    lappend lane_output_core_pins $pin
+  }
+}
 set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $lane_input_extra_hold}] [get_pins u_lane?/core_clk]
-set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $lane_output_extra_hold}] $lane_output_clock_pins
-puts "eco hook: $lane_input_extra_hold ps more hold margin at the lanes' clock pins, $lane_output_extra_hold ps at the [llength $lane_output_clock_pins] registers that lane outputs reach"
-puts "eco hook: with that margin, hold into the lanes [lane_path_hold -to [get_pins -of_objects [get_cells u_lane?] -filter {direction == input}]], from the lanes [lane_path_hold -from [get_pins u_lane?/core_clk]]"
+set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $lane_output_extra_hold}] $lane_output_all_pins
+set_clock_uncertainty -setup [expr {$sdc_core_setup_uncertainty + $lane_input_extra_setup}] [get_pins u_lane?/core_clk]
+if {[llength $lane_output_core_pins] > 0} {
+  set_clock_uncertainty -setup [expr {$sdc_core_setup_uncertainty + $lane_output_extra_setup}] $lane_output_core_pins
+}
+puts "eco hook: $lane_input_extra_hold ps more hold and $lane_input_extra_setup ps more setup margin at the lanes' clock pins, $lane_output_extra_hold ps more hold at the [llength $lane_output_all_pins] registers that lane outputs reach and $lane_output_extra_setup ps more setup at the [llength $lane_output_core_pins] of them on core_clk"
+lane_path_report "with that margin"
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
-puts "eco hook: after the repair, hold into the lanes [lane_path_hold -to [get_pins -of_objects [get_cells u_lane?] -filter {direction == input}]], from the lanes [lane_path_hold -from [get_pins u_lane?/core_clk]]"
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
+lane_path_report "after the repair"
 
 # Nets that the detailed route left against a violation lose their wires
 # here, so that this stage's router draws them afresh from their guides

@@ -6,7 +6,7 @@ source flow/lib/timing_reports.tcl
 source flow/lib/routed.tcl
 
 set clock_tree_built 1
-load_stage eco
+load_stage slew
 filler_placement $filler_cells
 run_hook final
 global_connect
