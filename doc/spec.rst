@@ -434,7 +434,7 @@ Lane outline
 
 The lane is a rectangle of 67.392 by 308.88 um (20,816 um2 against the goal of 21,000). Its height is the macro stack: each of two columns holds one carrier's 256x64 history macro at the bottom, beside the correlator, and its three 256x128 sample banks above it, with an 8.64 um strip of rows over the stack for the register and bin ports. Its width follows from a starting utilization of 53% (standard-cell area at floorplan, scan flops included, over the core less the macros): 52.90% was measured at floorplan. The two columns are mirrored, so that every macro's pin edge faces the central column, where the FFT engine, the correlators and the symbol loops are placed. Each macro has a 1.08 um keep-out.
 
-The CPRI pins sit on the bottom edge between the columns, the core-clock side (register bus, bin port, ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``) on the top edge, and the core-clock scan chains' inputs on the left edge and outputs on the right, above the macro stack, so that the chains run from lane to lane through the channels. The lane routes signals on M2 to M6 and clocks on M4 to M6. Its supply grid is M1 and M2 rails, M5 straps (0.12 um) and M6 straps (0.288 um) every 5.4 um, with its supply pins on M6, where the top's M7 straps join them.
+The CPRI pins sit on the bottom edge between the columns, the core-clock side (register bus, bin port, ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``) on the top edge, and the core-clock scan chains' inputs on the left edge and outputs on the right, above the macro stack, so that the chains run from lane to lane through the channels. The lane routes signals on M2 to M6 and clocks on M4 to M6. Its supply grid is M1 and M2 rails, M5 straps (0.12 um) and M6 straps (0.288 um) every 5.4 um, with its supply pins on M6, where the top's M7 straps join them. The lane is timed with a ``BUFx4_ASAP7_75t_R`` driving each input and 4.0 fF on each output, and its Liberty views give each input one setup and one hold figure, so the top brings every lane input with an edge of at most 120 ps at every corner; the views carry that limit as each input's ``max_transition``.
 
 Top outline
 -----------
