@@ -1,18 +1,18 @@
 name,figure,value
 fhgw_lane,bench_bin_latency_cycles,25418
-fhgw_lane,cell_area_um2,6314.41
-fhgw_lane,core_area_um2,20736.7
-fhgw_lane,die_area_um2,20882.8
+fhgw_lane,cell_area_um2,6325.72
+fhgw_lane,core_area_um2,20703.6
+fhgw_lane,die_area_um2,20849.4
 fhgw_lane,excepted_endpoints,352
 fhgw_lane,exceptions,8
-fhgw_lane,hold_slack_ns,0.009396
+fhgw_lane,hold_slack_ns,0.001536
 fhgw_lane,max_delays_ns,6.904
 fhgw_lane,period_ns,0.904
-fhgw_lane,power_mw,55.9344
-fhgw_lane,setup_slack_ns,0.015293
-fhgw_lane,synth_cells,41326
-fhgw_lane,timed_endpoints,25864
-fhgw_lane,wire_length_um,300892
+fhgw_lane,power_mw,55.9351
+fhgw_lane,setup_slack_ns,0.014181
+fhgw_lane,synth_cells,41024
+fhgw_lane,timed_endpoints,25848
+fhgw_lane,wire_length_um,293838
 fhgw_top,bench_cycles,635847
 fhgw_top,bench_frames,32
 fhgw_top,bench_stated_mbps,3976
