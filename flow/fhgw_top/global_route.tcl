@@ -22,17 +22,29 @@ report_to global_route_before_repair.txt {
 # Repair on routed wire lengths, and route again whole after each round.
 # The incremental reroute stopped with GRT-0228 (edge usage 65535, an
 # underflow) once the clock was on M6 and M7, even with every cell of the
-# spacing-rule nets fixed. A second round repairs what the new routes moved.
-for {set round 1} {$round <= 2} {incr round} {
+# spacing-rule nets fixed. Each round repairs what the new routes moved, and
+# rounds go on while setup at SS is negative and the last round gained at
+# least 2 ps, to at most six: on the top of e8df8fd two rounds took setup
+# from -108.5 to -60.7 to -36.4 ps, on the long select nets of the section
+# table's read mux in u_top_regs (a BUFx16f driving 35 loads over 56 fF).
+# The rounds repair to 10 ps of setup margin, since the detailed route took
+# 7 ps more than global route on the top of a04545f (-9.1 to -16.0 ps).
+set route_setup_margin [expr {$setup_margin + 10}]
+set round_slack [sta::worst_slack -max -scene [lindex $corner_names 0]]
+for {set round 1} {$round <= 6} {incr round} {
   repair_design
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin
   detailed_placement -max_displacement {50 400}
   global_route -allow_congestion -congestion_iterations 5 -congestion_report_file $out_dir/reports/global_route_congestion_repair.rpt -verbose
   estimate_parasitics -global_routing
   report_to global_route_round_$round.txt {
     report_corner_slack
   }
+  set slack [sta::worst_slack -max -scene [lindex $corner_names 0]]
+  puts [format "global route: round %d, setup %.1f ps at SS (%.1f ps before)" $round $slack $round_slack]
+  if {$round >= 2 && ($slack >= $route_setup_margin || $slack - $round_slack < 2.0)} break
+  set round_slack $slack
 }
 
 # ASAP7's technology LEF has no antenna rules, so this finds nothing there
