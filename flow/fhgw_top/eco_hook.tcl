@@ -37,8 +37,10 @@ eco_hook_clock_pin_slew
 # The stage's move of far register clock pins to nearer leaves can take every
 # pin off a leaf net. Its buffer then drives a net with no load, which the
 # detailed router stops on (DRT-0222, no guide visits the buffer's output on
-# the top of the handshake mend). Such buffers and their nets are removed,
-# repeated for a parent left without loads in turn.
+# the top of the handshake mend), and so does a repair buffer on a clock
+# pin's own net (wire10438, on the MAC reset synchroniser's clock pin, on the
+# top of 157b3d5). Every buffer or inverter left without load is removed with
+# its net, repeated for a parent left without loads in turn.
 proc eco_hook_unloaded_clock_buffers {} {
   set block [ord::get_db_block]
   set removed 0
@@ -53,7 +55,7 @@ proc eco_hook_unloaded_clock_buffers {} {
           set output [$iterm getNet]
         }
       }
-      if {$output eq "NULL" || ![string match clknet* [$output getName]]} continue
+      if {$output eq "NULL" || [llength [$output getBTerms]] > 0} continue
       set loads [llength [$output getBTerms]]
       foreach iterm [$output getITerms] {
         if {[$iterm isInputSignal]} {
