@@ -353,10 +353,10 @@ module sym_loop (
     end
   end
 
-  // the last-value decodes above rely on these ranges
+  // the last-value decodes above rely on these ranges once a tag is loaded
   always_ff @(posedge clk) begin
     if (checks_armed && !rst) begin
-      assert (tag_sym <= 4'd13 && tag_sf <= 4'd9);
+      assert (!tracking || (tag_sym <= 4'd13 && tag_sf <= 4'd9));
     end
   end
 
