@@ -201,7 +201,7 @@ signoff-top-synth:
 	$(call step,top-synth,$(MAKE) synth-top)
 signoff-top-flow: signoff-lane-flow signoff-top-synth
 	$(call step,top-flow,$(MAKE) final-top)
-signoff-top-signoff: signoff-top-flow
+signoff-top-signoff: signoff-top-flow signoff-lane-signoff
 	$(call step,top-signoff,signoff run signoff/fhgw_top.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/fhgw_top -j $(TOP_SIGNOFF_THREADS))
 signoff-checks: signoff-lane-signoff signoff-top-signoff
 	$(call step,checks,$(MAKE) -k -j 3 $(CHECK_TARGETS))

@@ -54,7 +54,7 @@ Each invocation emptied the sign-off steps and results, and a stage reran only w
      - lane final setup +14.2 ps at SS, hold +1.5 ps at FF; ECO from -20.4 ps setup and -2.8 ps hold, 26 hold buffers, one routed-slew buffer beside its driver; the slew stage found no pin over
    * - first (e8df8fd), 02:40 to 03:40
      - lane sign-off at ``-j 4``; top from its floorplan
-     - lane **SIGNOFF PASS**, 28 checks (``runs/lane_signoff_e8df8fd.txt``); top global route -28.5 ps at SS after two repair rounds, every miss from ``u_top_regs/take_read``; stopped during the detailed route
+     - lane **SIGNOFF PASS**, 28 checks (``runs/lane_signoff_bffa74b.txt``); top global route -28.5 ps at SS after two repair rounds, every miss from ``u_top_regs/take_read``; stopped during the detailed route
    * - second (560378a), 03:41 to 04:10
      - top from its skew stage with ``take_read`` tapped 50 ps early
      - global route -36.4 ps at SS after two rounds, on the long select nets of the section table's read mux; stopped during the detailed route

@@ -75,4 +75,4 @@ top-main-f81b7a9-signoff,"f81b7a9 (9468ca2 grid, ECO hook of 4e73ed4) on the sig
 top-main-9f88206-eco,9f88206 (ECO hook with topology-chosen lane-output registers) on f81b7a9's routed database,fhgw_top,final (no full sign-off),6.0,0,5.0,0,0,7050.5 (final cell area),"ECO from f81b7a9's route with 20 ps hold uncertainty at the lanes' clock pins and 25 ps at the 296 registers that lane outputs reach: 285 hold buffers; final +6.0 ps SS / +5.0 ps FF on the view; with signoff --only parasitics, flat timing hold -2.6 ps at FF on 4 endpoints (was -6.1 ps, 9), skew 87.4 ps and offsets 67.7 ps pass (runs/top_checks_9f88206.txt, runs/top_main_9468ca2.rst)"
 lane-main-5739602-signoff,"ab66617 (reset handshake mend; main at 5739602), clean make signoff",fhgw_lane,sign-off (--record),15.3,0,9.4,0,0,6314.4 (final cell area),"SIGNOFF FAIL on mutants alone: 25 of 30 in the all draw against 26, five survivors equivalent under legal input (runs/lane_mutants_5739602.rst); every other check passes, drc on 44 of 217 windows, ir, lvs, gatesim, crossings; lane flow 18:13 to 19:11 at 14 threads, sign-off 31 min at -j 4; die 20,883 um2, power 55.9 mW; project checks pass: insertion 308.7 ps, skew 72.5 ps, offsets 53.7 ps, hold buffers 7.77% (runs/lane_signoff_5739602.txt, runs/lane_checks_5739602.txt)"
 top-main-a04545f-signoff,"ab66617 RTL with the ECO hook of a04545f on the lane of lane-main-5739602-signoff, make signoff",fhgw_top,sign-off (--record),1.2,0,4.0,0,0,6989.7 (final cell area),"SIGNOFF FAIL on electrical (3 pins over the 320 ps slew limit at SS, worst 346.3 ps at u_uplane_tx/eco_slew_4311057/A, buffers of the ECO's routed-slew repair) and levels (the lane's run is OPEN on mutants); every other check passes: drc, ir (VDD 1.66%, VSS 1.71%), lvs, gatesim, crossings, mutants; floorplan to global route 33 min, detailed route 42 min, ECO and final 24 min at 11 threads, sign-off 49 min at -j 13; power 91.0 mW without the lanes, which count only with a passing lane run (runs/top_signoff_a04545f.txt)"
-lane-main-e8df8fd-signoff,"e8df8fd (RTL of 1c522c1, flow of 82e4905), make signoff",fhgw_lane,sign-off (--record),14.2,0,1.5,0,0,6325.7 (final cell area),"SIGNOFF PASS, 28 checks: mutants 28 of 30 (all) and 19 of 20 (control) after the RTL lost logic that served no function; slew worst 287 ps; lane flow 01:44 to 02:40 at 14 threads (ECO stage: setup -20.4 ps and hold -2.8 ps before, 26 hold buffers, one routed-slew buffer beside its driver; the new slew stage found no pin over), sign-off 32 min at -j 4; die 20,849 um2, power 55.9 mW (runs/lane_signoff_e8df8fd.txt, runs/release4.rst)"
+lane-main-e8df8fd-signoff,"e8df8fd (RTL of 1c522c1, flow of 82e4905), make signoff",fhgw_lane,sign-off (--record),14.2,0,1.5,0,0,6325.7 (final cell area),"SIGNOFF PASS, 28 checks: mutants 28 of 30 (all) and 19 of 20 (control) after the RTL lost logic that served no function; slew worst 287 ps; lane flow 01:44 to 02:40 at 14 threads (ECO stage: setup -20.4 ps and hold -2.8 ps before, 26 hold buffers, one routed-slew buffer beside its driver; the new slew stage found no pin over), sign-off 32 min at -j 4; die 20,849 um2, power 55.9 mW (runs/lane_signoff_bffa74b.txt, runs/release4.rst)"

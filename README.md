@@ -4,13 +4,13 @@ Dalhart-FHGW is a downlink fronthaul converter. It takes eight CPRI option 3 lin
 
 ![routed lane](runs/img/fhgw_lane_final.png)
 
-The picture is the routed lane of e8df8fd (67.5 by 308.88 um, `runs/lane_signoff_e8df8fd.txt`): two mirrored macro columns, each with one carrier's 256x64 at the bottom and its three 256x128 above, pins facing the central column of logic.
+The picture is the routed lane of e8df8fd (67.5 by 308.88 um, `runs/lane_signoff_bffa74b.txt`): two mirrored macro columns, each with one carrier's 256x64 at the bottom and its three 256x128 above, pins facing the central column of logic.
 
 ## Status
 
 **The lane is signed off; the top is not yet.** Issue 28's changes (`runs/release4.rst`) are on main: lane logic that served no function removed (1c522c1), the ECO's slew repair placing its buffers halfway and a slew stage on the ECO's own route at both levels, a 120 ps `max_transition` on every input of the lane's views, setup margins at the lanes in the top's ECO (82e4905), `take_read` tapped 50 ps early (560378a), global-route repair rounds that go on while they gain (157b3d5), and the ECO hook's removal of every buffer left without load (fc4313d).
 
-- **Lane** (e8df8fd): `make signoff SIGNOFF_RECORD=--record` gives **SIGNOFF PASS**, 28 checks (`runs/lane_signoff_e8df8fd.txt`, run `lane-main-e8df8fd-signoff`): mutants 28 of 30 and 19 of 20, setup +14.2 ps at SS, hold +1.5 ps at FF, worst slew 287 ps, die 20,849 um2, power 55.9 mW. The same run repeated in each later `make signoff` with the same verdict.
+- **Lane** (e8df8fd): `make signoff SIGNOFF_RECORD=--record` gives **SIGNOFF PASS**, 28 checks (`runs/lane_signoff_bffa74b.txt`, run `lane-main-e8df8fd-signoff`): mutants 28 of 30 and 19 of 20, setup +14.2 ps at SS, hold +1.5 ps at FF, worst slew 287 ps, die 20,849 um2, power 55.9 mW. The same run repeated in each later `make signoff` with the same verdict.
 - **Top** (fc4313d): rebuilt on that lane from its skew stage. Global route reached +10.2 ps at SS after four repair rounds with no overflow, detailed route ended with no violation, and the ECO (setup -8.5 ps and hold -2.8 ps before it) and the new slew stage ran. Its sign-off in that `make signoff` had not ended when this README was written, so the top has no verdict here; the last verdict of the top, on the layout before issue 28, was SIGNOFF FAIL (`runs/top_signoff_a04545f.txt`).
 - Release 1.0 has not been made.
 
