@@ -19,16 +19,16 @@ fhgw_top,bench_stated_mbps,3976
 fhgw_top,bench_stream_mbps,3980
 fhgw_top,bench_traffic_start_ns,444325
 fhgw_top,bench_workload_ns,574806
-fhgw_top,cell_area_um2,6989.71
+fhgw_top,cell_area_um2,7024.12
 fhgw_top,core_area_um2,402205
 fhgw_top,die_area_um2,403541
 fhgw_top,excepted_endpoints,772
 fhgw_top,exceptions,12
-fhgw_top,hold_slack_ns,0.003975
+fhgw_top,hold_slack_ns,0.002108
 fhgw_top,max_delays_ns,6.904
 fhgw_top,period_ns,0.904
-fhgw_top,power_mw,90.9815
-fhgw_top,setup_slack_ns,0.001214
+fhgw_top,power_mw,91.4153
+fhgw_top,setup_slack_ns,0.012103
 fhgw_top,synth_cells,42172
 fhgw_top,timed_endpoints,42156
-fhgw_top,wire_length_um,817117
+fhgw_top,wire_length_um,834470

@@ -8,51 +8,69 @@ The picture is the routed lane of e8df8fd (67.5 by 308.88 um, `runs/lane_signoff
 
 ## Status
 
-**The lane is signed off; the top is not yet.** Issue 28's changes (`runs/release4.rst`) are on main: lane logic that served no function removed (1c522c1), the ECO's slew repair placing its buffers halfway and a slew stage on the ECO's own route at both levels, a 120 ps `max_transition` on every input of the lane's views, setup margins at the lanes in the top's ECO (82e4905), `take_read` tapped 50 ps early (560378a), global-route repair rounds that go on while they gain (157b3d5), and the ECO hook's removal of every buffer left without load (fc4313d).
+**Not signed off at the top, and not released.** All figures here are from the `make signoff SIGNOFF_RECORD=--record` of bffa74b (`runs/release4.rst`), on the lane of e8df8fd and the top of d00f9e4, whose layouts that commit's files rebuild.
 
-- **Lane** (e8df8fd): `make signoff SIGNOFF_RECORD=--record` gives **SIGNOFF PASS**, 28 checks (`runs/lane_signoff_bffa74b.txt`, run `lane-main-e8df8fd-signoff`): mutants 28 of 30 and 19 of 20, setup +14.2 ps at SS, hold +1.5 ps at FF, worst slew 287 ps, die 20,849 um2, power 55.9 mW. The same run repeated in each later `make signoff` with the same verdict.
-- **Top** (fc4313d): rebuilt on that lane from its skew stage. Global route reached +10.2 ps at SS after four repair rounds with no overflow, detailed route ended with no violation, and the ECO (setup -8.5 ps and hold -2.8 ps before it) and the new slew stage ran. Its sign-off in that `make signoff` had not ended when this README was written, so the top has no verdict here; the last verdict of the top, on the layout before issue 28, was SIGNOFF FAIL (`runs/top_signoff_a04545f.txt`).
-- Release 1.0 has not been made.
+- **Lane: SIGNOFF PASS**, 28 checks (`runs/lane_signoff_bffa74b.txt`, run `lane-main-e8df8fd-signoff`). Mutants catch 28 of 30 and 19 of 20, after lane logic that served no function was removed (1c522c1). Setup is +14.2 ps at SS and hold +1.5 ps at FF.
+- **Top: SIGNOFF FAIL on `levels` alone** (`runs/top_signoff_bffa74b.txt`, run `top-main-d00f9e4-signoff`). Its sign-off started beside the lane's, because the top's flow had nothing to rebuild, and found no lane run. Since dffc1d8 the step waits for the lane's. Every other check passes:
+  - setup +12.1 ps at SS and hold +2.1 ps at FF;
+  - worst slew 318.9 ps, with the lanes' inputs now judged at 120 ps;
+  - IR drop 1.40% on VDD and 1.29% on VSS;
+  - drc, lvs, gatesim, crossings and mutants (27 of 30 and 17 of 20).
+- **Top sign-off run again** on the same layout after the lane's run, into `build/signoff/fhgw_top_levels`: still running when this was committed; its verdict is given in the issue closing note. `signoff run --only levels` passed at that point.
+- **Project checks:** all pass but **`lane_skew`**, 81.7 ps at FF against 80 ps (pending row `lane_skew`). Flat timing passes, with setup +12.1 ps at SS and hold +1.5 ps at FF.
+- **Simulations and views:** the scan, reset and latency simulations and the hand-off views pass.
 
-The figures in the table below are of the runs it names: the lane of e8df8fd, and the top of a04545f (before issue 28) where no later top run has measured them.
+The changes for issue 28 are listed in `runs/release4.rst`:
+- the ECO's slew repair places its buffers halfway, and a slew stage follows the ECO's route at both levels;
+- each lane input carries a `max_transition` of 120 ps in the lane's views;
+- the ECO hook adds setup margins at the lanes;
+- `take_read` is tapped 50 ps early;
+- the top's global-route repair rounds go on while they gain;
+- the ECO hook removes every buffer left without load;
+- the top's final hook makes hold swaps in place.
 
 ## Targets
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| core clock, setup at SS with OCV and 25 ps uncertainty | 904 ps | lane +14.2 ps; top of a04545f +1.2 ps in sign-off and -4.9 ps flat on `u_cfg_bridge/reg_wdata[2]` to `u_lane7/reg_wdata_q[2]`, a miss; the top of fc4313d not yet judged | `lane-main-e8df8fd-signoff`; `top-main-a04545f-signoff`; `runs/release3.rst` |
-| hold at FF, 10 ps uncertainty | 0 ps | lane +1.5 ps; top of a04545f +4.0 ps in sign-off and flat | as above |
-| slew (Liberty and SDC, 320 ps; 120 ps at lane inputs) | 0 misses | lane 0 (worst 287 ps); top of a04545f 3 pins over at SS, a miss, and its lane inputs were not judged (no limit in the views then) | `lane-main-e8df8fd-signoff`; `top-main-a04545f-signoff` |
-| core insertion delay | 330 ps in a lane, 265 ps to a lane pin, 600 ps from the top pin | lane 308.7 ps at SS (the check's bar is 350 ps); top 530.9 ps at SS flat; lane pins 270.8 to 273.4 ps at SS at global route of fd5d648, the project's 265 ps share missed by 8.4 ps | `check-lane-insertion`, `check-top-insertion` in `runs/release3.rst`; `top-main-fd5d648` |
-| skew outside scheduled offsets | 80 ps in a lane, 100 ps block-wide | lane 72.5 ps at FF; block 78.1 ps at FF flat | `check-lane-skew`, `check-top-skew` in `runs/release3.rst` |
-| scheduled offsets | within 90 ps, all listed | lane 53.7 ps, nothing unlisted; top 66.6 ps, nothing unlisted | `check-lane-offsets`, `check-top-offsets` in `runs/release3.rst` |
-| hold buffers | 10% of cell area | lane 7.77%; top 2.13% | `check-lane-hold-buffers`, `check-top-hold-buffers` in `runs/release3.rst` |
-| SLVT share | 25% of cells | lane 0.26%; top 2.42% | `check-lane-slvt`, `check-top-slvt` in `runs/release3.rst` |
-| lane starting utilization | 53% | 52.88% | `check-lane-utilization` in `runs/release3.rst` |
-| die area (goals) | lane 21,000 um2, top 410,000 um2 | lane 20,849 um2; top 403,540 um2 on a04545f (`goals` passes) | `lane-main-e8df8fd-signoff`; `top-main-a04545f-signoff` |
-| top channels | 12 um | `check-top-channels` passes at 10.87 um beside a bin buffer; 8.64 um between lanes and at the row's ends by the lane positions | `runs/release3.rst` |
+| core clock, setup at SS with OCV and 25 ps uncertainty | 904 ps | lane +14.2 ps; top +12.1 ps; flat +12.1 ps | `lane-main-e8df8fd-signoff`; `top-main-d00f9e4-signoff`; `flat_timing` in `runs/release4.rst` |
+| hold at FF, 10 ps uncertainty | 0 ps | lane +1.5 ps; top +2.1 ps; flat +1.5 ps | as above |
+| slew (Liberty and SDC, 320 ps; 120 ps at lane inputs) | 0 misses | lane 0 (worst 287 ps); top 0 (worst 318.9 ps) | `lane-main-e8df8fd-signoff`; `top-main-d00f9e4-signoff` |
+| core insertion delay | 330 ps in a lane, 265 ps to a lane pin, 600 ps from the top pin | lane 315.0 ps at SS (the check's bar is 350 ps); top 534.6 ps at SS flat; lane pins 270.8 to 273.4 ps at SS at global route of fd5d648, the project's 265 ps share missed by 8.4 ps | `check-lane-insertion`, `check-top-insertion` in `runs/release4.rst`; `top-main-fd5d648` |
+| skew outside scheduled offsets | 80 ps in a lane, 100 ps block-wide | lane 81.7 ps at FF, a miss; block 86.1 ps at FF flat | `check-lane-skew`, `check-top-skew` in `runs/release4.rst` |
+| scheduled offsets | within 90 ps, all listed | lane 60.8 ps, nothing unlisted; top 65.6 ps, nothing unlisted | `check-lane-offsets`, `check-top-offsets` in `runs/release4.rst` |
+| hold buffers | 10% of cell area | lane 8.40%; top 1.63% | `check-lane-hold-buffers`, `check-top-hold-buffers` in `runs/release4.rst` |
+| SLVT share | 25% of cells | lane 0.27%; top 2.22% | `check-lane-slvt`, `check-top-slvt` in `runs/release4.rst` |
+| lane starting utilization | 53% | 52.84% | `check-lane-utilization` in `runs/release4.rst` |
+| die area (goals) | lane 21,000 um2, top 410,000 um2 | lane 20,849 um2; top 403,540 um2 (`goals` passes) | `lane-main-e8df8fd-signoff`; `top-main-d00f9e4-signoff` |
+| top channels | 12 um | `check-top-channels` passes at 10.87 um beside a bin buffer; 8.64 um between lanes and at the row's ends by the lane positions | `runs/release4.rst` |
 | R5, channel above lanes 4 to 7 | no overflow | 0 overflow at every global route since 89c5be0, trial H included | top `global_route` |
 | bin latency, two windows ending together | 30,000 cycles | 25,418 cycles | lane bench `workload` (`lane-main-e8df8fd-signoff`) |
 | lane cells | 25,000 planned, 50,000 locked | 41,024 synthesized | `lane-main-e8df8fd-signoff` `size` |
-| top cells | 17,000 planned, 34,000 locked | 42,172 synthesized with lanes as blocks (`size` passes) | `top-main-a04545f-signoff` |
-| coverage, lines and branches | 90% | both levels pass on the mend's RTL (lane 98.9% / 98.5% and top 98.3% / 97.3% before it) | `lane-main-5739602-signoff`; `top-main-a04545f-signoff`; `runs/coverage.rst` |
-| mutants caught | 26 of 30, 14 of 20 | lane 28 of 30, 19 of 20; top 27 of 30 and 17 of 20 on main's RTL (`signoff --only mutants`, six survivors) | `lane-main-e8df8fd-signoff`; `runs/release4.rst` |
-| static IR drop | 1% lane, 2% top | lane passes; top of a04545f VDD 1.66%, VSS 1.71% | `lane-main-e8df8fd-signoff`; `top-main-a04545f-signoff` |
-| power | | lane 55.9 mW; top of a04545f 91.0 mW without the lanes | `lane-main-e8df8fd-signoff`; `top-main-a04545f-signoff` |
+| top cells | 17,000 planned, 34,000 locked | 42,172 synthesized with lanes as blocks (`size` passes) | `top-main-d00f9e4-signoff` |
+| coverage, lines and branches | 90% | both levels pass | `lane-main-e8df8fd-signoff`; `top-main-d00f9e4-signoff` |
+| mutants caught | 26 of 30, 14 of 20 | lane 28 of 30, 19 of 20; top 27 of 30, 17 of 20 | `lane-main-e8df8fd-signoff`; `top-main-d00f9e4-signoff` |
+| static IR drop | 1% lane, 2% top | lane passes; top VDD 1.40%, VSS 1.29% | `lane-main-e8df8fd-signoff`; `top-main-d00f9e4-signoff` |
+| power | | lane 55.9 mW; top 91.4 mW without the lanes, which count only with a lane run that the top's run sees passing | `lane-main-e8df8fd-signoff`; `top-main-d00f9e4-signoff` |
 ## What is closed and what is open
 
 Closed: the specification, interface and review tables (`doc/`), the bit-exact model (`model/`), the RTL of both levels, both self-checking benches, coverage at both levels, constraints by mode, the crossings of both levels, the flow from synthesis to GDS as Makefile stages at both levels with an ECO stage, scan chains stitched by location, the lane's clock tree and skew schedule, the project's own checks and gate-level simulations (each seen to fail on a planted bad input; in the clean run of a1bf9e4 the four-state reset and scan shift simulations passed on both levels' final netlists), the hand-off views with read-back, and CI.
 
-Open:
+Open, each in `signoff/pending` where it is a sign-off item:
 
-- The top of fc4313d: its sign-off, the project's checks (flat timing among them) and the simulations of that `make signoff` had not ended when this was written, so its slack, slew, IR drop, skew and hold-buffer figures are not in this README. `signoff/pending` is empty, so any miss there is a FAIL.
-- Release 1.0: it needs both levels at SIGNOFF PASS in one `make signoff` with nothing pending.
-- The lane's two remaining mutant survivors (`cp_corr.sv:197`, an inverted Q bit of a register read one hold cycle after its load, which only samples one core cycle apart would show; `fft_address.sv:49`, the reset of `split_busy`, which follows a reset signal) change no output under legal input (`runs/lane_mutants_5739602.rst`); the bar allows four.
-- The top's VSS drop passed with 0.29% of margin on a04545f, and the lane pins' 265 ps share was missed by 8.4 ps at global route of fd5d648 (the 600 ps requirement held at 530.9 ps on a04545f).
-- Six survivors of the top's mutant draw on main's RTL, within its bar; `fft_engine.sv:97` changes an output only in a stream that runs 4 ms past a radio frame boundary, and the others were not examined.
+- The top's verdict: the sign-off run after the lane's (into `build/signoff/fhgw_top_levels`) had not ended when this was committed; the verdict of record is SIGNOFF FAIL on `levels`.
+- Lane skew (`lane_skew`): 81.7 ps at FF against 80 ps. The late end is an `sram_early` macro pin whose early tap came 57.8 ps short of its target at FF. Mending it needs the lane's clock tree built again.
+- Release 1.0: it needs both levels at SIGNOFF PASS in one `make signoff`, with every project check passing and nothing pending.
+- The 6.5 h target for a clean run has not been measured. This session's `make signoff` runs started from a build folder that held earlier stages, and were stopped and restarted (`runs/release4.rst`).
+- The lane's hold margin at FF is 1.5 ps, and flat hold is also +1.5 ps.
+- `doc/skew_schedule.rst` and the specification's measured figures were not regenerated from these layouts. They still give the layouts of f81b7a9 and earlier, and the new `take_read_early` entry has no figures there.
+- The lane's two mutant survivors change no output under legal input (`runs/lane_mutants_5739602.rst`), and the bar allows four:
+  - `cp_corr.sv:197`, an inverted Q bit of a register read one hold cycle after its load; only samples one core cycle apart would show it;
+  - `fft_address.sv:49`, the reset of `split_busy`, which follows a reset signal.
+- The lane pins' 265 ps share was missed by 8.4 ps at global route of fd5d648. The 600 ps requirement holds at 534.6 ps.
+- The top's mutant survivors are within its bar and were not examined this time.
 - Seven minor findings on the R16 commit rule (R16a to R16g in the design review).
 - The top bench's four runs take about 67 to 80 s, over the 40 s that the sign-off tool advises.
-- The lane's hold margin at FF is 1.5 ps on e8df8fd (9.4 ps on the lane before it).
 
 Every run that decided something is in `runs/runs.csv`, with a record beside it.
 
