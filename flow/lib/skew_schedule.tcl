@@ -55,7 +55,7 @@ proc apply_skew_schedule {entries} {
     set offset [dict get $entry offset_ps]
     set pins [get_pins [dict get $entry pins]]
     set clock [pin_clock [lindex $pins 0]]
-    set measure [list entry_offset $clock $scheduled $corner]
+    set measure [list entry_offset $clock $scheduled]
     if {$offset < 0} {
       tap_pins_early $pins $offset $name $measure
     } elseif {$offset > 0} {
@@ -91,11 +91,23 @@ proc entry_offset {clock scheduled corner pins} {
 # lane signed off at 17ea360's inputs, bank 2 of carrier 1 found only a leaf
 # net within 40 um, arrived 56.9 ps after the mean at FF instead of before
 # it, and set the lane's skew at 85.9 ps against 80.
+#
+# A net whose nearest load lies beyond the limit is tried twice: with the tap
+# buffer driving the pin, and with a second clock buffer beside the pin, so
+# that the long wire carries one buffer input instead of the macro's clock
+# pin. Within the limit the wire is short and a second buffer would only add
+# its own delay. In the lane of e8df8fd,
+# bank 0 of carrier 1 was tapped 64 um from its pin; the routed wire (1.9
+# kOhm, mostly M3) charged the pin's 25 fF in 46.8 ps at FF, the pin arrived
+# 17.8 ps after the mean instead of 40 ps before it, and the lane's skew came
+# to 81.7 ps against 80. A trial's error is the worse of the corners, since
+# the sign-off judges each corner against the same offset.
 set tap_limit_um 40.0
 
 proc tap_pins_early {pins target name measure} {
-  global clock_buffers tap_limit_um
+  global clock_buffers tap_limit_um corner_names
   set block [ord::get_db_block]
+  set master [find_master [lindex $clock_buffers 0]]
   set taps {}
   set depth 0
   set index 0
@@ -110,13 +122,13 @@ proc tap_pins_early {pins target name measure} {
       lassign [nearest_load $net $iterm] location distance
       if {$distance > $tap_limit_um} {
         if {[llength $candidates] == 1} {
-          lappend candidates [list $net $location]
+          lappend candidates [list $net $location $distance]
           puts [format "skew: %s also tries %s, nearest load %.1f um away" \
             [get_full_name $pin] [$net getName] $distance]
         }
         break
       }
-      lappend candidates [list $net $location]
+      lappend candidates [list $net $location $distance]
     }
     if {[llength $candidates] == 0} {
       fail "skew entry $name: no tree net within $tap_limit_um um of [get_full_name $pin]"
@@ -124,38 +136,88 @@ proc tap_pins_early {pins target name measure} {
     set depth [expr {max($depth, [llength $candidates])}]
 
     set buffer_name skew_${name}_$index
-    set buffer [odb::dbInst_create $block [find_master [lindex $clock_buffers 0]] $buffer_name]
+    set buffer [odb::dbInst_create $block $master $buffer_name]
     set output [odb::dbNet_create $block ${buffer_name}_net]
     $output setSigType CLOCK
     $iterm disconnect
     $iterm connect $output
-    [$buffer findITerm Y] connect $output
     $buffer setPlacementStatus PLACED
-    lappend taps [dict create pin $pin buffer $buffer candidates $candidates best {} error 1e9]
+    set repeater [odb::dbInst_create $block $master ${buffer_name}_pin]
+    set long [odb::dbNet_create $block ${buffer_name}_long]
+    $long setSigType CLOCK
+    lassign [iterm_centre $iterm] pin_x pin_y
+    $repeater setLocation [dbu $pin_x] [dbu $pin_y]
+    $repeater setPlacementStatus PLACED
+    lappend taps [dict create pin $pin buffer $buffer repeater $repeater output $output long $long \
+      candidates $candidates best {} repeat 0 error 1e9 offsets {}]
     incr index
   }
 
   for {set level 0} {$level < $depth} {incr level} {
-    foreach tap $taps {
-      connect_tap [dict get $tap buffer] [lindex [dict get $tap candidates] $level]
-    }
-    estimate_parasitics -placement
-    set offsets [{*}$measure $pins]
-    set updated {}
-    foreach tap $taps offset $offsets {
-      set error [expr {abs($offset - $target)}]
-      if {$error < [dict get $tap error] && $level < [llength [dict get $tap candidates]]} {
-        dict set tap error $error
-        dict set tap best [lindex [dict get $tap candidates] $level]
+    foreach repeat {0 1} {
+      set tried 0
+      set allowed {}
+      foreach tap $taps {
+        set candidate [lindex [dict get $tap candidates] $level]
+        set allow [expr {$candidate ne "" && ($repeat == 0 || [lindex $candidate 2] > $tap_limit_um)}]
+        lappend allowed $allow
+        incr tried $allow
+        connect_tap [dict get $tap buffer] $candidate
+        connect_repeater $tap [expr {$repeat && $allow}]
       }
-      lappend updated $tap
+      if {$tried == 0} continue
+      estimate_parasitics -placement
+      set by_corner [lmap corner $corner_names {{*}$measure $corner $pins}]
+      set updated {}
+      set position 0
+      foreach tap $taps allow $allowed {
+        set offsets [lmap corner_offsets $by_corner {lindex $corner_offsets $position}]
+        set error [lindex [lsort -real -decreasing [lmap offset $offsets {expr {abs($offset - $target)}}]] 0]
+        if {$allow && $error < [dict get $tap error]} {
+          dict set tap error $error
+          dict set tap best [lindex [dict get $tap candidates] $level]
+          dict set tap repeat $repeat
+          dict set tap offsets $offsets
+        }
+        lappend updated $tap
+        incr position
+      }
+      set taps $updated
     }
-    set taps $updated
   }
   foreach tap $taps {
     connect_tap [dict get $tap buffer] [dict get $tap best]
-    puts [format "skew: %s on %s through %s" [get_full_name [dict get $tap pin]] \
-      [[lindex [dict get $tap best] 0] getName] [[dict get $tap buffer] getName]]
+    connect_repeater $tap [dict get $tap repeat]
+    set through [[dict get $tap buffer] getName]
+    if {[dict get $tap repeat]} {
+      append through " and [[dict get $tap repeater] getName]"
+    } else {
+      odb::dbInst_destroy [dict get $tap repeater]
+      odb::dbNet_destroy [dict get $tap long]
+    }
+    puts [format "skew: %s on %s through %s, trial offsets %s ps (%s)" [get_full_name [dict get $tap pin]] \
+      [[lindex [dict get $tap best] 0] getName] $through \
+      [join [lmap offset [dict get $tap offsets] {format %.1f $offset}] " / "] [join $corner_names " / "]]
+  }
+}
+
+# the tap buffer drives the pin, or drives the long wire to a buffer beside
+# the pin that drives it
+proc connect_repeater {tap repeat} {
+  set buffer_output [[dict get $tap buffer] findITerm Y]
+  set repeater_input [[dict get $tap repeater] findITerm A]
+  set repeater_output [[dict get $tap repeater] findITerm Y]
+  foreach iterm [list $buffer_output $repeater_input $repeater_output] {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+  }
+  if {$repeat} {
+    $buffer_output connect [dict get $tap long]
+    $repeater_input connect [dict get $tap long]
+    $repeater_output connect [dict get $tap output]
+  } else {
+    $buffer_output connect [dict get $tap output]
   }
 }
 
@@ -203,7 +265,7 @@ proc delay_pins {pins target name measure} {
     foreach cell $delay_cells {
       replace_cell $inst $cell
       estimate_parasitics -placement
-      set offsets [{*}$measure $loads]
+      set offsets [{*}$measure [lindex $::corner_names 0] $loads]
       set error [expr {abs([tcl::mathop::+ {*}$offsets] / [llength $offsets] - $target)}]
       if {$error < $best_error} {
         set best_cell $cell
