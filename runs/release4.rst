@@ -73,9 +73,9 @@ Each invocation emptied the sign-off steps and results, and a stage reran only w
    * - sixth (bffa74b), 07:02 to 08:11
      - every step; the assertion now holds once a tag is loaded, with both synthesis netlists byte for byte unchanged, so no layout stage reran
      - lane **SIGNOFF PASS** (``runs/lane_signoff_bffa74b.txt``); top **SIGNOFF FAIL** on ``levels`` alone (``runs/top_signoff_bffa74b.txt``): its sign-off started beside the lane's, since the top's flow had nothing to rebuild, and found no lane run; every other check of the top passed; project checks pass but ``lane_skew``; scan, reset and latency simulations and the hand-off views pass
-   * - top sign-off again (bffa74b), from 08:01
+   * - top sign-off again (bffa74b), 08:01 to 08:45
      - ``signoff run signoff/fhgw_top.toml --record --out build/signoff/fhgw_top_levels -j 13`` after the lane's run, the same layout
-     - still running when this was committed; its verdict is given in the issue closing note
+     - top **SIGNOFF PASS**, 29 checks, ``levels`` among them (``runs/top_signoff_bffa74b_rerun.txt``); power 538.9 mW with each lane counted at the 55.94 mW of its run
 
 The sixth invocation's summary (``build/signoff/summary.txt``), written before ``lane_skew`` had its pending row::
 
@@ -117,6 +117,6 @@ Figures of the top in the sixth invocation: setup +12.1 ps at SS (``u_uplane_tx/
     shift TT          975.4      11.3            0           0
     CHECK flat_timing PASS 1.5ps(hold,func,FF) 0ps
 
-The miss: the lane's skew outside its scheduled offsets is 81.7 ps at FF against 80 ps. Its late end is the ``sram_early`` macro clock pin ``g_carrier[1].u_buffer/g_bank[0].u_bank.u_macro/clk``, +57.8 ps once its -60 ps target is taken out, and its early end ``u_engine/u_butterfly/buffer_y_wdata[34]`` at -24.0 ps; the lane of 5739602 gave 72.5 ps. Mending it needs the lane's clock tree to be built again, which was not done in this session; it stands in ``signoff/pending`` as ``lane_skew``.
+The miss: the lane's skew outside its scheduled offsets is 81.7 ps at FF against 80 ps. Its late end is the ``sram_early`` macro clock pin ``g_carrier[1].u_buffer/g_bank[0].u_bank.u_macro/clk``, +57.8 ps against its -40 ps offset (17.8 ps after the core_clk mean), and its early end ``u_engine/u_butterfly/buffer_y_wdata[34]`` at -24.0 ps; the lane of 5739602 gave 72.5 ps. Mending it needs the lane's clock tree to be built again, which was not done in this session; it stands in ``signoff/pending`` as ``lane_skew``.
 
 The session's ``make signoff`` invocations did not run from an empty build folder, and none ran uninterrupted from synthesis to the last step, so the 6.5 h target was not measured here. Stage times measured in them: lane flow 56 min at 14 threads; top global route 11 to 17 min with up to four repair rounds; top detailed route 42 min; top ECO 24 min, its extraction and slew stage 22 min and final stage 7 min at 11 threads; the lane's sign-off 32 to 36 min at ``-j 4``; the top's sign-off 57 min at ``-j 13`` beside the lane's; checks 11 min.

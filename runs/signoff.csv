@@ -27,7 +27,7 @@ fhgw_top,exceptions,12
 fhgw_top,hold_slack_ns,0.002108
 fhgw_top,max_delays_ns,6.904
 fhgw_top,period_ns,0.904
-fhgw_top,power_mw,91.4153
+fhgw_top,power_mw,538.896
 fhgw_top,setup_slack_ns,0.012103
 fhgw_top,synth_cells,42172
 fhgw_top,timed_endpoints,42156

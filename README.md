@@ -8,15 +8,15 @@ The picture is the routed lane of e8df8fd (67.5 by 308.88 um, `runs/lane_signoff
 
 ## Status
 
-**Not signed off at the top, and not released.** All figures here are from the `make signoff SIGNOFF_RECORD=--record` of bffa74b (`runs/release4.rst`), on the lane of e8df8fd and the top of d00f9e4, whose layouts that commit's files rebuild.
+**Both levels give SIGNOFF PASS on the layouts of bffa74b, but not in one run, and the lane's skew misses its project limit; not released.** All figures here are from the `make signoff SIGNOFF_RECORD=--record` of bffa74b and the top's sign-off run again after it (`runs/release4.rst`), on the lane of e8df8fd and the top of d00f9e4, whose layouts bffa74b's files rebuild. Main after 4b119a1 changes the lane's skew stage, so its files build a new lane, which these figures are not of.
 
 - **Lane: SIGNOFF PASS**, 28 checks (`runs/lane_signoff_bffa74b.txt`, run `lane-main-e8df8fd-signoff`). Mutants catch 28 of 30 and 19 of 20, after lane logic that served no function was removed (1c522c1). Setup is +14.2 ps at SS and hold +1.5 ps at FF.
-- **Top: SIGNOFF FAIL on `levels` alone** (`runs/top_signoff_bffa74b.txt`, run `top-main-d00f9e4-signoff`). Its sign-off started beside the lane's, because the top's flow had nothing to rebuild, and found no lane run. Since dffc1d8 the step waits for the lane's. Every other check passes:
+- **Top: SIGNOFF FAIL on `levels` alone in `make signoff`** (`runs/top_signoff_bffa74b.txt`, run `top-main-d00f9e4-signoff`). Its sign-off started beside the lane's, because the top's flow had nothing to rebuild, and found no lane run. Since dffc1d8 the step waits for the lane's. Every other check passes:
   - setup +12.1 ps at SS and hold +2.1 ps at FF;
   - worst slew 318.9 ps, with the lanes' inputs now judged at 120 ps;
   - IR drop 1.40% on VDD and 1.29% on VSS;
   - drc, lvs, gatesim, crossings and mutants (27 of 30 and 17 of 20).
-- **Top sign-off run again** on the same layout after the lane's run, into `build/signoff/fhgw_top_levels`: still running when this was committed; its verdict is given in the issue closing note. `signoff run --only levels` passed at that point.
+- **Top: SIGNOFF PASS** when its sign-off ran again on the same layout after the lane's run, 29 checks with `levels` (`runs/top_signoff_bffa74b_rerun.txt`, run `top-main-d00f9e4-signoff-again`). Power is 538.9 mW there, each lane counted at its run's 55.94 mW.
 - **Project checks:** all pass but **`lane_skew`**, 81.7 ps at FF against 80 ps (pending row `lane_skew`). Flat timing passes, with setup +12.1 ps at SS and hold +1.5 ps at FF.
 - **Simulations and views:** the scan, reset and latency simulations and the hand-off views pass.
 
@@ -51,15 +51,15 @@ The changes for issue 28 are listed in `runs/release4.rst`:
 | coverage, lines and branches | 90% | both levels pass | `lane-main-e8df8fd-signoff`; `top-main-d00f9e4-signoff` |
 | mutants caught | 26 of 30, 14 of 20 | lane 28 of 30, 19 of 20; top 27 of 30, 17 of 20 | `lane-main-e8df8fd-signoff`; `top-main-d00f9e4-signoff` |
 | static IR drop | 1% lane, 2% top | lane passes; top VDD 1.40%, VSS 1.29% | `lane-main-e8df8fd-signoff`; `top-main-d00f9e4-signoff` |
-| power | | lane 55.9 mW; top 91.4 mW without the lanes, which count only with a lane run that the top's run sees passing | `lane-main-e8df8fd-signoff`; `top-main-d00f9e4-signoff` |
+| power | | lane 55.9 mW; top 538.9 mW with the eight lanes | `lane-main-e8df8fd-signoff`; `top-main-d00f9e4-signoff-again` |
 ## What is closed and what is open
 
 Closed: the specification, interface and review tables (`doc/`), the bit-exact model (`model/`), the RTL of both levels, both self-checking benches, coverage at both levels, constraints by mode, the crossings of both levels, the flow from synthesis to GDS as Makefile stages at both levels with an ECO stage, scan chains stitched by location, the lane's clock tree and skew schedule, the project's own checks and gate-level simulations (each seen to fail on a planted bad input; in the clean run of a1bf9e4 the four-state reset and scan shift simulations passed on both levels' final netlists), the hand-off views with read-back, and CI.
 
 Open, each in `signoff/pending` where it is a sign-off item:
 
-- The top's verdict: the sign-off run after the lane's (into `build/signoff/fhgw_top_levels`) had not ended when this was committed; the verdict of record is SIGNOFF FAIL on `levels`.
-- Lane skew (`lane_skew`): 81.7 ps at FF against 80 ps. The late end is an `sram_early` macro pin whose early tap came 57.8 ps short of its target at FF. Mending it needs the lane's clock tree built again.
+- One run: the two SIGNOFF PASS verdicts came from two invocations on the same layouts, not from one `make signoff`.
+- Lane skew (`lane_skew`): 81.7 ps at FF against 80 ps. The late end is an `sram_early` macro pin tapped 64 um away, whose wire charged the pin in 46.8 ps at FF; it arrived 17.8 ps after the mean instead of 40 ps before it. The skew stage of 4b119a1 tries a clock buffer beside such a pin; the lane it builds has not yet been routed or judged.
 - Release 1.0: it needs both levels at SIGNOFF PASS in one `make signoff`, with every project check passing and nothing pending.
 - The 6.5 h target for a clean run has not been measured. This session's `make signoff` runs started from a build folder that held earlier stages, and were stopped and restarted (`runs/release4.rst`).
 - The lane's hold margin at FF is 1.5 ps, and flat hold is also +1.5 ps.
