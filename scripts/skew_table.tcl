@@ -99,14 +99,15 @@ dict for {clock sum} $sums {
   emit mean $clock [ps [expr {$late_sum / $count}]] [ps [expr {$early_sum / $count}]] $count
 }
 
-# The flow names the cell that builds an offset skew_ENTRY_N in the lane and
+# The flow names the cell that builds an offset skew_ENTRY_N in the lane,
+# or skew_ENTRY_N_pin where a second buffer beside the pin drives it, and
 # clock_ENTRY_N at the top. A pin without one sits where the tree put it.
 proc tap_of {pin name} {
   set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
     set driver [[$iterm getInst] getName]
-    if {[regexp "^(skew|clock)_${name}_\\d+\$" $driver]} {
+    if {[regexp "^(skew|clock)_${name}_\\d+(_pin)?\$" $driver]} {
       return $driver
     }
   }

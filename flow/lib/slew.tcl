@@ -1,10 +1,13 @@
 # Slew on the ECO's own route. The ECO judges slew on the route before its
 # changes, so the wires that it adds or reroutes are first seen extracted
 # here (eco.spef, extracted in a session of its own). Each net with pins over
-# the limit gets a buffer beside its driver, which takes all its loads: the
-# ECO's repair has already had its turn on these nets, and a buffer beside
-# the driver leaves the driver no long wire. With no pin over the limit the
-# ECO's database goes on unchanged.
+# the limit is repaired by the ECO's rule (flow/lib/slew_repair.tcl): a
+# buffer beside a driver that is near its own limit, and otherwise a buffer
+# halfway to the loads over the limit. A buffer beside a strong driver adds
+# drive but leaves the wire: on the top of 95951e8 this stage put one beside
+# place7795 (BUFx6f, 8.7 ps at its output), and u_lane5/reg_wdata[4], 89 um
+# away, read 134 ps at SS against the lane input's 120 ps. With no pin over
+# the limit the ECO's database goes on unchanged.
 source flow/lib/open.tcl
 source flow/lib/timing_reports.tcl
 source flow/lib/routed.tcl
@@ -17,7 +20,7 @@ foreach corner $corner_names {
   read_spef -corner $corner $out_dir/eco.spef
 }
 
-set slew_plans [routed_slew_nets 1]
+set slew_plans [routed_slew_nets]
 set setup_before [setup_slack]
 set hold_before [hold_slack]
 if {[llength $slew_plans] == 0} {
@@ -25,7 +28,10 @@ if {[llength $slew_plans] == 0} {
     puts "no pin over the slew limit on the ECO's route, so this stage changes nothing"
     puts "setup [format %.1f $::setup_before] ps, hold [format %.1f $::hold_before] ps"
   }
+  # the copy keeps eco.odb's date, which make would take as older than the
+  # stage's hash and run the stage again on every call
   file copy -force $out_dir/eco.odb $out_dir/slew.odb
+  file mtime $out_dir/slew.odb [clock seconds]
   exit
 }
 
@@ -53,7 +59,7 @@ foreach {net side pins driver} $slew_plans {
 
 global_route -start_incremental
 lassign [insert_slew_buffers $slew_plans slew_fix] slew_buffers slew_at_driver
-puts "slew: $slew_buffers buffers beside the drivers of nets over the slew limit on the ECO's route"
+puts "slew: $slew_buffers buffers for nets over the slew limit on the ECO's route, $slew_at_driver of them beside their drivers"
 
 # only the new buffers move
 foreach inst $existing {
@@ -94,7 +100,7 @@ report_to slew.txt {
   foreach line $::violators {
     puts "  $line"
   }
-  puts "$::slew_buffers buffers beside their drivers"
+  puts "$::slew_buffers buffers, $::slew_at_driver of them beside their drivers"
   puts "$::touched nets rerouted"
   puts "[llength $::rerouted_for_access] nets rerouted again for pin access"
   puts "$::antennas antenna violations after the route"
