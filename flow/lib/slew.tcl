@@ -1,13 +1,18 @@
 # Slew on the ECO's own route. The ECO judges slew on the route before its
 # changes, so the wires that it adds or reroutes are first seen extracted
 # here (eco.spef, extracted in a session of its own). Each net with pins over
-# the limit is repaired by the ECO's rule (flow/lib/slew_repair.tcl): a
-# buffer beside a driver that is near its own limit, and otherwise a buffer
-# halfway to the loads over the limit. A buffer beside a strong driver adds
-# drive but leaves the wire: on the top of 95951e8 this stage put one beside
-# place7795 (BUFx6f, 8.7 ps at its output), and u_lane5/reg_wdata[4], 89 um
-# away, read 134 ps at SS against the lane input's 120 ps. With no pin over
-# the limit the ECO's database goes on unchanged.
+# the limit gets a buffer beside its driver, which takes all its loads: the
+# ECO's repair has already had its turn on these nets, and a buffer beside
+# the driver leaves the driver no long wire. That buffer adds drive but
+# leaves the wire, which is enough for the cells' 320 ps and not for a
+# block input's 120 ps: on the top of 95951e8, u_lane5/reg_wdata[4], 89 um
+# from such a buffer, read 134 ps at SS. A net with a block input over its
+# limit therefore gets the ECO's rule (flow/lib/slew_repair.tcl), a buffer
+# halfway to the loads over the limit unless its driver is near its own
+# limit. The ECO's rule alone does not serve the other nets: on the top of
+# 916b459 a halfway buffer on u_uplane_tx/net6891 read 336 ps at its own
+# input, where a buffer beside the driver had left no pin over. With no pin
+# over the limit the ECO's database goes on unchanged.
 source flow/lib/open.tcl
 source flow/lib/timing_reports.tcl
 source flow/lib/routed.tcl
@@ -20,7 +25,23 @@ foreach corner $corner_names {
   read_spef -corner $corner $out_dir/eco.spef
 }
 
-set slew_plans [routed_slew_nets]
+set by_rule [dict create]
+foreach {net side pins driver} [routed_slew_nets] {
+  dict set by_rule $net [list $net $side $pins $driver]
+}
+set slew_plans {}
+foreach {net side pins driver} [routed_slew_nets 1] {
+  set plan [list $net $side $pins $driver]
+  if {[dict exists $by_rule $net] && [lindex [dict get $by_rule $net] 1] eq "loads"} {
+    foreach pin [lindex [dict get $by_rule $net] 2] {
+      if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        set plan [dict get $by_rule $net]
+        break
+      }
+    }
+  }
+  lappend slew_plans {*}$plan
+}
 set setup_before [setup_slack]
 set hold_before [hold_slack]
 if {[llength $slew_plans] == 0} {
