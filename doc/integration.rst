@@ -4,7 +4,7 @@ Integration notes
 
 Dalhart-FHGW is delivered as one hard macro, ``fhgw_top``, in ASAP7. It takes eight CPRI option 3 links from the SerDes PCS and sends O-RAN split 7.2 downlink U-plane messages on a 64-bit AXI4-Stream to a 25G Ethernet MAC, which is placed in the notch of the macro's L. The core clock runs at 1,105.92 MHz (904 ps). The macro holds eight hardened lanes (``fhgw_lane``) in one row and 72 SRAM macros, eight in each lane and one bin buffer for each lane.
 
-The design is not released. In the ``make signoff`` of bffa74b (``runs/release4.rst``) the lane of e8df8fd signs off (SIGNOFF PASS, ``runs/lane_signoff_bffa74b.txt``), and the top of d00f9e4 passes every check but ``levels``, whose run started before the lane's had written its report (``runs/top_signoff_bffa74b.txt``), and signs off when run again after it (SIGNOFF PASS, ``runs/top_signoff_bffa74b_rerun.txt``); the project's checks pass but the lane's skew, 81.7 ps at FF against 80 ps. Each lane input takes an edge of at most 120 ps, the ``max_transition`` that the lane's views carry. Every figure below names the run that made it, and most are of earlier layouts: the lane of 27e1f2d and the top of f81b7a9, which signed off before the reset handshake mend (``runs/lane_signoff_27e1f2d.txt``, ``runs/top_signoff_f81b7a9.txt``), and the clean run of a1bf9e4 where no later run has measured them. The outline and pin map below are those of main's top floorplan; the lane's width is 67.5 um on e8df8fd against the 67.392 um given below.
+The design is signed off at both levels but not released. In the ``make signoff`` of bcf91eb (``runs/release5.rst``) the lane of 4b119a1's files and the top of bcf91eb both give SIGNOFF PASS (``runs/lane_signoff_bcf91eb.txt``, ``runs/top_signoff_bcf91eb.txt``), and every project check passes: flat setup +6.0 ps at SS and hold +1.2 ps at FF, lane skew 68.2 ps at FF against 80 ps. Each lane input takes an edge of at most 120 ps, the ``max_transition`` that the lane's views carry. Every figure below names the run that made it, and many are of earlier layouts: the lane of 27e1f2d and the top of f81b7a9 (``runs/lane_signoff_27e1f2d.txt``, ``runs/top_signoff_f81b7a9.txt``), and the clean run of a1bf9e4 where no later run has measured them. The outline and pin map below are those of main's top floorplan; the lane's width is 67.5 um against the 67.392 um given below.
 
 Outline and placement
 =====================
@@ -302,7 +302,7 @@ Hand-off views
 Open items
 ==========
 
-These are the misses listed against sign-off, with the run that measured each. On the layouts of bffa74b they are the top's ``levels`` check (a run-order miss; ``runs/top_signoff_bffa74b.txt``) and the lane's skew outside its scheduled offsets, 81.7 ps at FF against 80 ps (``runs/release4.rst``). The table gives the items of the layouts before the reset handshake mend.
+No miss is listed against sign-off on the layouts of bcf91eb (``runs/release5.rst``), and ``signoff/pending`` is empty. The table gives the items of the layouts before the reset handshake mend, for their history; the flat hold miss there is closed on bcf91eb (+1.2 ps at FF).
 
 .. list-table::
    :header-rows: 1

@@ -469,20 +469,20 @@ Measured figures
      - run
    * - lane die area
      - 21,000 um2
-     - 20,816 um2 (67.392 by 308.88 um)
-     - ``lane-27e1f2d``
+     - 20,849 um2 (67.5 by 308.88 um)
+     - ``lane-main-4b119a1-signoff``
    * - lane starting utilization
      - 53%
-     - 52.90%
-     - ``lane-27e1f2d``
+     - 52.84%
+     - ``lane-main-4b119a1-signoff`` (``check-lane-utilization``)
    * - core_clk insertion in the lane at SS
      - 330 ps
-     - 316.1 ps (314.0 ps with main's skew stage)
-     - ``lane-record-w14``; ``lane-skew-tap``
+     - 310.7 ps (the check's bar is 350 ps)
+     - ``lane-main-4b119a1-signoff`` (``check-lane-insertion``)
    * - core_clk skew in the lane outside the schedule, worst corner
      - 80 ps
-     - 85.9 ps at FF (73.4 ps with main's skew stage)
-     - ``lane-record-w14``; ``lane-skew-tap``
+     - 68.2 ps at FF (56.0 ps at SS, 64.2 ps at TT)
+     - ``lane-main-4b119a1-signoff`` (``check-lane-skew``)
    * - macro clock offset (``sram_early``), target -40 ps at SS
      - within 90 ps
      - -41.0 ps mean at SS, -18.3 ps at FF; largest measured offset 56.6 ps
@@ -505,11 +505,11 @@ Measured figures
      - ``top-main-fd5d648``
    * - insertion from the top pin at SS / TT / FF
      - 600 ps
-     - 533.4 / 429.5 / 378.6 ps, flat, on the signed-off layout of f81b7a9 (544.5 / 432.8 / 395.2 ps at global route of fd5d648)
-     - ``runs/top_checks_f81b7a9.txt``; ``top-main-fd5d648``
+     - 523.2 ps at SS, flat, on the signed-off layout of bcf91eb; 533.4 / 429.5 / 378.6 ps on f81b7a9 (544.5 / 432.8 / 395.2 ps at global route of fd5d648)
+     - ``runs/release5.rst``; ``runs/top_checks_f81b7a9.txt``; ``top-main-fd5d648``
    * - block skew at SS / TT / FF
      - 100 ps
-     - 68.1 / 71.1 / 86.2 ps flat on the signed-off layout of f81b7a9, with the scheduled offsets taken out (115.3 / 112.9 / 110.3 ps on 25d65af, before the ECO's register balance)
+     - 84.5 ps at FF flat on the signed-off layout of bcf91eb; 68.1 / 71.1 / 86.2 ps flat on the signed-off layout of f81b7a9, with the scheduled offsets taken out (115.3 / 112.9 / 110.3 ps on 25d65af, before the ECO's register balance)
      - ``runs/top_checks_f81b7a9.txt``; ``runs/top_checks_25d65af.txt``
 
-The lane's insertion, skew and offset figures are from the lane before 27e1f2d; those of the lane at 27e1f2d are in its records. The top's figures at global route are taken on its parasitics, and the flat figures by the project's checks on the sign-off run's extraction of the final layout. On 0921733, whose trunk was drawn wide, routing moved them far (``runs/top_main_route.rst``); with minimum-width wire the global route and the extraction model the same wire. On 25d65af the flat skew missed because the register trees' delays were set on global-route parasitics, which put them 59 ps later at SS than extraction does (the ``message_onehot`` registers arrived 117 ps before the mean against their scheduled 50 ps); the ECO's balance on the extracted tree (``runs/top_eco_balance.rst``) brought the largest offset to 66.8 ps on f81b7a9 (``runs/top_main_9468ca2.rst``). The top's static drop on that layout is 1.53% on VDD and 1.79% on VSS against its 2% share, at a bins_west clock buffer (``runs/top_signoff_f81b7a9.txt``).
+The lane's area, utilization, insertion and skew figures are from the lane of 4b119a1's files (``runs/release5.rst``); its macro offset row is from the lane before 27e1f2d, and the page Skew schedule gives the offsets of the lane of 4b119a1. The top's figures at global route are taken on its parasitics, and the flat figures by the project's checks on the sign-off run's extraction of the final layout. On 0921733, whose trunk was drawn wide, routing moved them far (``runs/top_main_route.rst``); with minimum-width wire the global route and the extraction model the same wire. On 25d65af the flat skew missed because the register trees' delays were set on global-route parasitics, which put them 59 ps later at SS than extraction does (the ``message_onehot`` registers arrived 117 ps before the mean against their scheduled 50 ps); the ECO's balance on the extracted tree (``runs/top_eco_balance.rst``) brought the largest offset to 66.8 ps on f81b7a9 (``runs/top_main_9468ca2.rst``). The top's static drop on that layout is 1.53% on VDD and 1.79% on VSS against its 2% share, at a bins_west clock buffer (``runs/top_signoff_f81b7a9.txt``).

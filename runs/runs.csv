@@ -78,3 +78,5 @@ top-main-a04545f-signoff,"ab66617 RTL with the ECO hook of a04545f on the lane o
 lane-main-e8df8fd-signoff,"e8df8fd (RTL of 1c522c1, flow of 82e4905), make signoff",fhgw_lane,sign-off (--record),14.2,0,1.5,0,0,6325.7 (final cell area),"SIGNOFF PASS, 28 checks: mutants 28 of 30 (all) and 19 of 20 (control) after the RTL lost logic that served no function; slew worst 287 ps; lane flow 01:44 to 02:40 at 14 threads (ECO stage: setup -20.4 ps and hold -2.8 ps before, 26 hold buffers, one routed-slew buffer beside its driver; the new slew stage found no pin over), sign-off 32 min at -j 4; die 20,849 um2, power 55.9 mW (runs/lane_signoff_bffa74b.txt, runs/release4.rst)"
 top-main-d00f9e4-signoff,"bffa74b (layout of d00f9e4: RTL of 1c522c1, flow of 82e4905 to d00f9e4) on the lane of lane-main-e8df8fd-signoff, make signoff",fhgw_top,sign-off (--record),12.1,0,2.1,0,0,7024.1 (final cell area),"SIGNOFF FAIL on levels alone, since the top's sign-off started beside the lane's and found no lane run (make signoff ordering, fixed at dffc1d8); every other check passes: slack, electrical (worst slew 318.9 ps, lane inputs at 120 ps), drc, ir (VDD 1.40%, VSS 1.29%), lvs, gatesim, crossings, mutants 27 of 30 and 17 of 20; global route +10.2 ps SS after four rounds, detailed route 42 min to no violation, ECO, slew stage (5 buffers), final hook (4 hold swaps); project checks pass but lane_skew 81.7 ps at FF; flat timing +12.1 ps SS, +1.5 ps FF (runs/top_signoff_bffa74b.txt, runs/release4.rst)"
 top-main-d00f9e4-signoff-again,"bffa74b (layout of d00f9e4) on the lane of lane-main-e8df8fd-signoff, signoff run after the lane's run",fhgw_top,sign-off (--record),12.1,0,2.1,0,0,7024.1 (final cell area),"SIGNOFF PASS, 29 checks, levels among them; same layout and figures as top-main-d00f9e4-signoff but power 538.9 mW with each lane counted at 55.94 mW; 43 min at -j 13 (runs/top_signoff_bffa74b_rerun.txt, runs/release4.rst)"
+lane-main-4b119a1-signoff,"4b119a1 (built unchanged by bcf91eb), make signoff of bcf91eb from a build folder empty at its first invocation",fhgw_lane,sign-off (--record),6.0,0,10.8,0,0,6311.7 (final cell area),"SIGNOFF PASS, 28 checks; skew stage with pin buffers on banks 0 and 2 of carrier 1; lane skew 68.2 ps at FF (80 ps); mutants 28 of 30 and 19 of 20; IR 0.69%; power 55.9 mW; lane flow 48 min at 14 threads, sign-off 33 min at -j 4 (runs/lane_signoff_bcf91eb.txt, runs/release5.rst)"
+top-main-bcf91eb-signoff,"bcf91eb on the lane of lane-main-4b119a1-signoff, make signoff (fourth invocation on the folder)",fhgw_top,sign-off (--record),8.3,0,1.2,0,0,7117.4 (final cell area),"SIGNOFF PASS, 29 checks with levels; global route rounds -89.2 to +13.4 ps SS, no overflow; detailed route 31 min, 0 violations; ECO 134 slew and 810 hold buffers; slew stage 3 buffers (one halfway to u_lane5/reg_wdata[4]); final hook 10 flip-flops and 1 buffer to RVT; IR 1.57%; power 538.5 mW with lanes; flat timing +6.0 ps SS, +1.2 ps FF; every project check passes (runs/top_signoff_bcf91eb.txt, runs/release5.rst)"
