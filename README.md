@@ -80,7 +80,7 @@ The project needs these tools on the path: `signoff` (the project's sign-off com
 | `make views`, `make views-readback` | both levels' hand-off views in `build/flow/*/views`, and each read back in OpenROAD or KLayout |
 | `make skew-table` | `doc/skew_schedule.rst` from the schedule files and the final databases |
 | `python3 scripts/stage_times.py` | the stage and step times of a clean `make signoff` |
-| `make unit-tests` | the unit benches of the reset crossings (both FIFOs with synchronizers that take a change one edge late at random), double resets at the lane at every gap from 0 to 40 cycles, and a core reset inside a frame; also part of `make ci` |
+| `make unit-tests` | the unit benches of the reset crossings (both FIFOs with synchronizers that take a change one edge late at random), double resets at the lane at every gap from 0 to 40 cycles, a core reset inside a frame, and the top's RTL scan outputs held low in func and shift through resets (`unit-scan-tie`, with `unit-scan-tie-fault` passing only when that bench fails on a copy of the RTL whose `scan_out[17:12]` is tied high); also part of `make ci` |
 | `make signoff` (`SIGNOFF_RECORD=--record` to renew `runs/signoff.csv`) | the lane rebuilt beside the top's synthesis, then the lane's `signoff` run beside the top's flow, then the top's run, each in every mode at every corner, then every project check and simulation and the hand-off views; writes `build/signoff/summary.txt` |
 | `make checks`, `make check-<name>`, `make checks-fault` | the project's checks (flat timing, insertion, skew, offsets, hold buffers, utilization, channels, SLVT, clock-pin slew), one of them, and each failing on a planted bad input |
 | `make sims`, `make sims-fault` | four-state reset, scan shift and netlist latency simulations, and each failing on a bad netlist |
